@@ -1,0 +1,123 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone, by working concrete
+cases through it: area and pin counts against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the design's
+own hazards. Each fault below was shown with a failing case, fixed in the plan
+or the specification, and given a test or run. A second reading of the plan
+added the cases S1 to S3. The outcome column gives the state of the design as
+it stands in the commit named in the README's status table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, outcome
+   * - R1
+     - Front-end ready registered at two free entries. With every beat's four
+       pixels in one bank at four words, three beats are on their way when
+       ready falls, and the third overwrites a live reorder buffer entry.
+     - serious
+     - Ready only while three entries are free, counting the beat in the input
+       register. An assertion fires on a write to a live entry.
+     - Bench run ``conflict`` (sustained one-bank, four-word beats against the
+       model). Outcome: OUTCOME_R1
+   * - R2
+     - Sending full 128-bit words to a central bank select puts about 750
+       wires through the 15 um band beside the bank row, against at most 728
+       tracks.
+     - serious
+     - Byte select beside each bank; the bank merge per lane is an 8-bit
+       AND-OR along the row, about 270 wires.
+     - Front-end placement and global route, congestion map and overflow in
+       the run records. Outcome: OUTCOME_R2
+   * - R3
+     - Entering load mode waited for the output FIFO to drain, so
+       ``res_ready`` held low stalled the APB transfer without bound, and an
+       APB reset during it let a stale acknowledge complete a new command.
+     - serious
+     - Load mode stops the skid and drains only the front end and lanes; the
+       mode command is acknowledged at once; the core takes the payload at
+       the request; the handshake carries a sequence bit.
+     - Bench runs ``loadmode`` and ``reset_apb``. Outcome: OUTCOME_R3
+   * - R4
+     - A core reset during a pending command kept PREADY low through the
+       reset and ran a stale command after it; a reset between acknowledge
+       and request-low replayed a commit; after reset the engine classified
+       with undefined tables.
+     - serious
+     - Core reset state synchronized into the APB domain with a sticky flag;
+       commands end with PSLVERR while the core is in reset or the flag is
+       set; the core leaves reset in load mode with ``pix_ready`` low.
+     - Bench run ``reset_core``. Outcome: OUTCOME_R4
+   * - R5
+     - Clock-gated banks with a synchronous reset got no edge while their
+       enable was low, so after a core reset with ``res_ready`` low the FIFO
+       pointers, credits and counters kept old values.
+     - serious
+     - The gate of every bank that holds reset state opens on its enable or
+       on reset.
+     - Bench run ``reset_core`` (FIFO partly full, ``res_ready`` low,
+       counters read zero). Outcome: OUTCOME_R5
+   * - R6
+     - The nearest-ellipsoid rule was undefined when limits differ: a pixel
+       outside the nearest class's tight limit but inside a farther class's
+       loose one.
+     - serious
+     - Candidates are the classes within their own limit; the nearest
+       candidate wins; confidence ``15 - floor(16 d2 / limit)`` computed
+       exactly without a divider.
+     - Model self-test of the worked examples and the bench's directed
+       overlap case. Outcome: OUTCOME_R6
+   * - R7
+     - The latency table had no cycle for the front end to lane crossing.
+     - moderate
+     - Recounted: 21 cycles, 22 with a registered grant.
+     - Bench run ``latency`` prints ``FIGURE latency_cycles``, held to 26.
+       Outcome: OUTCOME_R7
+   * - R8
+     - A beat tag assigned in the top had no port into the front end.
+     - moderate
+     - The front end numbers beats by its own write pointer.
+     - Bench conflict runs check order against the model. Outcome: OUTCOME_R8
+   * - R9
+     - The partition budget split used the whole period and left nothing for
+       uncertainty, setup, skew and OCV.
+     - moderate
+     - 215 ps set aside, then 180 ps launch, 370 ps top wire, 180 ps capture.
+     - Partition SDC port budgets; the flat timing script (not yet run).
+       Outcome: OUTCOME_R9
+   * - R10
+     - The front end was sized at 0.14 um2 a cell, though it is mostly flops.
+     - moderate
+     - Sized from its flop count, 176 x 99 um; lanes moved east.
+     - First synthesis flop count and placed utilization. Outcome: OUTCOME_R10
+   * - S1
+     - In load mode a COMMIT or READ sent right after entering could reach a
+       macro while lookups were still draining, since the next command can
+       arrive before the drain ends.
+     - serious
+     - COMMIT and READ are refused outside load mode and held until the
+       front end and lanes have drained.
+     - Bench run ``loadmode`` (commit and read at once after entering load
+       mode under conflict-heavy traffic). Outcome: OUTCOME_S1
+   * - S2
+     - The top's port delays had no stated clock reference; counted from the
+       ``clk`` pin, a tree near its insertion limit cannot pass, and the SoC
+       had no arrival figure to align its neighbours to.
+     - moderate
+     - Port delays count from the mean clock arrival at the port registers;
+       that arrival is handed to integration for each corner.
+     - Top SDC uses the mean arrival; the arrival figure comes with the
+       clock tree. Outcome: OUTCOME_S2
+   * - S3
+     - 32-bit class counters wrap in about one second at full rate, and no
+       simulation reaches the wrap.
+     - moderate
+     - 48-bit counters, captured whole by the snapshot and read as two words.
+     - Formal proof of the carry into the upper word. Outcome: OUTCOME_S3

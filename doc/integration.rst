@@ -1,0 +1,59 @@
+Integration notes
+=================
+
+The engine is delivered as one hard block, ``pcc_top``, with its two kinds of
+partition already placed inside it. This page lists what the SoC must provide
+around it. The ports, registers and reset rules are in the interface
+document.
+
+Placement and outline
+---------------------
+
+The block is a 3:2 rectangle of 390 x 260 um. Pixels enter on the west edge,
+results leave on the east edge, and APB, clocks, resets and scan sit on the
+south edge. The camera aggregator should adjoin the west edge, since the
+pixel ports allow 380 ps outside the block. The ejector controller may be
+across the die: the result ports allow 470 ps.
+
+The block holds a 78 x 78 um square (78 to 156 um across, 117 to 195 um up
+from its south-west corner) with no cells and no signal routing on M1 to M7.
+It is kept free for the SoC's thermal and process monitor, which the SoC
+places there and connects from M8 and above or from outside the block.
+
+Routing and power
+-----------------
+
+The block routes signals on M1 to M7 and uses M8 and M9 for power only. Its
+power grid ends in an M8 and M9 mesh, fed from the SoC's bumps, VDD and VSS
+each on a 50 um grid. The static drop inside the block is held to 2% at the
+top level and 1% inside each partition, with 3 mW assumed for each SRAM
+macro.
+
+Clocks and port timing
+----------------------
+
+``clk`` (943 ps) and ``pclk`` (10 ns) are asynchronous to each other. The
+block's port delays count from the mean clock arrival at its own port
+registers, not from the ``clk`` pin. The SoC must therefore clock the
+aggregator and the ejector controller so that their registers see ``clk`` at
+that arrival, which is handed off for the slow and fast corners with the
+block's timing views once its clock tree is built. Inside the block the
+insertion delay from the ``clk`` pin stays under 595 ps.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are asynchronous and synchronized inside the block.
+Each must be held low for at least 64 ``clk`` cycles and 8 ``pclk`` cycles,
+with both clocks running. After a core reset the engine is in load mode with
+undefined tables, and software must load the table and coefficients before
+it leaves load mode.
+
+Scan
+----
+
+Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]`` at 100 MHz with
+``scan_en`` high. Chains 0 to 7 pass through the lanes, 8 to 11 through the
+front end, 12 to 14 through the top's core-clock registers and 15 through
+its APB registers. Each chain lies in one clock domain. ``scan_en`` must be
+held low in functional mode.

@@ -1,0 +1,239 @@
+Pixel color classification engine: design plan
+===============================================
+
+The engine sits between the camera aggregator and the ejector controller of
+the sorter's vision SoC. Every cycle of the 1.06 GHz core clock it takes four
+calibrated pixels, looks each one up in a trained color table, scores it
+against the ellipsoid classes of its belt zone and returns a class and a
+confidence for it. It is built in ASAP7 as three levels: a top, one front-end
+partition and four identical lane partitions. What is seen at the ports and
+registers is specified in the interface document; this plan covers how the
+engine is built, sized, clocked and laid out.
+
+Levels
+------
+
+============  ================  ===============================================================
+Level         Instances         Contents
+============  ================  ===============================================================
+pcc_top       one               Stream ports, input skid, credit counter, output FIFO, APB
+                                slave and synchronizers, load engine, class counters, reset
+                                synchronizers
+pcc_frontend  ``u_frontend``    Quantizer, reorder buffer, lane request queues, bank arbiter,
+                                eight table banks, byte select and bank merge
+pcc_lane      ``u_lane0`` to    Coefficient read, Mahalanobis distance for ``CLASSES``
+              ``u_lane3``       ellipsoids, candidate minimum, merge with the table label
+============  ================  ===============================================================
+
+Lane ``n`` always takes pixel slot ``n`` of a beat. The lanes run in lockstep
+and never stall. The only place where the data rate changes is the front end,
+where a bank conflict holds a lane's request for a cycle. ``CLASSES`` is the
+sizing parameter of the lane (2 to 4); it is set from the first synthesis to
+the value whose lane comes nearest 24,000 cells.
+
+Data flow
+---------
+
+A beat is taken into the input skid on the west edge of the top. When the
+front end is ready, a credit is free and the core is not in load mode, the
+beat moves into the front end. The front end quantizes each pixel to five bits
+per channel, writes the beat into its reorder buffer and queues one table
+request per lane. Per bank, the arbiter grants one word per cycle, and every
+lane that asks for the granted word is served in the same cycle. Beside each
+bank the 128-bit word is cut to the byte that each granted lane needs, so only
+32 bits per bank cross the bank row. The bytes are merged per lane and written
+back into the reorder buffer, which retires a beat once all four of its labels
+are present. The four pixels then go east to the lanes, which read the
+coefficients of the pixel's zone, compute the squared distance to each class
+ellipsoid and merge the nearest containing class with the table label. The
+four results are written together into the 32-beat output FIFO on the east
+edge of the top.
+
+Pipeline and latency
+--------------------
+
+With no bank conflict and ``res_ready`` high, a beat takes 21 cycles from its
+``pix_valid`` handshake (cycle 0) to the first cycle in which ``res_valid``
+shows its results. The limit is 26 cycles, so five cycles are spare for
+repeater stages that layout may ask for. A stage added on a lane path goes
+into all four lane paths alike, because the top writes the four results into
+one FIFO entry.
+
+======  ==========  =======================================================================
+Cycle   Level       Stage
+======  ==========  =======================================================================
+1       top         Input skid register (west strip)
+2       front end   Input register, quantize, reorder buffer entry and lane queue entries
+3       front end   Bank grant from the queue heads, macro address and enable
+4       front end   Macro read, byte select beside each bank, registered
+5       front end   Bank merge per lane (8-bit AND-OR of the eight banks), registered
+6       front end   Label written into the reorder buffer
+7       front end   Retire, output register on the lane ports
+8-19    lane        Input register, coefficient read, difference, products, sums,
+                    squares, limit compare, candidate minimum and confidence, output
+20      top         Output FIFO write
+21      top         ``res_data`` register (east strip)
+======  ==========  =======================================================================
+
+The bank grant is the path that the plan's risk list names: it compares the
+four queue heads pairwise (3-bit bank and 8-bit word), picks a winner per bank
+under a rotating priority and drives the macro address within the same cycle.
+If it cannot reach the macro pins at SS, the grant is registered beside each
+bank and the latency becomes 22 cycles.
+
+Flow control and buffer depths
+------------------------------
+
+Every beat that the top moves into the front end holds a credit until it
+leaves on ``res_*``, so nothing after the front end ever needs backpressure.
+A credit is taken in cycle 1 and comes back when the beat leaves in cycle 21,
+plus up to two cycles for the pop to reach the credit counter across the die.
+At one beat per cycle about 23 credits are in use, so the 32-beat FIFO keeps
+the stream at full rate with room for a few repeater stages.
+
+The front end's ready is a register. When it falls, three beats can still be
+on their way: the one in its input register, the one taken on the last ready
+cycle and the one taken on this one. Ready is therefore asserted only while at
+least three reorder buffer entries are free, counting the beat in the input
+register as taken (review finding R1). The reorder buffer holds 16 beats: six
+are in use at full rate without conflicts, and the rest absorb bursts of
+conflicts. Four pixels that need four words of one bank take four cycles, so a
+sustained stream of such beats runs at a quarter of the rate with the buffer
+full, which the R1 test holds.
+
+On the testbench's product-image workload the engine must reach at least 3.8
+pixels per cycle, which carries eight 8,192-pixel cameras at a 60 kHz line
+rate (3.93 G pixels per second against 4.24 G at four pixels per cycle).
+
+Clocks, modes and resets
+------------------------
+
+======  ========  ==============  ============  ==========================================
+Clock   Port      Functional      Scan shift    Notes
+======  ========  ==============  ============  ==========================================
+core    ``clk``   943 ps          10 ns         Front end, lanes, most of the top
+APB     ``pclk``  10 ns           10 ns         APB slave and registers, asynchronous
+======  ========  ==============  ============  ==========================================
+
+Every register is a scan register, and every register bank with an enable
+sits behind a clock gate whose test enable is ``scan_en``. ASAP7's scan flops
+have no asynchronous reset, so every reset is synchronous, and the gate of
+every bank that holds reset state opens on its enable or on reset (review
+finding R5). ``rst_n`` and ``presetn`` each pass through their own two-stage
+synchronizer. The synchronized core reset reaches the partitions from a
+register in the top and is registered again at each partition's pin.
+
+All traffic between the clocks goes through two-stage synchronizers: the
+command request and acknowledge toggles, the load-mode and drained status
+levels, and each reset into the other domain. Command payloads are held
+stable while a request is pending and are taken under the synchronized
+toggle, so they cross without a synchronizer of their own.
+
+The reset lengths follow from what each reset must clear. A core reset must
+be seen by the APB side (up to three ``pclk`` cycles through its synchronizer)
+before the APB side clears its request and the core sees the cleared request
+(one more ``pclk`` cycle and three ``clk`` cycles), and the deepest pipeline
+clears in under ten ``clk`` cycles once the gates open. An APB reset must
+likewise reach the core's command receiver. Holding each reset for 8 ``pclk``
+cycles (80 ns) and 64 ``clk`` cycles (60 ns), whichever is longer, covers both
+with margin.
+
+Memories
+--------
+
+==========  ============================  =================  ============  ============
+Level       Instances                     Macro              Count         Size (um)
+==========  ============================  =================  ============  ============
+front end   ``u_bank0`` to ``u_bank7``    fakeram_256x128    8             16.72 x 84.0
+lane        ``u_coef0``, ``u_coef1``      fakeram7_64x256    2 per lane    33.25 x 46.8
+==========  ============================  =================  ============  ============
+
+Both macros have their pins on the left edge on M4 and only a typical timing
+view, so timing derates them by 10%. Each sits behind a wrapper module. The
+kit ships no model of the 64x256 macro, so the project has its own simulation
+model with the kit's pin names. Figures that rest on these views are
+estimates.
+
+Floorplan
+---------
+
+Utilization is standard-cell area over the core area left after the macros.
+The die is a 3:2 rectangle whose height is set by the front end, which must
+lie under the monitor keep-out, and the lanes stack in one column east of it.
+
+===============  =============  =============  =====================================
+Block            x (um)         y (um)         Notes
+===============  =============  =============  =====================================
+Die              0 to 390       0 to 260       3:2, 101,400 um2
+Keep-out         78 to 156      117 to 195     6% of the die, centered 30% and 60%
+Front end        12 to 188      6 to 105       176 x 99
+Lanes 0 to 3     200 to 370     2, 69, 136,    170 x 55 each, 12 um channels
+                                203
+West strip       0 to 12        beside front   Input skid and ``pix_ready``
+East strip       370 to 390     full height    Output FIFO, ``res_data``, counters
+North-west       0 to 182       117 to 260     APB slave, synchronizers, load engine
+===============  =============  =============  =====================================
+
+The keep-out is 6% of 101,400 um2, 6,084 um2, a square of 78 um centered at
+(117, 156). It holds no cells and no signal routing on M1 to M7.
+
+Inside the front end the eight banks stand in one row, in back-to-back pairs
+with their pins facing the gaps that hold each bank's registers. Over the
+banks only M5 (vertical) is free, so every east-west wire passes the band
+beside the row. The byte select beside each bank keeps that cut near 270
+wires instead of about 750 (review finding R2).
+
+Pins enter the front end on its west edge and leave its east edge towards the
+lanes (lanes 2 and 3 by the channel at its north-east corner). Each lane sends
+its result straight east into the east strip. At the top, pixels enter on the
+west edge, results leave on the east, and APB, clock and scan sit on the
+south.
+
+Clock tree
+----------
+
+Partitions route on M1 to M5. The top routes up to M7, and M8 and M9 carry
+only power. The core clock is distributed by an H-tree on M6 and M7 from the
+``clk`` pin on the south edge to six taps: each partition's clock pin, placed
+in the middle of a long edge, and the root of the top's own tree. Its branches
+are matched in buffer stages and wire length and go round the keep-out. The
+arrivals at the six taps must lie within 15 ps of each other at SS. Each
+partition builds its own tree to one shared insertion target, so that the
+total insertion stays under 595 ps and the skew across both levels under
+100 ps.
+
+Power
+-----
+
+Each partition has M1 and M2 rails and M5 straps, and its power pins are the
+M5 straps. The top has an M8 and M9 mesh with via stacks down to the
+partitions' straps and its own rails. The SoC's bump array is modelled as one
+feed point per bump on M9, VDD and VSS bumps each on a 50 um grid. The 3%
+static drop is shared out as 2% for the top and 1% inside each partition, with
+3 mW assumed for each SRAM macro.
+
+Timing budgets
+--------------
+
+Every path across a partition boundary runs from a register beside one pin to
+a register beside the other. Of the 943 ps period we first set aside 215 ps:
+30 ps of setup uncertainty, 40 ps for the capturing flop's setup and 145 ps
+for skew and OCV between the two partitions' trees. Of the remaining 730 ps,
+the launching partition takes 180 ps, the top's wire 370 ps and the capturing
+partition 180 ps. These become the partitions' port budgets, counted from the
+mean clock arrival at the port registers (review finding R9). Hold between
+partitions is closed flat at FF with the same OCV and uncertainty.
+
+The top's own port delays (380 ps on pixels, 470 ps on results, 4 ns on APB)
+count from the mean clock arrival at the top's port registers too. The SoC
+must clock the aggregator and the ejector controller to match that arrival,
+which the integration notes give for each corner.
+
+Sizes
+-----
+
+The plan sized the levels at 0.14 um2 per cell: 24,000 cells per lane, 20,000
+for the front end (mostly registers: about 3,300 flops, 2,500 of them in the
+reorder buffer) and 10,000 for the top's own logic. The figures of the first
+synthesis and the partition outlines derived from them are recorded in the
+run table.
