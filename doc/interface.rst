@@ -108,7 +108,7 @@ Bits       Name      Meaning
 Classification
 --------------
 
-Each lane scores its pixel against ``CLASSES`` ellipsoids (3 in this design)
+Each lane scores its pixel against ``CLASSES`` ellipsoids (4 in this design)
 and merges the result with the table cell. All arithmetic is on integers and
 is exact.
 
@@ -380,6 +380,6 @@ Port             Dir    Width  Function
 
 A partition ignores commits and reads whose target is not its own, and stages
 slices at any time (the front end keeps slices 0 to 3). A read answers with
-``ld_rvalid`` exactly once, a fixed number of cycles after the operation. The
+``ld_rvalid`` exactly once, four cycles after the operation at the pin. The
 top issues a commit or read only in load mode after the partitions have
 drained, so a load operation never meets a lookup.

@@ -1,0 +1,89 @@
+// Output FIFO of result beats with the registered res_valid and res_data. The
+// four lanes' results of one beat are written as one entry, and the head entry
+// moves into the output register whenever it is empty or being taken. Every
+// beat that leaves returns one credit to the input side, a cycle later.
+module pcc_top_output #(
+  parameter int DEPTH = 32
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        write,
+  input  logic [31:0] write_data,
+  output logic        res_valid,
+  output logic [31:0] res_data,
+  input  logic        res_ready,
+  output logic        credit_return
+);
+
+  localparam int POINTER_BITS = $clog2(DEPTH);
+
+  logic [31:0]           entries [DEPTH];
+  logic [POINTER_BITS:0] write_pointer;
+  logic [POINTER_BITS:0] read_pointer;
+  logic                  empty;
+  logic                  full;
+  logic                  load;
+  logic                  leave;
+
+  assign empty = write_pointer == read_pointer;
+  assign full = write_pointer == {~read_pointer[POINTER_BITS], read_pointer[POINTER_BITS-1:0]};
+  assign load = ~empty & (~res_valid | res_ready);
+  assign leave = res_valid & res_ready;
+
+  // pointers and flags
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      res_valid <= 1'b0;
+      credit_return <= 1'b0;
+    end else begin
+      write_pointer <= write_pointer + (POINTER_BITS + 1)'(write);
+      read_pointer <= read_pointer + (POINTER_BITS + 1)'(load);
+      res_valid <= load | (res_valid & ~res_ready);
+      credit_return <= leave;
+    end
+  end
+
+  // storage
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic        entry_clk;
+    logic [31:0] entry_data;
+
+    pcc_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (write && write_pointer[POINTER_BITS-1:0] == POINTER_BITS'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data <= write_data;
+    end
+
+    assign entries[entry] = entry_data;
+  end
+
+  // output register
+  logic output_clk;
+
+  pcc_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    if (!rst_n) begin
+      res_data <= '0;
+    end else begin
+      res_data <= entries[read_pointer[POINTER_BITS-1:0]];
+    end
+  end
+
+  // checks
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write & full));
+
+endmodule
