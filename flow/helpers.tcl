@@ -1,0 +1,95 @@
+# Small helpers shared by the stages
+
+proc find_macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  if {$found eq {}} {
+    error "no instance of $master_name in the netlist"
+  }
+  return $found
+}
+
+# Instances in name order, bank10 after bank9
+proc sort_by_name {insts} {
+  set pairs {}
+  foreach inst $insts {
+    lappend pairs [list [$inst getName] $inst]
+  }
+  set sorted {}
+  foreach pair [lsort -dictionary -index 0 $pairs] {
+    lappend sorted [lindex $pair 1]
+  }
+  return $sorted
+}
+
+proc macro_size {inst} {
+  set master [$inst getMaster]
+  return [list [expr {[$master getWidth] / 1000.0}] [expr {[$master getHeight] / 1000.0}]]
+}
+
+# Macro pins are on M4, whose tracks lie at 12 nm plus a multiple of 48 nm.
+# The origin is kept on a multiple of 48 nm, which puts every pin of the
+# fakeram views on a track, and moved inwards if rounding left the core.
+proc place_snapped {inst x y orient} {
+  set pitch 0.048
+  set core [ord::get_db_core]
+  lassign [macro_size $inst] width height
+  set y [expr {round($y / $pitch) * $pitch}]
+  if {$y < [$core yMin] / 1000.0} {
+    set y [expr {$y + $pitch}]
+  }
+  if {$y + $height > [$core yMax] / 1000.0} {
+    set y [expr {$y - $pitch}]
+  }
+  set x [expr {round($x * 1000.0) / 1000.0}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+}
+
+# Cells from a synchronizer's first stage to its second: the inverters and
+# buffers between them, then the second stage, or nothing if none is found
+proc synchronizer_path {flop} {
+  set passed {}
+  set nets [list [[$flop findITerm QN] getNet]]
+  for {set level 0} {$level < 16 && $nets ne {}} {incr level} {
+    set following {}
+    foreach net $nets {
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$load getMTerm] getName]
+        if {$pin eq "D" && [string match SDFH* $master]} {
+          return [concat $passed [list $inst]]
+        }
+        if {$pin eq "A" && [regexp {^(INV|BUF|HB)} $master]} {
+          lappend passed $inst
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend following $output
+          }
+        }
+      }
+    }
+    set nets $following
+  }
+  return {}
+}
+
+proc names_of_ports {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports -quiet $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  return $names
+}
+
+proc write_stage {results stage} {
+  write_db $results/$stage.odb
+  write_def $results/$stage.def
+}

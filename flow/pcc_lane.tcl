@@ -1,0 +1,70 @@
+# pcc_lane layout settings
+
+set macro_masters {fakeram7_64x256}
+set block_lefs {}
+set block_libs {}
+
+# Outline. The height is fixed by the stack of four lanes at the top. The
+# first synthesis gives 2,930 um2 of cells once the flops are scan flops,
+# which at 54 % need 5,430 um2 beside the 3,112 um2 of the two macros. On a
+# core 53.7 um tall that is 159 um, so the lane is 160 um wide.
+set die_width 160.0
+set die_height 55.0
+set core_margin 0.54
+set utilization_target 54.0
+
+# Routing
+set signal_layers M2-M5
+set clock_layers M4-M5
+set top_routing_layer M5
+
+# Macros, both flush with the north edge of the core. Coefficient macro 0
+# stands near the west end mirrored, so that its pins face east into the
+# logic, and macro 1 at the east end as drawn, pins facing west. The slots
+# of macro 0 are scored in the west half and those of macro 1 in the east
+# half, next to the minimum search and the result register. The west column
+# holds the port registers of the 120 or so west pins, which do not fit in
+# the band under the macros.
+set macro_halo 1.0
+set west_column 15.0
+
+proc place_level_macros {} {
+  set macros [sort_by_name [find_macros_of fakeram7_64x256]]
+  set core [ord::get_db_core]
+  set top [expr {[$core yMax] / 1000.0}]
+  set west [expr {[$core xMin] / 1000.0}]
+  set east [expr {[$core xMax] / 1000.0}]
+  lassign [macro_size [lindex $macros 0]] width height
+  place_snapped [lindex $macros 0] [expr {$west + $::west_column}] [expr {$top - $height}] MY
+  place_snapped [lindex $macros 1] [expr {$east - $width}] [expr {$top - $height}] R0
+}
+
+# Taps and power
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25.0
+set power_grid pdn_block.tcl
+
+# Pins. The macros leave a band of about 6 um along the south edge, and the
+# east pins must land in it. The clock pin is the H-tree's tap.
+set horizontal_pin_layer M4
+set vertical_pin_layer M5
+set pin_sides {
+  west  {rst_n pix_valid pix_data* ld_valid ld_op* ld_sel* ld_addr* ld_slice* ld_data* ld_rvalid ld_rdata*}
+  east  {res_valid res_data*}
+  south {clk scan_en scan_in* scan_out*}
+}
+set pin_ranges {
+  {{res_*} right 0.6 6.0}
+}
+set clock_pin {clk south 80.0}
+
+# Placement
+set place_density 0.65
+set congestion_report 0
+
+# Scan chains as {port index, clock}
+set scan_chains {
+  {0 clk}
+  {1 clk}
+}
+set sync_first_stage {*sync_stage1*}

@@ -1,0 +1,111 @@
+# pcc_top layout settings
+
+set macro_masters {}
+set block_lefs [list build/layout/pcc_lane/pcc_lane.lef build/layout/pcc_frontend/pcc_frontend.lef]
+set block_libs [list build/layout/pcc_lane/pcc_lane_CORNER.lib build/layout/pcc_frontend/pcc_frontend_CORNER.lib]
+
+# Outline, 3:2. The front end must lie under the monitor keep-out, which
+# sets the height, and the lanes stack east of it with 12 um channels.
+set die_width 390.0
+set die_height 260.0
+set core_margin 0.54
+
+# Routing. M8 and M9 carry only power.
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_routing_layer M7
+
+# Monitor keep-out: 6 % of the die, a square of 78 um centred 30 % across
+# and 60 % up. No cells and no signal wires on M1 to M7.
+set keepout {78.0 117.0 156.0 195.0}
+set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
+
+# Partitions. The front end spans x 12 to 172, and a 12 um channel puts
+# the lane column at 184 to 344. The lanes are 55 um tall with 12 um
+# channels. The west strip beside the front end holds the input skid, and
+# the east strip from 344 the output FIFO and the counters.
+set macro_halo 1.0
+set frontend_origin {12.0 6.0}
+set lane_column 184.0
+set lane_rows {2.0 69.0 136.0 203.0}
+
+proc place_level_macros {} {
+  set frontend [find_macros_of pcc_frontend]
+  place_macro -macro_name [$frontend getName] -location $::frontend_origin -orientation R0 -exact
+  $frontend setPlacementStatus FIRM
+  foreach lane [sort_by_name [find_macros_of pcc_lane]] y $::lane_rows {
+    place_macro -macro_name [$lane getName] -location [list $::lane_column $y] -orientation R0 -exact
+    $lane setPlacementStatus FIRM
+  }
+}
+
+# The keep-out takes a placement blockage, obstructions on the routing
+# layers, and no rows, so that neither taps nor rails reach into it
+proc add_level_blockages {} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  lassign $::keepout left bottom right top
+  create_blockage -region $::keepout
+  foreach name $::keepout_layers {
+    odb::dbObstruction_create $block [$tech findLayer $name] \
+      [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom] \
+      [ord::microns_to_dbu $right] [ord::microns_to_dbu $top]
+  }
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= [ord::microns_to_dbu $bottom] || [$box yMin] >= [ord::microns_to_dbu $top]} {
+      continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set y [$box yMin]
+    set x_start [$box xMin]
+    set x_end [$box xMax]
+    odb::dbRow_destroy $row
+    set west_sites [expr {([ord::microns_to_dbu $left] - $x_start) / $site_width}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $x_start $y $orient HORIZONTAL $west_sites $site_width
+    }
+    set east_start [expr {$x_start + (([ord::microns_to_dbu $right] - $x_start + $site_width - 1) / $site_width) * $site_width}]
+    set east_sites [expr {($x_end - $east_start) / $site_width}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_start $y $orient HORIZONTAL $east_sites $site_width
+    }
+  }
+}
+
+# Taps and power
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25.0
+set power_grid pdn_top.tcl
+
+# Pins. Pixels enter on the west edge beside the front end, results leave
+# on the east edge, and APB, clocks, resets and scan are on the south edge.
+# The clock pin sits in the middle, where the H-tree starts.
+set pin_sides {
+  west  {pix_valid pix_data* pix_ready}
+  east  {res_valid res_data* res_ready}
+  south {clk rst_n pclk presetn apb_* scan_en scan_in* scan_out*}
+}
+set pin_ranges {
+  {{pix_*} left 6.0 105.0}
+}
+set horizontal_pin_layer M4
+set vertical_pin_layer M5
+set clock_pin {clk south 195.0}
+
+# Placement
+set place_density 0.55
+set congestion_report 0
+
+# Scan chains of the top's own registers as {port index, clock}. Chains 0
+# to 11 run through the partitions and are wired in the netlist.
+set scan_chains {
+  {12 clk}
+  {13 clk}
+  {14 clk}
+  {15 pclk}
+}
+set sync_first_stage {*sync_stage1*}

@@ -1,0 +1,259 @@
+# Stitch the scan flops into chains by location, after global placement.
+# Each clock domain gets the chains that the settings give it, of equal
+# length within two flops. The first stage of a synchronizer always goes
+# straight ahead of its second stage, so it never ends a chain and its
+# output reaches no other flop.
+
+set block [ord::get_db_block]
+
+# Clock port behind a pin, through clock gates, buffers and inverters
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set next [$inst findITerm CLK]
+    if {$next eq "NULL"} {
+      set next [$inst findITerm A]
+    }
+    if {$next eq "NULL"} {
+      return {}
+    }
+    set net [$next getNet]
+  }
+  return {}
+}
+
+proc flop_center {flop} {
+  set box [$flop getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Flops by domain
+set domains {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [clock_source [$inst findITerm CLK]]
+  if {$clock eq {}} {
+    error "scan stitch: no clock port found behind [$inst getName]"
+  }
+  dict lappend domains $clock $inst
+}
+
+# Chains per domain from the settings
+set chains_of {}
+foreach chain $scan_chains {
+  lassign $chain index clock
+  dict lappend chains_of $clock $index
+}
+foreach clock [dict keys $domains] {
+  if {![dict exists $chains_of $clock]} {
+    error "scan stitch: flops on $clock but no chain for it"
+  }
+}
+
+# Scan-in net of a chain, made if the port drives nothing yet
+proc scan_in_net {block index} {
+  set bterm [$block findBTerm "scan_in\[$index\]"]
+  if {$bterm eq "NULL"} {
+    error "scan stitch: no port scan_in\[$index\]"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$index\]"]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# The scan-out port leaves its constant for the last flop's output. The
+# constant's tie cell and port buffer then drive nothing and are removed.
+proc connect_scan_out {block index net} {
+  set bterm [$block findBTerm "scan_out\[$index\]"]
+  if {$bterm eq "NULL"} {
+    error "scan stitch: no port scan_out\[$index\]"
+  }
+  set old [$bterm getNet]
+  if {$old ne "NULL"} {
+    $bterm disconnect
+    remove_unloaded $old
+  }
+  $bterm connect $net
+}
+
+proc remove_unloaded {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^(TIE|BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      return
+    }
+    set input [$driver findITerm A]
+    set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+# Nearest track of the pin layer on the south edge that keeps two tracks
+# clear of every other pin there
+proc free_south_track {block port x} {
+  global vertical_pin_layer
+  set layer [[[ord::get_db] getTech] findLayer $vertical_pin_layer]
+  set tracks [[$block findTrackGrid $layer] getGridX]
+  set origin [lindex $tracks 0]
+  set pitch [expr {[lindex $tracks 1] - $origin}]
+  set taken {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getName] eq $port} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box yMin] <= 0} {
+          lappend taken [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+      }
+    }
+  }
+  set start [expr {round(double($x - $origin) / $pitch)}]
+  set die [$block getDieArea]
+  for {set step 0} {$step < 1000} {incr step} {
+    foreach candidate [list [expr {$start + $step}] [expr {$start - $step}]] {
+      set position [expr {$origin + $candidate * $pitch}]
+      if {$position < [$die xMin] + $pitch || $position > [$die xMax] - $pitch} {
+        continue
+      }
+      set clear 1
+      foreach other $taken {
+        if {abs($other - $position) < 2 * $pitch} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        return $position
+      }
+    }
+  }
+  error "scan stitch: no free track on the south edge for $port"
+}
+
+dict for {clock flops} $domains {
+  # Synchronizer stages travel as pairs
+  set paired {}
+  set units {}
+  foreach flop $flops {
+    if {[string match $sync_first_stage [$flop getName]]} {
+      set second [lindex [synchronizer_path $flop] end]
+      if {$second eq {}} {
+        error "scan stitch: no second stage found for [$flop getName]"
+      }
+      dict set paired [$second getName] 1
+      lappend units [list $flop $second]
+    }
+  }
+  foreach flop $flops {
+    if {![string match $sync_first_stage [$flop getName]] && ![dict exists $paired [$flop getName]]} {
+      lappend units [list $flop]
+    }
+  }
+
+  # Vertical strips by x, one a chain
+  set keyed {}
+  foreach unit $units {
+    lassign [flop_center [lindex $unit 0]] x y
+    lappend keyed [list $x $y $unit]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+  set indices [dict get $chains_of $clock]
+  set count [llength $indices]
+  set total [llength $flops]
+  set chain 0
+  set taken 0
+  set strips [lrepeat $count {}]
+  foreach item $keyed {
+    set size [llength [lindex $item 2]]
+    if {$chain < $count - 1 && $taken + $size > ($chain + 1) * $total / double($count) + 0.5} {
+      incr chain
+    }
+    lset strips $chain [concat [lindex $strips $chain] [list $item]]
+    incr taken $size
+  }
+
+  # Each strip is walked up its west half and down its east half, so both
+  # ends of a chain lie at the south edge next to the scan pins
+  set band 5000
+  foreach index $indices strip $strips {
+    set strip [lsort -integer -index 0 $strip]
+    set half [expr {([llength $strip] + 1) / 2}]
+    set order {}
+    foreach part [list [lrange $strip 0 [expr {$half - 1}]] [lrange $strip $half end]] direction {up down} {
+      set rows {}
+      foreach item $part {
+        dict lappend rows [expr {[lindex $item 1] / $band}] $item
+      }
+      set row_keys [lsort -integer [dict keys $rows]]
+      if {$direction eq "down"} {
+        set row_keys [lreverse $row_keys]
+      }
+      set turn 0
+      foreach row $row_keys {
+        set items [lsort -integer -index 0 [dict get $rows $row]]
+        if {$turn % 2} {
+          set items [lreverse $items]
+        }
+        incr turn
+        foreach item $items {
+          lappend order {*}[lindex $item 2]
+        }
+      }
+    }
+    if {$order eq {}} {
+      error "scan stitch: chain $index on $clock is empty"
+    }
+
+    set previous [scan_in_net $block $index]
+    foreach flop $order {
+      set scan_input [$flop findITerm SI]
+      $scan_input disconnect
+      $scan_input connect $previous
+      set output [$flop findITerm QN]
+      if {[$output getNet] eq "NULL"} {
+        $output connect [odb::dbNet_create $block "[$flop getName]_scan"]
+      }
+      set previous [$output getNet]
+    }
+    connect_scan_out $block $index $previous
+
+    # The scan pins move to the south edge below the chain's ends
+    foreach port [list "scan_in\[$index\]" "scan_out\[$index\]"] flop [list [lindex $order 0] [lindex $order end]] {
+      set x [free_south_track $block $port [lindex [flop_center $flop] 0]]
+      place_pin -pin_name $port -layer $vertical_pin_layer -location [list [expr {$x / 1000.0}] 0.0] -force_to_die_boundary
+    }
+    puts "scan stitch: chain $index on $clock, [llength $order] flops"
+  }
+}

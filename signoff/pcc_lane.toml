@@ -1,0 +1,49 @@
+include = "signoff/pcc_lane.limits.toml"
+design = "designs/pcc_lane.json"
+
+[files]
+synth = "build/synth/lane/pcc_lane.v"
+def = "build/layout/pcc_lane/final.def"
+gds = "build/layout/pcc_lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pcc_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pcc_lane_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+# Port budgets of the partition, from the plan's split of the period
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0.0, 75.0]
+output_pct = [0.0, 75.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.695]
+output_ns = [0.0, 0.735]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and their chains stitched in layout, and scan_out is tied low in the RTL"
