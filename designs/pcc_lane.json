@@ -1,0 +1,73 @@
+{
+  "top": "pcc_lane",
+  "files": [
+    "rtl/common/pcc_clock_gate.sv",
+    "rtl/common/pcc_coef_ram.sv",
+    "rtl/lane/pcc_lane_distance.sv",
+    "rtl/lane/pcc_lane_load.sv",
+    "rtl/lane/pcc_lane_select.sv",
+    "rtl/lane/pcc_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "pcc_tb",
+    "files": [
+      "rtl/common/pcc_sync.sv",
+      "rtl/common/pcc_table_bank.sv",
+      "rtl/frontend/pcc_fe_arbiter.sv",
+      "rtl/frontend/pcc_fe_byte_select.sv",
+      "rtl/frontend/pcc_fe_lane_buffer.sv",
+      "rtl/frontend/pcc_frontend.sv",
+      "rtl/top/pcc_top_apb.sv",
+      "rtl/top/pcc_top_command.sv",
+      "rtl/top/pcc_top_counters.sv",
+      "rtl/top/pcc_top_input.sv",
+      "rtl/top/pcc_top_output.sv",
+      "rtl/top/pcc_top.sv",
+      "tb/pcc_model_pkg.sv",
+      "tb/pcc_scene_pkg.sv",
+      "tb/pcc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload +seed=1"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/pcc_model_pkg.sv",
+  "macros": [
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/pcc_lane_func.sdc",
+      "constraints/pcc_lane_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,94 @@
+{
+  "top": "pcc_top",
+  "files": [
+    "rtl/common/pcc_sync.sv",
+    "rtl/common/pcc_clock_gate.sv",
+    "rtl/common/pcc_table_bank.sv",
+    "rtl/common/pcc_coef_ram.sv",
+    "rtl/frontend/pcc_fe_arbiter.sv",
+    "rtl/frontend/pcc_fe_byte_select.sv",
+    "rtl/frontend/pcc_fe_lane_buffer.sv",
+    "rtl/frontend/pcc_frontend.sv",
+    "rtl/lane/pcc_lane_distance.sv",
+    "rtl/lane/pcc_lane_load.sv",
+    "rtl/lane/pcc_lane_select.sv",
+    "rtl/lane/pcc_lane.sv",
+    "rtl/top/pcc_top_apb.sv",
+    "rtl/top/pcc_top_command.sv",
+    "rtl/top/pcc_top_counters.sv",
+    "rtl/top/pcc_top_input.sv",
+    "rtl/top/pcc_top_output.sv",
+    "rtl/top/pcc_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "pcc_tb",
+    "files": [
+      "tb/pcc_model_pkg.sv",
+      "tb/pcc_scene_pkg.sv",
+      "tb/pcc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=selftest +seed=1",
+      "+test=workload +seed=1",
+      "+test=latency +seed=1",
+      "+test=conflict +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=registers +seed=4",
+      "+test=load_drain +seed=5",
+      "+test=core_reset +seed=6",
+      "+test=apb_reset +seed=7",
+      "+test=both_resets +seed=8"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/pcc_model_pkg.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/pcc_top_func.sdc",
+      "constraints/pcc_top_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
