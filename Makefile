@@ -30,3 +30,8 @@ $(STAMP_DIR)/$(1).sha: FORCE
 endef
 
 include tools/tools.mk
+
+# Continuous integration, the README's test command
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -4,11 +4,12 @@ set flow_dir [file dirname [file normalize [info script]]]
 set design $::env(DESIGN)
 set results $::env(RESULTS)
 source $flow_dir/helpers.tcl
+source $flow_dir/checks.tcl
 source [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "$flow_dir/$design.tcl"}]
 source $flow_dir/views.tcl
 
 read_db $results/floorplan.odb
-read_sdc $::env(SDC)
+read_sdc_strictly $::env(SDC)
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -52,3 +53,9 @@ if {$congestion_report} {
 
 write_stage $results place
 write_verilog -remove_cells $tap_master $results/place.v
+
+# Stop on what the continuous-integration run must never let through
+check_constrained
+check_macros
+check_supplies
+report_layout_failures

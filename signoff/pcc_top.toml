@@ -19,13 +19,13 @@ sdc = ["constraints/pcc_top_shift.sdc"]
 name = "pcc_frontend"
 lef = "build/layout/pcc_frontend/pcc_frontend.lef"
 gds = "build/layout/pcc_frontend/final.gds"
-lib = { slow = "build/layout/pcc_frontend/pcc_frontend_slow.lib", typical = "build/layout/pcc_frontend/pcc_frontend_typical.lib", fast = "build/layout/pcc_frontend/pcc_frontend_fast.lib" }
+lib = { slow = "build/layout/pcc_frontend/pcc_frontend_SS.lib", typical = "build/layout/pcc_frontend/pcc_frontend_TT.lib", fast = "build/layout/pcc_frontend/pcc_frontend_FF.lib" }
 
 [[macro]]
 name = "pcc_lane"
 lef = "build/layout/pcc_lane/pcc_lane.lef"
 gds = "build/layout/pcc_lane/final.gds"
-lib = { slow = "build/layout/pcc_lane/pcc_lane_slow.lib", typical = "build/layout/pcc_lane/pcc_lane_typical.lib", fast = "build/layout/pcc_lane/pcc_lane_fast.lib" }
+lib = { slow = "build/layout/pcc_lane/pcc_lane_SS.lib", typical = "build/layout/pcc_lane/pcc_lane_TT.lib", fast = "build/layout/pcc_lane/pcc_lane_FF.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# Continuous-integration steps. Each step's log is in build/ci/STEP.log.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+passed=0
+failed=0
+failures=()
+
+record() {
+  local name=$1 status=$2 seconds=$3
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "pass  $name ($seconds s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name ($seconds s), last lines of build/ci/$name.log:"
+    tail -25 "build/ci/$name.log"
+  fi
+}
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  "$@" > "build/ci/$name.log" 2>&1
+  record "$name" $? $((SECONDS - start))
+}
+
+# The bench, its mutants and the lock run beside the flow
+bench_start=$SECONDS
+signoff run signoff/pcc_top.toml -j 6 --only lock,design,bench,mutants --out build/ci/signoff_top \
+  > build/ci/bench.log 2>&1 &
+bench_pid=$!
+
+step unit make unit
+step synthesis make synth
+step placement make place-pcc_frontend
+step layout-checks-bad make check-layout-bad
+step equivalence make equiv-frontend EQUIV_NETLIST_frontend=build/layout/pcc_frontend/place.v
+step floorplan-check make check-floorplan-pcc_frontend
+step floorplan-check-bad make check-floorplan-bad
+step early-frontend signoff run signoff/pcc_frontend.toml --early build/layout/pcc_frontend/place.def --out build/ci/early_frontend
+step early-lane signoff run signoff/pcc_lane.toml --early build/synth/lane/pcc_lane.v --out build/ci/early_lane
+step early-top signoff run signoff/pcc_top.toml --early build/synth/top/pcc_top.v --out build/ci/early_top
+
+wait $bench_pid
+record bench $? $((SECONDS - bench_start))
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
