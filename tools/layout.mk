@@ -100,3 +100,10 @@ check-floorplan-bad:
 	&& grep -q 'FAIL scan: chain 1 holds no flop' $(BUILD)/check_floorplan_bad.txt \
 	&& grep -q 'FAIL scan: 1 flops on no chain' $(BUILD)/check_floorplan_bad.txt \
 	&& echo "check-floorplan-bad: failed as it must"
+
+# The layout checks on a placed front end damaged in four ways must fail
+.PHONY: check-layout-bad
+check-layout-bad: $(LAYOUT_DIR)/pcc_frontend/place.odb
+	@RESULTS=$(LAYOUT_DIR)/pcc_frontend $(LAYPNR) tests/cases/layout_checks/damage.tcl \
+		> $(LAYOUT_DIR)/pcc_frontend/check_layout_bad.log 2>&1 || { tail -20 $(LAYOUT_DIR)/pcc_frontend/check_layout_bad.log; exit 1; }
+	@tail -1 $(LAYOUT_DIR)/pcc_frontend/check_layout_bad.log

@@ -1,0 +1,48 @@
+# Simulation of the top-level testbench: every run in the simulator (sim) or in
+# Verilator (sim-verilator), each run's log under build/tb/.
+
+SIM_BUILD   ?= build/tb
+SIM_THREADS ?= 4
+SIM_PERIOD  ?= 0.943
+
+SIM_RTL   = $(wildcard rtl/common/*.sv) $(wildcard rtl/frontend/*.sv) \
+            $(wildcard rtl/lane/*.sv) $(wildcard rtl/top/*.sv)
+SIM_MODELS = $(wildcard tb/models/*.sv)
+SIM_BENCH = tb/pcc_model_pkg.sv tb/pcc_scene_pkg.sv tb/pcc_tb.sv
+SIM_FILES = $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH)
+
+# run:seed, the same runs as the design's bench
+SIM_RUNS = selftest:1 workload:1 latency:1 conflict:2 backpressure:3 registers:4 \
+           load_drain:5 core_reset:6 apb_reset:7 both_resets:8
+
+# A run passes when its last line, ahead of Verilator's own closing report
+# (lines that start with "- "), is BENCH PASS and no error was reported.
+sim_judge = grep -v -e '^- ' -e '^[[:space:]]*$$' $(1) | tail -n 1 | grep -qx 'BENCH PASS' \
+            && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion' $(1)
+
+.PHONY: sim sim-verilator
+
+# Verilator
+$(SIM_BUILD)/verilator/Vpcc_tb: $(SIM_FILES)
+	@mkdir -p $(SIM_BUILD)/verilator
+	TMPDIR=/tmp verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module pcc_tb -j $(SIM_THREADS) -Mdir $(SIM_BUILD)/verilator \
+	  $(SIM_FILES) > $(SIM_BUILD)/verilator/build.log 2>&1
+
+sim-verilator: $(SIM_BUILD)/verilator/Vpcc_tb
+	@status=0; for entry in $(SIM_RUNS); do \
+	  run=$${entry%%:*}; seed=$${entry##*:}; log=$(SIM_BUILD)/verilator/$$run.log; \
+	  $(SIM_BUILD)/verilator/Vpcc_tb +test=$$run +seed=$$seed +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	  if $(call sim_judge,$$log); then echo "PASS $$run"; else echo "FAIL $$run ($$log)"; status=1; fi; \
+	done; exit $$status
+
+# Four-state simulator
+sim:
+	@mkdir -p $(SIM_BUILD)/sim
+	@status=0; for entry in $(SIM_RUNS); do \
+	  run=$${entry%%:*}; seed=$${entry##*:}; log=$(SIM_BUILD)/sim/$$run.log; \
+	  TMPDIR=/tmp poppy sim --threads $(SIM_THREADS) --cache $(SIM_BUILD)/sim/cache --timescale 1ns/1ps \
+	    --top pcc_tb $(SIM_FILES) \
+	    +test=$$run +seed=$$seed +period_ns=$(SIM_PERIOD) > $$log 2>&1 \
+	    && $(call sim_judge,$$log) && echo "PASS $$run" || { echo "FAIL $$run ($$log)"; status=1; }; \
+	done; exit $$status
