@@ -73,7 +73,9 @@
   "model": "tb/pcc_model_pkg.sv",
   "macros": [
     "fakeram_256x128",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "pcc_frontend",
+    "pcc_lane"
   ],
   "platform": "asap7",
   "flow": {
