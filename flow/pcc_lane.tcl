@@ -60,7 +60,7 @@ set clock_pin {clk south 80.0}
 
 # Placement
 set place_density 0.65
-set congestion_report 0
+set congestion_report 1
 
 # Scan chains as {port index, clock}
 set scan_chains {

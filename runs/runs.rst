@@ -1,0 +1,90 @@
+Runs
+====
+
+Each row is one run of the flow from a clean build folder, named by the
+commit whose files it used. Slack is at SS in functional mode, with 5% OCV
+and 30 ps of setup uncertainty, on estimated parasitics before the clock
+tree (ideal clocks). Hold at placement has no clock tree and no hold repair
+yet, so it is shown but not judged. Overflow is the global router's total
+congestion after its first pass. Area is the standard-cell area without the
+macros. Figures that rest on the SRAMs' typical-only views are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - 1
+     - 5bffb01
+     - front end
+     - synthesis
+     - +4.6
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 1,875
+   * - 1
+     - 5bffb01
+     - lane
+     - synthesis
+     - +1.7
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 2,675
+   * - 1
+     - 5bffb01
+     - top
+     - synthesis
+     - +1.1
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 1,500
+   * - 2
+     - 5bffb01
+     - front end, 160 x 99 um
+     - global placement, first global route
+     - +50.7
+     - 0
+     - -11.4
+     - 49,322
+     - not run
+     - 2,395
+   * - 2
+     - 5bffb01
+     - lane, 160 x 55 um
+     - global placement, first global route
+     - +28.5
+     - 0
+     - -10.7
+     - 5,019
+     - not run
+     - 3,023
+   * - 2
+     - 5bffb01
+     - top, 390 x 260 um
+     - global placement, first global route
+     - +73.5
+     - 0
+     - -10.0
+     - 0
+     - not run
+     - 2,223
+
+Records of the runs that decided something:
+
+- First synthesis: cell counts, ``CLASSES`` and the partition sizes.
+- First placement: placed timing of every level and the front end's
+  congestion (review finding R2).
