@@ -26,7 +26,7 @@ it stands in the commit named in the README's status table.
      - Ready only while three entries are free, counting the beat in the input
        register. An assertion fires on a write to a live entry.
      - Bench run ``conflict`` (sustained one-bank, four-word beats against the
-       model). Outcome: OUTCOME_R1
+       model). Outcome: passes at commit 4356d65. A planted ready threshold of 14 entries made the assertion fire and lose 13 beats, in a unit run of the front end outside the repository.
    * - R2
      - Sending full 128-bit words to a central bank select puts about 750
        wires through the 15 um band beside the bank row, against at most 728
@@ -35,7 +35,7 @@ it stands in the commit named in the README's status table.
      - Byte select beside each bank; the bank merge per lane is an 8-bit
        AND-OR along the row, about 270 wires.
      - Front-end placement and global route, congestion map and overflow in
-       the run records. Outcome: OUTCOME_R2
+       the run records. Outcome: open. The first global route overflows by 49,322, but the congestion sits in the gaps between the banks' facing pin fields, not in the east-west band.
    * - R3
      - Entering load mode waited for the output FIFO to drain, so
        ``res_ready`` held low stalled the APB transfer without bound, and an
@@ -44,7 +44,7 @@ it stands in the commit named in the README's status table.
      - Load mode stops the skid and drains only the front end and lanes; the
        mode command is acknowledged at once; the core takes the payload at
        the request; the handshake carries a sequence bit.
-     - Bench runs ``loadmode`` and ``reset_apb``. Outcome: OUTCOME_R3
+     - Bench runs ``load_drain`` and ``apb_reset``. Outcome: both pass at commit 4356d65.
    * - R4
      - A core reset during a pending command kept PREADY low through the
        reset and ran a stale command after it; a reset between acknowledge
@@ -54,7 +54,7 @@ it stands in the commit named in the README's status table.
      - Core reset state synchronized into the APB domain with a sticky flag;
        commands end with PSLVERR while the core is in reset or the flag is
        set; the core leaves reset in load mode with ``pix_ready`` low.
-     - Bench run ``reset_core``. Outcome: OUTCOME_R4
+     - Bench run ``core_reset``. Outcome: passes at commit 4356d65, with the reset swept over 110 cycle offsets of a commit.
    * - R5
      - Clock-gated banks with a synchronous reset got no edge while their
        enable was low, so after a core reset with ``res_ready`` low the FIFO
@@ -62,8 +62,8 @@ it stands in the commit named in the README's status table.
      - serious
      - The gate of every bank that holds reset state opens on its enable or
        on reset.
-     - Bench run ``reset_core`` (FIFO partly full, ``res_ready`` low,
-       counters read zero). Outcome: OUTCOME_R5
+     - Bench run ``core_reset`` (FIFO partly full, ``res_ready`` low,
+       counters read zero). Outcome: passes at commit 4356d65.
    * - R6
      - The nearest-ellipsoid rule was undefined when limits differ: a pixel
        outside the nearest class's tight limit but inside a farther class's
@@ -73,30 +73,30 @@ it stands in the commit named in the README's status table.
        candidate wins; confidence ``15 - floor(16 d2 / limit)`` computed
        exactly without a divider.
      - Model self-test of the worked examples and the bench's directed
-       overlap case. Outcome: OUTCOME_R6
+       overlap case. Outcome: both pass at commit 4356d65.
    * - R7
      - The latency table had no cycle for the front end to lane crossing.
      - moderate
      - Recounted: 21 cycles, 22 with a registered grant.
      - Bench run ``latency`` prints ``FIGURE latency_cycles``, held to 26.
-       Outcome: OUTCOME_R7
+       Outcome: 21 cycles at commit 4356d65.
    * - R8
      - A beat tag assigned in the top had no port into the front end.
      - moderate
      - The front end numbers beats by its own write pointer.
-     - Bench conflict runs check order against the model. Outcome: OUTCOME_R8
+     - Bench conflict runs check order against the model. Outcome: passes at commit 4356d65.
    * - R9
      - The partition budget split used the whole period and left nothing for
        uncertainty, setup, skew and OCV.
      - moderate
      - 215 ps set aside, then 180 ps launch, 370 ps top wire, 180 ps capture.
      - Partition SDC port budgets; the flat timing script (not yet run).
-       Outcome: OUTCOME_R9
+       Outcome: the partition constraints take 695 ps on inputs and 735 ps on outputs; the flat timing script is not written yet.
    * - R10
      - The front end was sized at 0.14 um2 a cell, though it is mostly flops.
      - moderate
      - Sized from its flop count, 176 x 99 um; lanes moved east.
-     - First synthesis flop count and placed utilization. Outcome: OUTCOME_R10
+     - First synthesis flop count and placed utilization. Outcome: the first synthesis gives 10,240 cells and 3,676 flops, placed at 49.9% in 160 x 99 um.
    * - S1
      - In load mode a COMMIT or READ sent right after entering could reach a
        macro while lookups were still draining, since the next command can
@@ -104,8 +104,8 @@ it stands in the commit named in the README's status table.
      - serious
      - COMMIT and READ are refused outside load mode and held until the
        front end and lanes have drained.
-     - Bench run ``loadmode`` (commit and read at once after entering load
-       mode under conflict-heavy traffic). Outcome: OUTCOME_S1
+     - Bench run ``load_drain`` (commit and read at once after entering load
+       mode under conflict-heavy traffic). Outcome: passes at commit 4356d65.
    * - S2
      - The top's port delays had no stated clock reference; counted from the
        ``clk`` pin, a tree near its insertion limit cannot pass, and the SoC
@@ -114,10 +114,10 @@ it stands in the commit named in the README's status table.
      - Port delays count from the mean clock arrival at the port registers;
        that arrival is handed to integration for each corner.
      - Top SDC uses the mean arrival; the arrival figure comes with the
-       clock tree. Outcome: OUTCOME_S2
+       clock tree. Outcome: open until the clock tree gives the arrival.
    * - S3
      - 32-bit class counters wrap in about one second at full rate, and no
        simulation reaches the wrap.
      - moderate
      - 48-bit counters, captured whole by the snapshot and read as two words.
-     - Formal proof of the carry into the upper word. Outcome: OUTCOME_S3
+     - Formal proof of the carry into the upper word. Outcome: the unit test of the carry passes, and fails on a copy without the carry.

@@ -232,8 +232,23 @@ which the integration notes give for each corner.
 Sizes
 -----
 
-The plan sized the levels at 0.14 um2 per cell: 24,000 cells per lane, 20,000
-for the front end (mostly registers: about 3,300 flops, 2,500 of them in the
-reorder buffer) and 10,000 for the top's own logic. The figures of the first
-synthesis and the partition outlines derived from them are recorded in the
-run table.
+The plan sized the levels at 0.14 um2 per cell: 24,000 cells per lane,
+20,000 for the front end and 10,000 for the top's own logic. The first
+synthesis, with registers kept and four classes per lane, gives:
+
+=========  =======  ======  ===================  =================
+Level      Cells    Flops   Cell area (um2)      Outline (um)
+=========  =======  ======  ===================  =================
+lane       17,804   3,491   2,675 (2,929 scan)   160 x 55
+front end  10,240   3,676   1,875 (2,143 scan)   160 x 99
+top        8,830    3,257   1,500                390 x 260
+=========  =======  ======  ===================  =================
+
+``CLASSES`` is 4, because the lane comes to 9,670, 13,804 and 17,804 cells
+with two, three and four classes, and four lands nearest 24,000. The front
+end is half its planned size, because its request queues hold no copy of
+the requests and read them from the reorder buffer. The partition outlines
+follow from the scan netlist's cell area at the starting utilizations (54%
+for a lane, 50% for the front end) beside the macros. The front end's
+outline is not final: at 50% its first global route overflows, since the
+banks' pin fields, not its logic, set how much room it needs.
