@@ -36,6 +36,7 @@ signoff run signoff/pcc_top.toml -j 6 --only lock,design,bench,mutants --out bui
 bench_pid=$!
 
 step unit make unit
+step xcheck make xcheck xcheck-bad
 step synthesis make synth
 step placement make place-pcc_frontend
 step layout-checks-bad make check-layout-bad
