@@ -35,7 +35,7 @@ it stands in the commit named in the README's status table.
      - Byte select beside each bank; the bank merge per lane is an 8-bit
        AND-OR along the row, about 270 wires.
      - Front-end placement and global route, congestion map and overflow in
-       the run records. Outcome: open. The first global route overflows by 49,322, but the congestion sits in the gaps between the banks' facing pin fields, not in the east-west band.
+       the run records. Outcome: the cut through the band is not what limits routing. The first global route overflowed by 49,322 in the gaps between the banks' facing pin fields at 160 x 99 um, and by 309 after the front end was rebuilt at 192 x 111 um with a second band; detailed routing is not run yet.
    * - R3
      - Entering load mode waited for the output FIFO to drain, so
        ``res_ready`` held low stalled the APB transfer without bound, and an
@@ -96,7 +96,7 @@ it stands in the commit named in the README's status table.
      - The front end was sized at 0.14 um2 a cell, though it is mostly flops.
      - moderate
      - Sized from its flop count, 176 x 99 um; lanes moved east.
-     - First synthesis flop count and placed utilization. Outcome: the first synthesis gives 10,240 cells and 3,676 flops, placed at 49.9% in 160 x 99 um.
+     - First synthesis flop count and placed utilization. Outcome: the first synthesis gives 10,240 cells and 3,676 flops. The logic would fit 160 x 99 um at 50%, but the banks' pin fields need 192 x 111 um (22%), listed as pending.
    * - S1
      - In load mode a COMMIT or READ sent right after entering could reach a
        macro while lookups were still draining, since the next command can

@@ -166,22 +166,31 @@ Block            x (um)         y (um)         Notes
 ===============  =============  =============  =====================================
 Die              0 to 390       0 to 260       3:2, 101,400 um2
 Keep-out         78 to 156      117 to 195     6% of the die, centered 30% and 60%
-Front end        12 to 188      6 to 105       176 x 99
-Lanes 0 to 3     200 to 370     2, 69, 136,    170 x 55 each, 12 um channels
-                                203
+Front end        12 to 204      6 to 117       192 x 111
+Lanes 0 to 3     216 to 376     from 2.016     160 x 55 each, stacked at a 66.96 um
+                                               pitch, 11.96 um channels
 West strip       0 to 12        beside front   Input skid and ``pix_ready``
-East strip       370 to 390     full height    Output FIFO, ``res_data``, counters
-North-west       0 to 182       117 to 260     APB slave, synchronizers, load engine
+East strip       376 to 390     full height    Output FIFO, ``res_data``, counters
+North-west       0 to 204       117 to 260     APB slave, synchronizers, load engine
 ===============  =============  =============  =====================================
+
+Every block origin is a multiple of 48 nm, the pitch of M4 and M5, so that
+the blocks' pins fall on the top's tracks.
 
 The keep-out is 6% of 101,400 um2, 6,084 um2, a square of 78 um centered at
 (117, 156). It holds no cells and no signal routing on M1 to M7.
 
 Inside the front end the eight banks stand in one row, in back-to-back pairs
 with their pins facing the gaps that hold each bank's registers. Over the
-banks only M5 (vertical) is free, so every east-west wire passes the band
+banks only M5 (vertical) is free, so every east-west wire passes a band
 beside the row. The byte select beside each bank keeps that cut near 270
-wires instead of about 750 (review finding R2).
+wires instead of about 750 (review finding R2). The pin fields themselves
+need room too: each bank has 128 read-data pins at the bottom of its edge
+and 128 write-data pins above them, so the row is raised 13 um to open a
+second band along the south edge for the byte selects, the bank merge and
+two lanes' reorder buffers, and each pin field gets about 7 um of gap. The
+front end is therefore 192 x 111 um, as tall as the keep-out allows, and
+its utilization is 22%, below the starting 50% that the targets give.
 
 Pins enter the front end on its west edge and leave its east edge towards the
 lanes (lanes 2 and 3 by the channel at its north-east corner). Each lane sends
@@ -240,7 +249,7 @@ synthesis, with registers kept and four classes per lane, gives:
 Level      Cells    Flops   Cell area (um2)      Outline (um)
 =========  =======  ======  ===================  =================
 lane       17,804   3,491   2,675 (2,929 scan)   160 x 55
-front end  10,240   3,676   1,875 (2,143 scan)   160 x 99
+front end  10,240   3,676   1,875 (2,143 scan)   192 x 111
 top        8,830    3,257   1,500                390 x 260
 =========  =======  ======  ===================  =================
 
@@ -250,5 +259,5 @@ end is half its planned size, because its request queues hold no copy of
 the requests and read them from the reorder buffer. The partition outlines
 follow from the scan netlist's cell area at the starting utilizations (54%
 for a lane, 50% for the front end) beside the macros. The front end's
-outline is not final: at 50% its first global route overflows, since the
-banks' pin fields, not its logic, set how much room it needs.
+outline is set by its banks instead: at 50% (160 x 99 um) its first global
+route overflowed by 49,322, and at 192 x 111 um it overflows by 309.

@@ -4,13 +4,17 @@ set macro_masters {fakeram_256x128}
 set block_lefs {}
 set block_libs {}
 
-# Outline. The height is the banks' 84 um plus the band for the east-west
-# wiring. The first synthesis gives 2,143 um2 of cells once the flops are
-# scan flops, which at 50 % need 4,290 um2 beside the 11,236 um2 of the
-# banks. On a core 97.9 um tall that is 158.6 um, so the front end is
-# 160 um wide.
-set die_width 160.0
-set die_height 99.0
+# Outline. The height is what the monitor keep-out leaves, 111 um, and holds
+# the banks' 84 um between two bands for the east-west wiring. The width is
+# set by the gaps, which need about 7 um for each pin field they hold. About
+# 5 um (180 vertical tracks at three quarters of M3 and M5) serve the read
+# pins and the byte select, and the rest the write bus and the wires between
+# the bands. Eight banks then take 8 x (16.72 + 7.15) um plus the margins,
+# 192 um. The 2,143 um2 of cells fill only 22 % of the core beside the
+# banks, against the 50 % that the specification starts from, because here
+# the wiring and not the logic sets the area.
+set die_width 192.0
+set die_height 111.0
 set core_margin 0.54
 set utilization_target 50.0
 
@@ -19,31 +23,57 @@ set signal_layers M2-M5
 set clock_layers M4-M5
 set top_routing_layer M5
 
-# Banks in one row on the south edge, in back-to-back pairs. Even banks are
-# drawn as is (pins west), odd banks mirrored (pins east), so every pair
-# shows its pins to the gaps on either side. An inner gap holds the
-# registers of two banks, an edge gap those of one bank and the port
-# registers of that edge, so all five gaps are alike. The banks are not
-# flipped upside down, so that their address, enable and clock pins sit at
-# the top of the edge, next to the arbiter in the band.
+# Banks in one row between the two bands, in back-to-back pairs. Even banks
+# are drawn as is (pins west), odd banks mirrored (pins east), so an inner
+# gap holds two pin fields and is twice as wide as an edge gap, which holds
+# one. The read pins sit at the bottom of each bank, so the byte selects,
+# the bank merge and the reorder buffers of lanes 0 and 1 take the south
+# band. The address, enable and clock pins sit at the top, beside the
+# arbiter, write staging register and queues in the north band.
 set macro_halo 0.5
-set bank_gap_weights {1 1 1 1 1}
+set south_band 13.0
+set bank_orients {R0 MY R0 MY R0 MY R0 MY}
+set bank_gap_weights {1 0 2 0 2 0 2 0 1}
 
 proc place_level_macros {} {
   set banks [sort_by_name [find_macros_of fakeram_256x128]]
   set core [ord::get_db_core]
-  set west [expr {[$core xMin] / 1000.0}]
-  set bottom [expr {[$core yMin] / 1000.0}]
+  set x [expr {[$core xMin] / 1000.0}]
+  set bottom [expr {[$core yMin] / 1000.0 + $::south_band}]
   set core_width [expr {([$core xMax] - [$core xMin]) / 1000.0}]
   lassign [macro_size [lindex $banks 0]] width height
   set gap_total [expr {$core_width - [llength $banks] * $width}]
   set gap_unit [expr {$gap_total / [tcl::mathop::+ {*}$::bank_gap_weights]}]
-  set x $west
-  foreach {even odd} $banks weight [lrange $::bank_gap_weights 0 end-1] {
+  foreach bank $banks orient $::bank_orients weight [lrange $::bank_gap_weights 0 end-1] {
     set x [expr {$x + $weight * $gap_unit}]
-    place_snapped $even $x $bottom R0
-    place_snapped $odd [expr {$x + $width}] $bottom MY
-    set x [expr {$x + 2 * $width}]
+    place_snapped $bank $x $bottom $orient
+    set x [expr {$x + $width}]
+  }
+}
+
+# The gaps beside the write and address pins are kept for wires. Cells that
+# the placer spread there from the bands took the vertical tracks that the
+# write bus needs on its way down to the pins. The blockages are soft, so
+# that taps and end caps may stay.
+set wire_only_from 38.0
+
+proc add_level_blockages {} {
+  set core [ord::get_db_core]
+  set boxes {}
+  foreach bank [find_macros_of fakeram_256x128] {
+    set box [$bank getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set boxes [lsort -integer -index 0 $boxes]
+  set bottom [expr {[lindex $boxes 0 1] / 1000.0 + $::wire_only_from}]
+  set top [expr {[lindex $boxes 0 3] / 1000.0}]
+  set west [$core xMin]
+  foreach box [concat $boxes [list [list [$core xMax] 0 0 0]]] {
+    set east [lindex $box 0]
+    if {$east > $west} {
+      create_blockage -soft -region [list [expr {$west / 1000.0}] $bottom [expr {$east / 1000.0}] $top]
+    }
+    set west [lindex $box 2]
   }
 }
 
@@ -52,9 +82,13 @@ set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25.0
 set power_grid pdn_block.tcl
 
-# Pins. Lanes 0 and 1 leave low on the east edge and lanes 2 and 3 near the
-# north-east corner, where the channel to the upper lanes starts. The load
-# port is on the north edge towards the load engine in the north-west.
+# Pins. Every lane port leaves the east edge at the height of a band, lanes
+# 0 and 1 at the south-east corner beside their reorder buffers and lanes 2
+# and 3 at the north-east corner, where the channel to the upper lanes
+# starts. Beside the banks their port registers would have to stand in the
+# east gap, among the byte select of bank 7 or in the part kept for wires.
+# The load port is on the north edge towards the load engine in the
+# north-west.
 set horizontal_pin_layer M4
 set vertical_pin_layer M5
 set pin_sides {
@@ -64,16 +98,19 @@ set pin_sides {
   south {clk scan_en scan_in* scan_out*}
 }
 set pin_ranges {
-  {lane0_* right 6.0 42.0}
-  {lane1_* right 42.0 80.0}
-  {lane2_* right 80.0 89.5}
-  {lane3_* right 89.5 98.5}
+  {lane0_* right 0.6 7.0}
+  {lane1_* right 7.0 13.4}
+  {lane2_* right 97.6 104.0}
+  {lane3_* right 104.0 110.4}
   {ld_* top 4.0 100.0}
 }
-set clock_pin {clk south 80.0}
+set clock_pin {clk south 96.0}
 
-# Placement, with a congestion map from a first global route
-set place_density 0.62
+# Placement, with a congestion map from a first global route. At a density
+# of 0.62 the reorder buffers and the bank merge packed into the middle of
+# the south band, whose west third stayed empty, and their own wiring
+# overflowed M2 and M4 there. At 0.45 they spread along the band.
+set place_density 0.45
 set congestion_report 1
 
 # Scan chains as {port index, clock}

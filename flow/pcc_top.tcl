@@ -20,14 +20,16 @@ set top_routing_layer M7
 set keepout {78.0 117.0 156.0 195.0}
 set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
 
-# Partitions. The front end spans x 12 to 172, and a 12 um channel puts
-# the lane column at 184 to 344. The lanes are 55 um tall with 12 um
+# Partitions. The front end spans x 12 to 204, and a 12 um channel puts
+# the lane column at 216 to 376. The lanes are 55 um tall with 11.96 um
 # channels. The west strip beside the front end holds the input skid, and
-# the east strip from 344 the output FIFO and the counters.
+# the east strip from 376 the output FIFO and the counters. Every block
+# origin is a multiple of 48 nm, the M4 and M5 track pitch, so that the
+# blocks' pins fall on the top's tracks.
 set macro_halo 1.0
 set frontend_origin {12.0 6.0}
-set lane_column 184.0
-set lane_rows {2.0 69.0 136.0 203.0}
+set lane_column 216.0
+set lane_rows {2.016 68.976 135.936 202.896}
 
 proc place_level_macros {} {
   set frontend [find_macros_of pcc_frontend]

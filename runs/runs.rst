@@ -82,9 +82,21 @@ macros. Figures that rest on the SRAMs' typical-only views are estimates.
      - 0
      - not run
      - 2,223
+   * - 3
+     - COMMIT3
+     - front end, 192 x 111 um
+     - global placement, first global route
+     - +32.5
+     - 0
+     - -9.0
+     - 309
+     - not run
+     - 2,404
 
 Records of the runs that decided something:
 
 - First synthesis: cell counts, ``CLASSES`` and the partition sizes.
 - First placement: placed timing of every level and the front end's
   congestion (review finding R2).
+- Front-end floorplan: the trials that took the front end's first global
+  route from 49,322 to 309.

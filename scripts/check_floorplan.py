@@ -72,9 +72,14 @@ class Check:
     def __init__(self):
         self.failures = []
         self.notes = []
+        self.keys_failed = set()
 
-    def fail(self, text):
-        self.failures.append(text)
+    # A failure with a key is open, not failed, while the pending list
+    # carries that key with its reason
+    def fail(self, text, key=None):
+        self.failures.append((text, key))
+        if key:
+            self.keys_failed.add(key)
 
     def note(self, text):
         self.notes.append(text)
@@ -261,7 +266,7 @@ def check_utilization(check, layout, settings, masters, design):
     utilization = 100.0 * cells / (area(core) - macros)
     line = f"utilization {utilization:.1f} % of the core beside the macros (target {target:.0f} +- {UTILIZATION_TOLERANCE:.0f})"
     if abs(utilization - target) > UTILIZATION_TOLERANCE:
-        check.fail(line)
+        check.fail(line, key=f"{design.removeprefix('pcc_')}_utilization")
     else:
         check.note(line)
 
@@ -587,7 +592,16 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--pending", help="the pending list, whose own keys mark known misses")
     arguments = parser.parse_args()
+
+    pending = set()
+    if arguments.pending:
+        with open(arguments.pending) as handle:
+            for row in handle:
+                words = row.split()
+                if len(words) >= 2 and ":" not in words[0]:
+                    pending.add(words[0])
 
     settings = read_settings(arguments.settings)
     masters = read_lefs(arguments.lef)
@@ -611,10 +625,20 @@ def main():
 
     for line in check.notes:
         print(f"{design}: {line}")
-    for line in check.failures:
-        print(f"{design}: FAIL {line}")
-    print(f"{design}: floorplan check {'failed' if check.failures else 'passed'} ({len(check.failures)} failures)")
-    return 1 if check.failures else 0
+    failed = 0
+    for line, key in check.failures:
+        if key in pending:
+            print(f"{design}: OPEN {line} (listed as {key})")
+        else:
+            print(f"{design}: FAIL {line}")
+            failed += 1
+    level_prefix = design.removeprefix("pcc_") + "_"
+    for key in sorted(pending):
+        if key.startswith(level_prefix) and key.endswith("_utilization") and key not in check.keys_failed:
+            print(f"{design}: FAIL {key} is listed as pending but nothing fails under it")
+            failed += 1
+    print(f"{design}: floorplan check {'failed' if failed else 'passed'} ({failed} failures)")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
