@@ -83,7 +83,7 @@ macros. Figures that rest on the SRAMs' typical-only views are estimates.
      - not run
      - 2,223
    * - 3
-     - COMMIT3
+     - 7e6e00b
      - front end, 192 x 111 um
      - global placement, first global route
      - +32.5

@@ -19,22 +19,23 @@ run are still to come, and the front end does not yet route.
 
 ## Status
 
-Figures from runs 1 and 2 at commit 5bffb01 (see [Runs](runs/runs.rst)), bench
-figures from the sign-off command's bench run at the same commit.
+Figures from runs 1 and 2 at commit 5bffb01 and run 3 at commit 7e6e00b (see
+[Runs](runs/runs.rst)), bench figures from the sign-off command's bench run at
+commit 5bffb01.
 
 | Target | Limit | Measured | Where |
 | --- | --- | --- | --- |
 | Throughput on the product-image workload | at least 3.8 pixels per cycle | 3.809 | bench, workload run |
 | Latency, pixel to result, no conflicts | at most 26 cycles | 21 | bench, latency run |
-| Setup at SS, 943 ps, 5% OCV, placed, before clock tree | WNS of -47 ps or better (placement target) | lane +28.5 ps, front end +50.7 ps, top +73.5 ps | run 2 |
+| Setup at SS, 943 ps, 5% OCV, placed, before clock tree | WNS of -47 ps or better (placement target) | lane +28.5 ps, top +73.5 ps (run 2), front end +32.5 ps (run 3) | runs 2, 3 |
 | Setup and hold at SS and FF, routed, extracted | no negative slack | not run | |
 | Lane size (sets `CLASSES`) | nearest 24,000 cells | 17,804 cells with `CLASSES` = 4 | run 1 |
 | SLVT share of cells | at most 25% | lane 10.6%, front end 0.3%, top 1.4% (synthesis) | run 1 |
-| Starting utilization | lanes 54%, front end 50% | lane 54.0%, front end 49.9% (floorplan) | run 2 |
-| Front-end global route | no overflow | overflow 49,322 | run 2 |
+| Starting utilization | lanes 54%, front end 50% | lane 54.0% (run 2), front end 22.0% (run 3, pending: the banks' pin fields set its area) | runs 2, 3 |
+| Front-end global route | no overflow | overflow 309 at 192 x 111 um (49,322 at 160 x 99 um) | runs 2, 3 |
 | Top outline | 3:2 | 390 x 260 um | run 2 |
 | Monitor keep-out | 6% of the outline at 30% and 60%, no cells or signal routing on M1 to M7 | 78 x 78 um at (78, 117), free of cells | run 2, floorplan check |
-| Channels between partitions | at most 12 um | 12 um | run 2 |
+| Channels between partitions | at most 12 um | 12 um and 11.96 um | floorplan settings |
 | Clock insertion, skew, H-tree tap spread | 595 ps, 100 ps, 15 ps | not built | |
 | Hold buffers | 8% of cell area (lanes, top), 10% (front end) | not built | |
 | Static IR drop | 3% (2% top, 1% each partition) | not run | |
