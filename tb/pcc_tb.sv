@@ -1002,6 +1002,24 @@ module pcc_tb;
     coef_plan[1][63] = {pack_slot(slots[3]), pack_slot(slots[2])};
     for (int zone = 0; zone < 48; zone++) plan_random_zone(zone);
 
+    // zones 48 to 59: one slot k per zone whose y0, y1 or y2 goes past the
+    // clamp. Its d2 is then exactly 4095^2, which meets the limit in zones 48
+    // to 51, misses it by one in zones 52 to 55, and loses to the other slots
+    // (d2 of 2048^2 or less) in zones 56 to 59.
+    for (int zone = 48; zone < 60; zone++) begin
+      int k = zone % 4;
+      int variant = (zone - 48) / 4;
+      int limits [3] = '{16769025, 16769024, 16777215};
+      for (int other = 0; other < 4; other++) begin
+        slots[other] = '{mean_r: 128, mean_g: 128, mean_b: 128, u00: 256, u01: 0, u02: 0, u11: 256, u12: 0, u22: 256,
+                         limit: 16777215, code: 9 + other, valid: variant == 2, spare: 0};
+      end
+      slots[k] = '{mean_r: 128, mean_g: 128, mean_b: 128, u00: 2047, u01: 0, u02: 0, u11: 2047, u12: 0, u22: 2047,
+                   limit: limits[variant], code: variant == 0 ? 14 : 4 + k, valid: 1, spare: 0};
+      coef_plan[0][zone] = {pack_slot(slots[1]), pack_slot(slots[0])};
+      coef_plan[1][zone] = {pack_slot(slots[3]), pack_slot(slots[2])};
+    end
+
     // table cells of the example pixels
     pixel = make_pixel(102, 51, 50, 60);
     void'(planned_word(table_bank(pixel), table_word(pixel)));
@@ -1014,6 +1032,28 @@ module pcc_tb;
     table_plan[table_bank(pixel)][table_word(pixel)][8*table_byte(pixel) +: 8] = 8'h00;
     beats.push_back({make_pixel(101, 100, 100, 63), make_pixel(101, 100, 100, 62),
                      make_pixel(101, 102, 101, 61), make_pixel(102, 51, 50, 60)});
+
+    // clamp pixels: each channel at 0 and 255 with the others on the mean,
+    // rotated so that every lane sees each of them in every clamp zone
+    begin
+      int extremes [6][3] = '{'{0, 128, 128}, '{255, 128, 128}, '{128, 0, 128},
+                              '{128, 255, 128}, '{128, 128, 0}, '{128, 128, 255}};
+      for (int i = 0; i < 6; i++) begin
+        pixel = make_pixel(extremes[i][0], extremes[i][1], extremes[i][2], 0);
+        void'(planned_word(table_bank(pixel), table_word(pixel)));
+        table_plan[table_bank(pixel)][table_word(pixel)][8*table_byte(pixel) +: 8] = 8'h6E;
+      end
+      for (int zone = 48; zone < 60; zone++) begin
+        for (int shift = 0; shift < 6; shift++) begin
+          logic [127:0] beat;
+          for (int slot = 0; slot < 4; slot++) begin
+            int i = (shift + slot) % 6;
+            beat[32*slot +: 32] = make_pixel(extremes[i][0], extremes[i][1], extremes[i][2], zone);
+          end
+          beats.push_back(beat);
+        end
+      end
+    end
     want_queue(beats);
     load_and_start();
     send(beats);
@@ -1434,6 +1474,12 @@ module pcc_tb;
       read_status(status);
       if (status[0] !== 1'b1 || status[2] !== 1'b1) fail($sformatf("STATUS %h after a core reset", status));
       apb_expect_error(1'b0, ADDR_COUNT, 32'h0, "COUNT with core_reset_seen set");
+
+      // a STATUS write without bit 2 leaves the flag set
+      apb_write(ADDR_STATUS, 32'hFFFF_FFFB);
+      read_status(status);
+      if (status[2] !== 1'b1) fail("core_reset_seen cleared by a STATUS write with bit 2 clear");
+      apb_expect_error(1'b1, ADDR_SLICE + 12'h8, 32'h5678, "SLICE after a STATUS write with bit 2 clear");
       clear_reset_seen();
       model.core_reset_seen = 0;
 
@@ -1464,6 +1510,17 @@ module pcc_tb;
     apb_write(ADDR_SLICE + 12'h8, 32'hDEAD_0003);
     apb_write(ADDR_COMMIT, 32'h0000_0703);
     check_readback(3, 7, 0);
+
+    // The same for the lanes' staged word. The last slice before the reset
+    // is the last load command the lanes took, so nothing may stage it again
+    // after the reset.
+    apb_write(ADDR_SLICE + 12'h4, 32'hDEAD_0012);
+    apb_write(ADDR_SLICE + 12'h14, 32'hDEAD_0015);
+    core_reset_pulse();
+    wait_cycles(8);
+    clear_reset_seen();
+    apb_write(ADDR_COMMIT, 32'h0000_1409);
+    for (int lane = 0; lane < 4; lane++) check_readback(9, 8'h14, lane);
 
     // a core reset starting at every core cycle of a COMMIT, from its setup
     // phase to after the request has fallen
