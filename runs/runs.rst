@@ -100,3 +100,5 @@ Records of the runs that decided something:
   congestion (review finding R2).
 - Front-end floorplan: the trials that took the front end's first global
   route from 49,322 to 309.
+- Mutants of the first bench: the four survivors and the tests that now
+  catch three of them.
