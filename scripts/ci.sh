@@ -31,7 +31,7 @@ step() {
 
 # The bench, its mutants and the lock run beside the flow
 bench_start=$SECONDS
-signoff run signoff/pcc_top.toml -j 6 --only lock,design,bench,mutants --out build/ci/signoff_top \
+signoff run signoff/pcc_top.toml -j 6 --only lock,design,bench,mutants,coverage --out build/ci/signoff_top \
   > build/ci/bench.log 2>&1 &
 bench_pid=$!
 

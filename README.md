@@ -40,7 +40,8 @@ commit 5bffb01.
 | Hold buffers | 8% of cell area (lanes, top), 10% (front end) | not built | |
 | Static IR drop | 3% (2% top, 1% each partition) | not run | |
 | DRC, LVS, antennas | clean | not run | |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | lock, design and bench pass; mutants pass their bars with four survivors | CI |
+| RTL coverage by the bench | 90% of lines and branches | 99.3% of lines, 98.4% of branches | sign-off coverage check, commit 4fcba87 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | lock, design, bench, coverage and mutants pass (one survivor, the counters' upper half, which only 2^32 results reach) | sign-off run, commit 4fcba87 |
 
 Open items are listed in the pending list under `signoff/`, each with its figure and cause.
 
@@ -54,7 +55,7 @@ that is specific to them lives in `tools/`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: the bench with mutants through sign-off, the counter unit test, synthesis of every level, floorplan and placement of the front end with its checks, equivalence of the placed front end with its RTL, early sign-off of every level, and the floorplan checks. It prints `N passed, N failed`. |
+| `make ci` | The test command: the bench with mutants and coverage through sign-off, the four-state check after reset, the counter unit test, synthesis of every level, floorplan and placement of the front end with its checks, equivalence of the placed front end with its RTL, early sign-off of every level, and the floorplan checks. It prints `N passed, N failed`. |
 | `make sim` | Every bench run in the simulator |
 | `make synth` | Synthesis of every level |
 | `make place-pcc_lane`, `place-pcc_frontend`, `place-pcc_top` | Floorplan and placement of a level (the top needs the partitions' abstracts: `make abstract-pcc_lane abstract-pcc_frontend`) |
