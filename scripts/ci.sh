@@ -36,8 +36,8 @@ signoff run signoff/pcc_top.toml -j 6 --only lock,design,bench,mutants,coverage 
 bench_pid=$!
 
 step unit make unit
-step xcheck make xcheck xcheck-bad
 step synthesis make synth
+step xcheck make xcheck xcheck-bad
 step placement make place-pcc_frontend
 step layout-checks-bad make check-layout-bad
 step equivalence make equiv-frontend EQUIV_NETLIST_frontend=build/layout/pcc_frontend/place.v
