@@ -68,3 +68,58 @@ set scan_chains {
   {1 clk}
 }
 set sync_first_stage {*sync_stage1*}
+
+# Room for the wires west of the first macro
+# Every wire from the west pins passes through the band under coefficient
+# macro 0, since M5 over the macro runs north-south. With the load logic
+# packed into the west column and the band, the first global route
+# overflowed by 5,019 there. Soft blockages keep the band and all but a
+# strip of the column along the pins free of cells. The strip holds the
+# port registers (157 flops, 74 um2 with their inverters and buffers) and
+# little else. Without it the registers moved east of the macro and their
+# port paths missed setup by over 100 ps once routed, and with a strip of
+# 5 um the logic came back and the route overflowed by 2,339.
+set port_strip 3.0
+
+proc add_level_blockages {} {
+  set core [ord::get_db_core]
+  set west [expr {[$core xMin] / 1000.0}]
+  set south [expr {[$core yMin] / 1000.0}]
+  set north [expr {[$core yMax] / 1000.0}]
+  set box [[lindex [sort_by_name [find_macros_of fakeram7_64x256]] 0] getBBox]
+  set macro_west [expr {[$box xMin] / 1000.0}]
+  set macro_east [expr {[$box xMax] / 1000.0}]
+  set macro_south [expr {[$box yMin] / 1000.0}]
+  create_blockage -soft -region [list [expr {$west + $::port_strip}] $south $macro_west $north]
+  create_blockage -soft -region [list $macro_west $south $macro_east $macro_south]
+}
+
+# Clock tree
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+# Clusters of at most 25 um. At 40 um one leaf took a register that stood
+# 39 um from the rest of its cluster, across the band under macro 0, and its
+# routed clock pin reached 83 ps of slew at TT.
+set clock_cluster_size 32
+set clock_cluster_diameter 25
+set clock_max_skew 25
+set clock_insertion_target 250
+set clock_padding_cell BUFx4_ASAP7_75t_L
+set clock_padding_step 22
+set clock_gate_cell ICGx8DC_ASAP7_75t_L
+
+# Repair
+set port_buffer BUFx2_ASAP7_75t_R
+set scan_enable scan_en
+set setup_margin 10
+set hold_margin 15
+set route_hold_margin 5
+set hold_cells {HB*xp67_ASAP7_75t_*}
+
+# Routing
+# A reserve of 0.25, as in the placement stage, left a global-route overflow
+# of 16 after the clock tree, and 0.15 one of 1.
+set route_adjustment 0.10
+
+# Fill, one pair of cells for each implant
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -14,9 +14,15 @@ sdc = ["constraints/pcc_frontend_func.sdc"]
 name = "shift"
 sdc = ["constraints/pcc_frontend_shift.sdc"]
 
+# Both SRAMs, since the top's bench that tests this partition holds all of
+# the RTL
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
 
 # Port budgets of the partition, from the plan's split of the period
 [[timing.port]]

@@ -14,6 +14,12 @@ sdc = ["constraints/pcc_lane_func.sdc"]
 name = "shift"
 sdc = ["constraints/pcc_lane_shift.sdc"]
 
+# Both SRAMs, since the top's bench that tests this partition holds all of
+# the RTL
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
@@ -47,3 +53,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and their chains stitched in layout, and scan_out is tied low in the RTL"
+
+[[allow]]
+what = "unread_input"
+names = ["ld_addr[6]", "ld_addr[7]"]
+reason = "the load port is the same on both partitions; a coefficient macro has 64 words, so the lane reads only the six low address bits"

@@ -1,0 +1,166 @@
+# Clock tree, then timing repair at the slow and fast corners
+
+set flow_dir [file dirname [file normalize [info script]]]
+set design $::env(DESIGN)
+set results $::env(RESULTS)
+source $flow_dir/helpers.tcl
+source $flow_dir/checks.tcl
+source $flow_dir/backend.tcl
+source [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "$flow_dir/$design.tcl"}]
+
+read_views {SS FF}
+
+read_db $results/place.odb
+read_sdc_strictly $::env(SDC)
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The platform estimates clock wires at 51 ohm/um, nearly three times what
+# the tree's M5 trunk has, and the tree then comes out too deep.
+set_wire_rc -clock -layer M5
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+
+# Macros off the tree
+# The builder would give the macros a tree of their own with its own
+# latency. Their clock pins are taken off now and hung on the register
+# tree next to them once it stands.
+set macro_clock_pin clk
+set macro_clocks {}
+foreach master $macro_masters {
+  foreach inst [find_macros_of $master] {
+    set iterm [$inst findITerm $macro_clock_pin]
+    lappend macro_clocks [list $inst [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+
+# Tree
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -max_skew $clock_max_skew -apply_ndr none
+set_propagated_clock [all_clocks]
+
+# Macros onto the register tree
+foreach pair $macro_clocks {
+  lassign $pair inst root
+  set iterm [$inst findITerm $macro_clock_pin]
+  set box [$iterm getBBox]
+  set leaf [nearest_clock_leaf [[ord::get_db_block] findNet $root] [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+  $iterm connect $leaf
+  puts "macro clock: [$inst getName] on [$leaf getName]"
+}
+detailed_placement
+
+# Port budgets from the built tree
+set ::clock_tree_built 1
+read_sdc_strictly $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Clock gates fed from a port
+# The builder puts a gate about 100 ps ahead of the registers behind it, so
+# an enable that comes from a port on the port budget misses the gate's
+# setup. Such a gate loses the buffers below it and drives its registers
+# itself as a strong gate. Buffers ahead of its clock pin then bring those
+# registers back to the mean arrival, which moves the gate later.
+set late_gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [get_property [get_pins [$inst getName]/ENA] slack_max] < 0} {
+    lappend late_gates [$inst getName]
+  }
+}
+foreach gate $late_gates {
+  set inst [[ord::get_db_block] findInst $gate]
+  report_checks -through [get_pins $gate/ENA] -digits 1
+  set before [get_property [get_pins $gate/ENA] slack_max]
+  set below [clock_buffers_below $inst]
+  if {$below ne {}} {
+    remove_buffers {*}$below
+  }
+  replace_cell $gate $clock_gate_cell
+  set added 0
+  while {$added < 8} {
+    estimate_parasitics -placement
+    set early [expr {[mean_clock_arrival clk SS] - [gate_arrival $inst SS]}]
+    if {$early < $clock_padding_step / 2} {
+      break
+    }
+    set buffer [insert_buffer -buffer_cell $clock_padding_cell -load_pins [list $gate/CLK] \
+      -buffer_name clock_gate_pad -net_name clock_gate_pad_net]
+    set_dont_touch $buffer
+    incr added
+  }
+  puts [format "clock gate %s: %d buffers below removed, %d ahead, enable slack %.1f ps, was %.1f ps, registers %.1f ps early" \
+    $gate [llength $below] $added [get_property [get_pins $gate/ENA] slack_max] $before $early]
+}
+
+# Insertion up to the shared target
+# Every partition and the top's own logic are clocked at the same delay
+# behind their tap, so a lane that comes out early gets buffers at its
+# root. Hold at the partition boundaries depends on it.
+estimate_parasitics -placement
+set insertion [mean_clock_arrival clk SS]
+puts [format "clock insertion before padding: %.1f ps" $insertion]
+set root_net [[[ord::get_db_block] findBTerm clk] getNet]
+set root_pin [[[ord::get_db_block] findBTerm clk] getBBox]
+set root_xy [list [expr {([$root_pin xMin] + [$root_pin xMax]) / 2000.0}] [expr {[$root_pin yMax] / 1000.0 + 1.0}]]
+set added 0
+while {$clock_insertion_target - $insertion > $clock_padding_step / 2 && $added < 12} {
+  set buffer [insert_buffer -buffer_cell $clock_padding_cell -net [$root_net getName] -location $root_xy \
+    -buffer_name clock_pad -net_name clock_pad_net]
+  set_dont_touch $buffer
+  incr added
+  estimate_parasitics -placement
+  set insertion [mean_clock_arrival clk SS]
+}
+puts [format "clock insertion: %.1f ps after %d root buffers, target %.1f ps" $insertion $added $clock_insertion_target]
+detailed_placement
+
+# Port buffers
+# Sign-off wants a buffer between every switching port and the logic, and
+# timing repair takes some of them out again, so each port gets one that
+# repair may not touch.
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  keep_port_buffer [get_full_name $port] $port_buffer
+}
+
+# Scan enable tree
+# Both modes hold scan_en by case analysis, so repair leaves its net alone,
+# yet sign-off reads the slew at every scan flop. The case is lifted for
+# one pass of design repair.
+estimate_parasitics -placement
+unset_case_analysis [get_ports $scan_enable]
+repair_design
+read_sdc_strictly $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# Repair at both corners
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+set before_hold [instance_names]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_pin_swap
+set_dont_use $hold_cells
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# Reports
+estimate_parasitics -placement
+report_clock_skew
+foreach corner {SS FF} {
+  puts "corner $corner"
+  report_checks -corner $corner -path_delay max -group_path_count 3 -digits 1
+  report_checks -corner $corner -path_delay min -group_path_count 3 -digits 1
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+puts [format "clock insertion: %.1f ps" [mean_clock_arrival clk SS]]
+report_cell_shares $before_hold
+report_design_area
+
+write_stage $results cts
+check_constrained
+report_layout_failures
