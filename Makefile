@@ -35,3 +35,19 @@ include tools/tools.mk
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# SLVT and hold-buffer shares of a finished level
+SHARE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
+	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef fakeram_256x128.lef)
+.PHONY: check-shares-pcc_lane check-shares-pcc_frontend check-shares-bad
+check-shares-pcc_lane check-shares-pcc_frontend: check-shares-%: $(BUILD)/layout/%/final.def
+	python3 scripts/check_cell_shares.py --def $< --lef $(SHARE_LEFS)
+
+# A lane turned to SLVT, with its synthesized cells renamed as hold buffers,
+# must fail both targets
+check-shares-bad: $(BUILD)/layout/pcc_lane/final.def
+	@sed -e 's/_ASAP7_75t_R /_ASAP7_75t_SL /' -e 's/^\( *\)- _\([0-9]*\)_ /\1- hold_\2_ /' $< > $(BUILD)/layout/pcc_lane/shares_bad.def
+	@if python3 scripts/check_cell_shares.py --def $(BUILD)/layout/pcc_lane/shares_bad.def --lef $(SHARE_LEFS) \
+		> $(BUILD)/layout/pcc_lane/shares_bad.txt; then cat $(BUILD)/layout/pcc_lane/shares_bad.txt; \
+		echo "the share check passed a bad layout"; exit 1; fi
+	@test $$(grep -c FAIL $(BUILD)/layout/pcc_lane/shares_bad.txt) -eq 2 && echo "share check fails on both planted faults, as it must"
