@@ -35,9 +35,15 @@ foreach master $macro_masters {
 }
 
 # Tree
+# Options that only some tree builders take come from the tool folder, by
+# way of CLOCK_TREE_OPTIONS
+set tree_options {}
+if {[info exists ::env(CLOCK_TREE_OPTIONS)]} {
+  source $::env(CLOCK_TREE_OPTIONS)
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -max_skew $clock_max_skew -apply_ndr none
+  -apply_ndr none {*}$tree_options
 set_propagated_clock [all_clocks]
 
 # Macros onto the register tree
@@ -47,7 +53,11 @@ foreach pair $macro_clocks {
   set box [$iterm getBBox]
   set leaf [nearest_clock_leaf [[ord::get_db_block] findNet $root] [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
   $iterm connect $leaf
-  puts "macro clock: [$inst getName] on [$leaf getName]"
+  set driver [[$leaf getFirstOutput] getInst]
+  if {[[$driver getMaster] getName] ne $clock_root_buffer} {
+    replace_cell [$driver getName] $clock_root_buffer
+  }
+  puts "macro clock: [$inst getName] on [$leaf getName], driven by [[$driver getMaster] getName]"
 }
 detailed_placement
 
@@ -57,12 +67,46 @@ read_sdc_strictly $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Port buffers
+# Sign-off wants a buffer between every switching port and the logic, and
+# timing repair takes some of them out again, so each port gets one that
+# repair may not touch.
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  keep_port_buffer [get_full_name $port] $port_buffer
+}
+
+# Mean clock arrival at the registers behind a gate, through its buffers
+proc gate_tree_arrival {gate corner} {
+  set drivers [list [get_pins [$gate getName]/GCLK]]
+  foreach name [clock_buffers_below $gate] {
+    lappend drivers [get_pins $name/Y]
+  }
+  set pins {}
+  foreach driver $drivers {
+    foreach pin [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  set sum 0.0
+  set count 0
+  dict for {pin latency} [dict get [::clock_arrival::sinks clk] $corner] {
+    if {[get_full_name $pin] in $pins} {
+      set sum [expr {$sum + $latency}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no register behind [$gate getName]"
+  }
+  return [expr {$sum / $count}]
+}
+
 # Clock gates fed from a port
 # The builder puts a gate about 100 ps ahead of the registers behind it, so
 # an enable that comes from a port on the port budget misses the gate's
-# setup. Such a gate loses the buffers below it and drives its registers
-# itself as a strong gate. Buffers ahead of its clock pin then bring those
-# registers back to the mean arrival, which moves the gate later.
+# setup. Buffers ahead of such a gate's clock pin move the gate and its
+# registers later together, while the registers stay within
+# clock_gate_late of the mean arrival, since they are port registers.
 set late_gates {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]] && [get_property [get_pins [$inst getName]/ENA] slack_max] < 0} {
@@ -73,16 +117,11 @@ foreach gate $late_gates {
   set inst [[ord::get_db_block] findInst $gate]
   report_checks -through [get_pins $gate/ENA] -digits 1
   set before [get_property [get_pins $gate/ENA] slack_max]
-  set below [clock_buffers_below $inst]
-  if {$below ne {}} {
-    remove_buffers {*}$below
-  }
-  replace_cell $gate $clock_gate_cell
   set added 0
-  while {$added < 8} {
+  while {$added < 4} {
     estimate_parasitics -placement
-    set early [expr {[mean_clock_arrival clk SS] - [gate_arrival $inst SS]}]
-    if {$early < $clock_padding_step / 2} {
+    set late [expr {[gate_tree_arrival $inst SS] - [mean_clock_arrival clk SS]}]
+    if {[get_property [get_pins $gate/ENA] slack_max] >= 0 || $late + $clock_padding_step > $clock_gate_late} {
       break
     }
     set buffer [insert_buffer -buffer_cell $clock_padding_cell -load_pins [list $gate/CLK] \
@@ -90,8 +129,8 @@ foreach gate $late_gates {
     set_dont_touch $buffer
     incr added
   }
-  puts [format "clock gate %s: %d buffers below removed, %d ahead, enable slack %.1f ps, was %.1f ps, registers %.1f ps early" \
-    $gate [llength $below] $added [get_property [get_pins $gate/ENA] slack_max] $before $early]
+  puts [format "clock gate %s: %d buffers ahead, enable slack %.1f ps, was %.1f ps, registers %.1f ps late" \
+    $gate $added [get_property [get_pins $gate/ENA] slack_max] $before $late]
 }
 
 # Insertion up to the shared target
@@ -115,14 +154,6 @@ while {$clock_insertion_target - $insertion > $clock_padding_step / 2 && $added 
 }
 puts [format "clock insertion: %.1f ps after %d root buffers, target %.1f ps" $insertion $added $clock_insertion_target]
 detailed_placement
-
-# Port buffers
-# Sign-off wants a buffer between every switching port and the logic, and
-# timing repair takes some of them out again, so each port gets one that
-# repair may not touch.
-foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
-  keep_port_buffer [get_full_name $port] $port_buffer
-}
 
 # Scan enable tree
 # Both modes hold scan_en by case analysis, so repair leaves its net alone,

@@ -121,3 +121,45 @@ set scan_chains {
   {3 clk}
 }
 set sync_first_stage {*sync_stage1*}
+
+# Clock tree
+# The tree is built from SLVT buffers. Its 3,676 sinks sit in 426 small
+# leaves behind the reorder buffers' clock gates, nine to ten levels deep,
+# and in LVT the mean insertion came to 295 ps against the shared target
+# of 250 ps. In SLVT it is 263 ps. Larger or smaller clusters only made it
+# later (319 ps at 48 sinks over 35 um, 344 ps at 20 over 18 um).
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_buffers {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+set clock_cluster_size 32
+set clock_cluster_diameter 25
+set clock_max_skew 25
+set clock_insertion_target 250
+set clock_padding_cell BUFx4_ASAP7_75t_L
+set clock_padding_step 22
+set clock_gate_cell ICGx8DC_ASAP7_75t_L
+
+# The pixel gate's registers are port registers, which sign-off holds
+# within 30 ps of the mean arrival, so its clock pin may be padded by at
+# most this much.
+set clock_gate_late 22
+
+# Repair
+# Hold is mended with a margin of 5 ps behind the tree, not 15. The worst
+# hold paths are the pixel and scan inputs, whose minimum delay is 0, and
+# each delay cell there costs about three times as much setup at SS.
+set port_buffer BUFx2_ASAP7_75t_R
+set scan_enable scan_en
+set setup_margin 10
+set hold_margin 5
+set route_hold_margin 5
+set hold_cells {HB*xp67_ASAP7_75t_*}
+
+# Routing
+# The global route keeps no reserve. At 0.10, as in the lane, it left 10
+# edges one track over the reduced capacity (7 on M4 and 3 on M2), and at
+# 0.05 it left 2, both on M2 and M4 in the north band over bank 3. Every
+# one of them had free tracks, so the detailed router judges them.
+set route_adjustment 0.0
+
+# Fill, one pair of cells for each implant
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -106,6 +106,7 @@ set clock_max_skew 25
 set clock_insertion_target 250
 set clock_padding_cell BUFx4_ASAP7_75t_L
 set clock_padding_step 22
+set clock_gate_late 22
 set clock_gate_cell ICGx8DC_ASAP7_75t_L
 
 # Repair

@@ -22,7 +22,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 # overflow stops the stage before detailed routing. The incremental route
 # after repair prints no table, and the detailed router's markers judge it.
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
-tee -variable route_report {global_route -congestion_iterations 50 -congestion_report_file $results/route_congestion.rpt -verbose}
+tee -variable route_report [list global_route -congestion_iterations 50 -congestion_report_file $results/route_congestion.rpt -verbose]
 check_overflow $route_report
 
 # Repair on global-route parasitics

@@ -53,3 +53,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and their chains stitched in layout, and scan_out is tied low in the RTL"
+
+[[allow]]
+what = "unread_input"
+names = ["pix_data[30]", "pix_data[31]", "pix_data[62]", "pix_data[63]", "pix_data[94]", "pix_data[95]", "pix_data[126]", "pix_data[127]"]
+reason = "bits 31:30 of each pixel slot are ignored by the specification's pixel format"
