@@ -46,7 +46,16 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=selftest +seed=1",
+      "+test=workload +seed=1",
+      "+test=latency +seed=1",
+      "+test=conflict +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=registers +seed=4",
+      "+test=load_drain +seed=5",
+      "+test=core_reset +seed=6",
+      "+test=apb_reset +seed=7",
+      "+test=both_resets +seed=8"
     ]
   },
   "spec": "doc/interface.rst",
