@@ -213,11 +213,35 @@ that followed each:
 The ``scan_en`` tree was first repaired on estimated wires only, and its
 leaf into the port registers in the west strip crossed the band.
 
+Rebuilt from the committed flow
+-------------------------------
+
+After the front end's changes to the clock-tree stage, the lane was rebuilt
+from its netlist with ``make finish-pcc_lane`` at commit 09d2740 and signed
+off again with ``--record``. The routed lane reads +9.6 ps of setup and
++8.6 ps of hold in the flow, 245.9 ps of insertion at SS and 143.9 ps at FF,
+2.09% of its cell area in hold buffers, 10.5% SLVT cells and no router
+markers. Sign-off, now with both SRAM models, every bench run and the unread
+address bits listed::
+
+    PASS  bench        13 of 13 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  power        3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    FAIL  gatesim      0 of 20 items passed
+    SIGNOFF FAIL pcc_lane (not signed off): 26 passed; failed: gatesim
+
+Setup slack is +12.8 ps and hold slack +8.0 ps at sign-off, power 14.1 mW on
+the workload. Every gate-level run passes from the three random starts and
+fails from all ones, always on the same line: the front end's assertion
+that no write lands on a live reorder buffer entry, in the RTL that stands
+beside the lane's netlist, fires in the first cycles before the core reset
+has reached the front end. This is listed as pending.
+
 Not done
 --------
 
-- IR drop and power, as above, because the testbench does not build in the
-  lane's configuration.
 - The insertion target of 250 ps rests on an estimate of the front end's
   tree and of the H-tree, neither of which has been built.
 - The flow times the FF corner with the fast SIMPLE libraries of a later

@@ -92,6 +92,16 @@ macros. Figures that rest on the SRAMs' typical-only views are estimates.
      - 309
      - not run
      - 2,404
+   * - 4
+     - 09d2740
+     - lane, 160 x 55 um
+     - GDS, whole sign-off (26 checks pass, gatesim fails)
+     - +12.8
+     - 0
+     - +8.0
+     - 0
+     - 0 beyond stock
+     - 3,126
 
 Records of the runs that decided something:
 
@@ -102,3 +112,5 @@ Records of the runs that decided something:
   route from 49,322 to 309.
 - Mutants of the first bench: the four survivors and the tests that now
   catch three of them.
+- Lane to GDS: clock tree, routing, GDS and the lane's whole sign-off run.
+- Front end to GDS: the same for the front end.
