@@ -10,7 +10,9 @@ source [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "$flow_dir/$des
 
 read_views {SS FF}
 
-read_db $results/place.odb
+# A level with a clock tree of its own above the registers' trees (the
+# top's H-tree) starts from that stage's database
+read_db $results/[expr {[info exists clock_tree_input] ? $clock_tree_input : "place"}].odb
 read_sdc_strictly $::env(SDC)
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -41,9 +43,21 @@ set tree_options {}
 if {[info exists ::env(CLOCK_TREE_OPTIONS)]} {
   source $::env(CLOCK_TREE_OPTIONS)
 }
+# Below an H-tree the builder sees clk start at the output of the level's
+# tap buffer. It then builds the level's own tree, with gated branches
+# balanced, and never buffers the H-tree above. A list of nets in -clk_nets
+# does the latter too, but leaves every gated branch about 80 ps behind
+# the free registers. The constraints are read again once the tree stands.
+if {[info exists clock_tap_pin]} {
+  set tap_output [get_pins -of_objects [get_cells -of_objects [get_pins $clock_tap_pin]] -filter "direction == output"]
+  create_clock -name clk -period [get_property [get_clocks clk] period] $tap_output
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -apply_ndr none {*}$tree_options
+if {[info exists clock_tap_pin]} {
+  delete_clock [get_clocks clk]
+}
 set_propagated_clock [all_clocks]
 
 # Macros onto the register tree
@@ -143,6 +157,27 @@ puts [format "clock insertion before padding: %.1f ps" $insertion]
 set root_net [[[ord::get_db_block] findBTerm clk] getNet]
 set root_pin [[[ord::get_db_block] findBTerm clk] getBBox]
 set root_xy [list [expr {([$root_pin xMin] + [$root_pin xMax]) / 2000.0}] [expr {[$root_pin yMax] / 1000.0 + 1.0}]]
+
+# Below an H-tree the target counts from the level's own tap, and padding
+# goes in behind the tap's buffer, since the H-tree is not to be touched
+if {[info exists clock_tap_pin]} {
+  set tap [get_pins $clock_tap_pin]
+  with_output_to_variable arrival_text [list report_arrival -scene SS -digits 6 $tap]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $arrival_text -> early late]} {
+    error "no arrival of clk at $clock_tap_pin"
+  }
+  set tap_arrival [expr {($early + $late) / 2.0}]
+  set clock_insertion_target [expr {$clock_insertion_target + $tap_arrival}]
+  set tap_inst [[ord::get_db_block] findInst [get_full_name [get_property $tap instance]]]
+  foreach output [$tap_inst getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      set root_net [$output getNet]
+    }
+  }
+  set root_box [$tap_inst getBBox]
+  set root_xy [list [expr {[$root_box xMax] / 1000.0 + 1.0}] [expr {[$root_box yMin] / 1000.0}]]
+  puts [format "clock tap %s at %.1f ps, root net %s" $clock_tap_pin $tap_arrival [$root_net getName]]
+}
 set added 0
 while {$clock_insertion_target - $insertion > $clock_padding_step / 2 && $added < 12} {
   set buffer [insert_buffer -buffer_cell $clock_padding_cell -net [$root_net getName] -location $root_xy \

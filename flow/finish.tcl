@@ -31,6 +31,8 @@ foreach vt {R L SL} {
 foreach master $macro_masters {
   lappend lefs $platform_dir/lef/$master.lef
 }
+lappend lefs {*}[lmap lef $block_lefs {file normalize $lef}]
+set block_layouts [expr {[info exists block_gds] ? [lmap gds $block_gds {file normalize $gds}] : {}}]
 set cell_gds [lmap vt {R L SL} {string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds}]
 set stream {
 import sys
@@ -39,6 +41,7 @@ import klayout.db as db
 technology, definition, output, design, empty = sys.argv[1:6]
 lefs = sys.argv[6].split(",")
 cell_gds = sys.argv[7].split(",")
+block_gds = [path for path in sys.argv[8].split(",") if path] if len(sys.argv) > 8 else []
 
 tech = db.Technology()
 tech.load(technology)
@@ -55,7 +58,23 @@ for cell in layout.each_cell():
 for gds in cell_gds:
     layout.read(gds)
 
-black_boxes = tuple(name for name in empty.split(",") if name)
+# A hardened partition comes in from its own GDS, read apart and copied
+# into its abstract's cell. Read into the same layout, its vias and cells
+# would merge with the top's cells of the same name. Its macros stay empty,
+# as they are in its own GDS.
+block_black_boxes = set()
+for gds in block_gds:
+    block = db.Layout()
+    block.read(gds)
+    source = block.top_cell()
+    block_black_boxes.update(cell.name for cell in block.each_cell() if cell.bbox().empty())
+    target = layout.cell(source.name)
+    if target is None:
+        sys.exit("no instance of " + source.name + " for " + gds)
+    target.clear()
+    target.copy_tree(source)
+
+black_boxes = tuple(name for name in empty.split(",") if name) + tuple(sorted(block_black_boxes))
 missing = [cell.name for cell in layout.each_cell()
            if cell.cell_index() != top.cell_index() and cell.bbox().empty()
            and not (black_boxes and cell.name.startswith(black_boxes))]
@@ -69,4 +88,4 @@ final.write(output)
 print("gds: wrote", output)
 }
 exec $::env(PYTHON_EXE) -c $stream $platform_dir/KLayout/asap7.lyt $results/final.def $results/final.gds \
-  $design [join $macro_masters ,] [join $lefs ,] [join $cell_gds ,] >@ stdout 2>@ stderr
+  $design [join $macro_masters ,] [join $lefs ,] [join $cell_gds ,] [join $block_layouts ,] >@ stdout 2>@ stderr

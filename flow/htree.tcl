@@ -78,10 +78,24 @@ foreach tap [lrange $lane_taps 2 3] {
 }
 
 set shift [expr {($branch - [distance $lower_cluster $frontend_tap]) / 2.0}]
-if {$shift < 0 || $channel_x + $shift > [microns [$lane_box xMin]] - $macro_halo - 2.0} {
-  error "the front end's branch cannot be matched from the lower cluster (shift $shift um)"
+set hub_excess 0.0
+if {$shift >= 0} {
+  if {$channel_x + $shift > [microns [$lane_box xMin]] - $macro_halo - 2.0} {
+    error "the front end's branch cannot be matched from the lower cluster (shift $shift um)"
+  }
+  set frontend_driver [list [expr {$channel_x + $shift}] [expr {$lower_y + $shift}]]
+} else {
+  # The front end's pin (in the middle of its south edge) lies farther from
+  # the hub than any lane pin, so no point keeps both its arm and its branch.
+  # The driver moves west to the channel's edge and then south until its
+  # branch matches a lane's, and the hub net carries the difference.
+  set hub_excess [expr {-2.0 * $shift}]
+  set west [expr {min($hub_excess, $channel_x - [microns [$frontend_box xMax]] - $macro_halo - 2.0)}]
+  set frontend_driver [list [expr {$channel_x - $west}] [expr {$lower_y - ($hub_excess - $west)}]]
+  if {abs([distance $frontend_driver $frontend_tap] - $branch) > 0.01} {
+    error "the front end's branch cannot be matched from the lower cluster (shift $shift um)"
+  }
 }
-set frontend_driver [list [expr {$channel_x + $shift}] [expr {$lower_y + $shift}]]
 set own_root [list $channel_x [expr {$upper_y - $branch}]]
 if {[lindex $own_root 1] < [microns [[ord::get_db_core] yMin]]} {
   error "the root of the top's own tree falls below the core"
@@ -157,11 +171,11 @@ foreach {name load} $tap_loads {
 }
 
 # The top's own registers hang from the sixth tap. Their tree is built
-# below clk_top by the clock tree stage, which names it in -clk_nets.
+# below clk_top_root by the clock tree stage.
 add_net clk_top $root_buffer $own_sinks
 
-puts [format "htree: hub %.1f %.1f, arm %.1f um, branch %.1f um, front end shift %.1f um" \
-  {*}$hub $arm $branch $shift]
+puts [format "htree: hub %.1f %.1f, arm %.1f um, branch %.1f um, front end shift %.1f um, front end arm +%.1f um" \
+  {*}$hub $arm $branch $shift $hub_excess]
 
 # Legalize
 detailed_placement

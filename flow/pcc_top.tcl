@@ -111,3 +111,39 @@ set scan_chains {
   {15 pclk}
 }
 set sync_first_stage {*sync_stage1*}
+
+# Clock tree
+# The top's own registers hang below the sixth tap of the H-tree. Their
+# tree is built below the tap's buffer, and its insertion target counts
+# from the tap, like a partition's from its pin.
+set clock_tree_input htree
+set clock_tap_pin clk_top_root/A
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_cluster_size 32
+set clock_cluster_diameter 25
+set clock_max_skew 25
+set clock_insertion_target 250
+set clock_padding_cell BUFx4_ASAP7_75t_L
+set clock_padding_step 22
+set clock_gate_late 22
+set clock_gate_cell ICGx8DC_ASAP7_75t_L
+
+# Repair
+set port_buffer BUFx2_ASAP7_75t_R
+set scan_enable scan_en
+set setup_margin 10
+set hold_margin 15
+set route_hold_margin 5
+set hold_cells {HB*xp67_ASAP7_75t_*}
+
+# Routing
+# No reserve: the top's wires take about 2% of M2 to M7. With a reserve of
+# 0.10 the gcell column cut by the keep-out's east edge (x 156) kept two
+# tracks of M7 for three wires and the route overflowed by 1.
+set route_adjustment 0.0
+set prerouted_nets {clk htree_*}
+
+# Fill
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set block_gds [list build/layout/pcc_lane/final.gds build/layout/pcc_frontend/final.gds]

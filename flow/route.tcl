@@ -11,11 +11,36 @@ source [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "$flow_dir/$des
 read_views {SS FF}
 read_db $results/cts.odb
 set ::clock_tree_built 1
+
+# With the tree built the constraints time the design as they are read,
+# and at a level with partition models that first timing notes which model
+# pins form buses. The plain read takes that note, and the strict read sees
+# only the constraints' own warnings.
+if {$block_libs ne {}} {
+  read_sdc $::env(SDC)
+}
 read_sdc_strictly $::env(SDC)
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+
+# Nets that an earlier stage routed (the top's H-tree) are made special,
+# which the routers leave as they are, and made plain again after detailed
+# routing
+set held_nets {}
+if {[info exists prerouted_nets]} {
+  foreach net [[ord::get_db_block] getNets] {
+    foreach pattern $prerouted_nets {
+      if {[string match $pattern [$net getName]]} {
+        $net setSpecial
+        lappend held_nets $net
+        break
+      }
+    }
+  }
+  puts "held nets: [llength $held_nets]"
+}
 
 # Global route
 # The router goes on with overflow left, so its final table is read and any
@@ -81,6 +106,9 @@ if {$diodes ne {}} {
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $results/route_drc.rpt -bottom_routing_layer $bottom_layer \
   -top_routing_layer $top_layer -droute_end_iter 64 -verbose 1
+foreach net $held_nets {
+  $net clearSpecial
+}
 write_stage $results route
 
 # Router markers and antennas

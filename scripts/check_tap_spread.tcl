@@ -13,6 +13,7 @@ set_propagated_clock [all_clocks]
 
 # Taps are the single loads of the htree_tap nets
 set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk] getNet]
 set taps {}
 foreach net [$block getNets] {
   if {![string match htree_tap_* [$net getName]]} {
@@ -33,19 +34,44 @@ if {[llength $taps] != 12} {
 }
 
 # Wire parasitics
-# The tree runs on M6 and M7 only, so its wires are estimated with those
-# layers' resistance and capacitance, not the platform's clock average,
-# which is four times as resistive. Extraction of a database whose other
-# nets are still unrouted is refused as open.
-set_wire_rc -clock -layers {M6 M7}
-estimate_parasitics -placement
+# A routed top is extracted. Before that, extraction is refused because the
+# other nets are open, and the placement estimate gave a branch ending on a
+# block pin twice the slew of an equally long one ending on a cell, which
+# put the partitions' taps 20 ps behind the top's own. The tree alone is
+# then routed globally on M6 and M7, as the H-tree stage routes it, and
+# priced from those routes.
+set open_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend open_nets $net
+  }
+}
+if {$open_nets eq {}} {
+  set parasitics "extracted wires"
+  set spef [file rootname $database]_tap_spread_$corner.spef
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+} else {
+  set parasitics "global routes of the tree on M6 and M7"
+  foreach net [$block getNets] {
+    if {![string match htree_* [$net getName]] && $net ne $clock_net && ![$net isSpecial]
+        && [$net getSigType] ni {POWER GROUND}} {
+      $net setSpecial
+    }
+  }
+  set_routing_layers -signal M6-M7 -clock M6-M7
+  global_route
+  estimate_parasitics -global_routing
+}
 
 proc arrival {pin_name edge} {
   return [get_property [get_pins $pin_name] arrival_max_$edge]
 }
 
 # Arrivals
-puts "tap spread at $corner, wires estimated on M6 and M7"
+puts "tap spread at $corner, from $parasitics"
 set arrivals {}
 foreach {name pin} $taps {
   foreach edge {rise fall} {
