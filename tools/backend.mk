@@ -17,10 +17,10 @@ BACKEND_ENV_$(1) = DESIGN=$(1) RESULTS=$(BACKEND_DIR)/$(1) SDC=constraints/$(1)_
 	CLOCK_TREE_OPTIONS=tools/clock_tree_options.tcl
 BACKEND_SETTINGS_$(1) := flow/$(1).tcl $(BACKEND_SCRIPTS) constraints/$(1)_func.sdc $(wildcard constraints/pcc_partition_budget.sdc)
 
-CTS_INPUTS_$(1) = $$(BACKEND_SETTINGS_$(1)) flow/cts.tcl tools/clock_tree_options.tcl $(BACKEND_DIR)/$(1)/place.odb
+CTS_INPUTS_$(1) = $$(BACKEND_SETTINGS_$(1)) flow/cts.tcl tools/clock_tree_options.tcl $(BACKEND_DIR)/$(1)/place.odb $$(CTS_START_$(1))
 CTS_COMMAND_$(1) = $$(BACKEND_ENV_$(1)) $(BACKEND_LAYPNR) flow/cts.tcl
 $$(eval $$(call content_stamp,cts-$(1),$$(CTS_INPUTS_$(1)),$$(CTS_COMMAND_$(1))))
-$(STAMP_DIR)/cts-$(1).sha: $(BACKEND_DIR)/$(1)/place.odb
+$(STAMP_DIR)/cts-$(1).sha: $(BACKEND_DIR)/$(1)/place.odb $$(CTS_START_$(1))
 $(BACKEND_DIR)/$(1)/cts.odb: $(STAMP_DIR)/cts-$(1).sha
 	@echo "clock tree of $(1), log in $$(@D)/cts.log"
 	@$$(CTS_COMMAND_$(1)) > $$(@D)/cts.log 2>&1 || { tail -20 $$(@D)/cts.log; exit 1; }
@@ -35,10 +35,10 @@ $(BACKEND_DIR)/$(1)/route.odb: $(STAMP_DIR)/route-$(1).sha
 	@$$(ROUTE_COMMAND_$(1)) > $$(@D)/route.log 2>&1 || { tail -20 $$(@D)/route.log; exit 1; }
 	@grep -E '^(clock insertion|worst slack|tns|hold buffers|slvt|router markers)' $$(@D)/route.log
 
-FINISH_INPUTS_$(1) = $$(BACKEND_SETTINGS_$(1)) flow/finish.tcl $(BACKEND_DIR)/$(1)/route.odb
+FINISH_INPUTS_$(1) = $$(BACKEND_SETTINGS_$(1)) flow/finish.tcl $(BACKEND_DIR)/$(1)/route.odb $$(FINISH_BLOCKS_$(1))
 FINISH_COMMAND_$(1) = $$(BACKEND_ENV_$(1)) $(BACKEND_LAYPNR) flow/finish.tcl
 $$(eval $$(call content_stamp,finish-$(1),$$(FINISH_INPUTS_$(1)),$$(FINISH_COMMAND_$(1))))
-$(STAMP_DIR)/finish-$(1).sha: $(BACKEND_DIR)/$(1)/route.odb
+$(STAMP_DIR)/finish-$(1).sha: $(BACKEND_DIR)/$(1)/route.odb $$(FINISH_BLOCKS_$(1))
 $(BACKEND_DIR)/$(1)/final.def $(BACKEND_DIR)/$(1)/final.gds &: $(STAMP_DIR)/finish-$(1).sha
 	@echo "finish of $(1), log in $(BACKEND_DIR)/$(1)/finish.log"
 	@$$(FINISH_COMMAND_$(1)) > $(BACKEND_DIR)/$(1)/finish.log 2>&1 || { tail -20 $(BACKEND_DIR)/$(1)/finish.log; exit 1; }
@@ -49,6 +49,11 @@ cts-$(1): $(BACKEND_DIR)/$(1)/cts.odb
 route-$(1): $(BACKEND_DIR)/$(1)/route.odb
 finish-$(1): $(BACKEND_DIR)/$(1)/final.gds
 endef
+
+# The top's own tree hangs below its H-tree, so it starts from that stage,
+# and its GDS takes in the partitions' own
+CTS_START_pcc_top := $(BACKEND_DIR)/pcc_top/htree.odb
+FINISH_BLOCKS_pcc_top := $(foreach level,$(BACKEND_PARTITIONS),$(BACKEND_DIR)/$(level)/final.gds)
 
 $(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_level,$(level))))
 
