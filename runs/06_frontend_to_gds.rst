@@ -218,3 +218,17 @@ gates and buffers, one level above the register leaves, because the search
 for the nearest leaf counts a clock gate as a register. Timing met with that, but hold into the banks
 and the skew across both levels were not checked flat. The SLVT tree's
 insertion at FF (160 ps) was not compared with the lane's.
+
+Signed off
+----------
+
+With both SRAM models named and the ignored pixel bits listed, the front end
+built by ``make finish-pcc_frontend`` at commit 09d2740 passes the whole
+sign-off run (``signoff run signoff/pcc_frontend.toml -j 5 --record``)::
+
+    SIGNOFF PASS pcc_frontend: 27 passed; not applicable: frozen, antenna,
+    rebuilt, levels, goals, faults, record
+
+Setup slack is +8.6 ps and hold slack +7.5 ps, clock latency 258 ps with
+40.7 ps of skew, power 50.2 mW and static IR drop 0.28% against 1%. Power
+and drop rest on the banks' typical-only views and are estimates.

@@ -102,6 +102,26 @@ macros. Figures that rest on the SRAMs' typical-only views are estimates.
      - 0
      - 0 beyond stock
      - 3,126
+   * - 5
+     - 7dd84c4
+     - front end, 192 x 111 um
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +8.6
+     - 0
+     - +7.5
+     - 0
+     - 0 beyond stock
+     - 2,508
+   * - 6
+     - f2b0dc6
+     - top, 390 x 260 um
+     - own clock tree, detailed route failed (186 markers)
+     - +62.7
+     - 0
+     - +10.9
+     - 0
+     - not run
+     - n/a
 
 Records of the runs that decided something:
 
@@ -114,3 +134,4 @@ Records of the runs that decided something:
   catch three of them.
 - Lane to GDS: clock tree, routing, GDS and the lane's whole sign-off run.
 - Front end to GDS: the same for the front end.
+- Top assembly: placement, H-tree, tap spread and the top's own tree.

@@ -1,4 +1,18 @@
 name,figure,value
+pcc_frontend,bench_latency_cycles,21
+pcc_frontend,bench_pixels_per_cycle,3.809
+pcc_frontend,cell_area_um2,2507.66
+pcc_frontend,core_area_um2,20976.9
+pcc_frontend,die_area_um2,21312
+pcc_frontend,excepted_endpoints,0
+pcc_frontend,exceptions,2
+pcc_frontend,hold_slack_ns,0.007494
+pcc_frontend,period_ns,0.943
+pcc_frontend,power_mw,50.156
+pcc_frontend,setup_slack_ns,0.008608
+pcc_frontend,synth_cells,10240
+pcc_frontend,timed_endpoints,17616
+pcc_frontend,wire_length_um,225923
 pcc_lane,bench_latency_cycles,21
 pcc_lane,bench_pixels_per_cycle,3.809
 pcc_lane,cell_area_um2,3125.73
