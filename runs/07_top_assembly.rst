@@ -228,3 +228,21 @@ Not run or not checked
   changed clock tree, routing and finish scripts. Their clock tree stage
   reran once through make's dependencies and gave the same figures (lane
   251.1 ps, front end 263.0 ps).
+
+Moving the load port
+--------------------
+
+A trial moved the front end's load-port pins along its north edge to x 4 to
+64 um, west of the keep-out, and rebuilt the front end from its floorplan.
+The pins then face the top's north-west area, where the top can route on
+M1 to M7. But the front end's clock tree came out at 319.9 ps before
+padding, against 262.9 ps with the pins in the middle of the edge, and the
+routed front end missed setup by 34.3 ps (TNS -617.6 ps)::
+
+    clock insertion: 324.0 ps at SS, 200.4 ps at FF
+    worst slack max -34.3
+
+The cause was not found in the time left, so the move was not kept, and the
+front end was rebuilt from its signed-off settings. The top stays
+unroutable until the load port leaves the keep-out's shadow without
+lengthening the front end's tree.

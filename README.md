@@ -11,37 +11,43 @@ identical lane partitions (two coefficient macros and the distance pipelines
 each), with an APB slave for loading tables and coefficients and for reading
 per-class pixel counters.
 
-![Placed top level: front end bottom left, four lanes on the right, the monitor keep-out above the front end](runs/pictures/pcc_top_place.png)
+![Top level after its clock tree: front end bottom left, four lanes on the right, the monitor keep-out above the front end](runs/pictures/pcc_top_route.png)
 
-The design is **not signed off**. The trial netlist is placed at every level
-and meets placed timing; the clock trees, routing, GDS and a whole sign-off
-run are still to come, and the front end does not yet route.
+The design is **not signed off**. The front end passes its whole sign-off
+run; the lane passes it except for gate-level runs from an all-ones start;
+the top is placed with its H-tree and its own clock tree, but its routing
+stops under the monitor keep-out, so the top has no GDS and no whole
+sign-off run yet.
 
 ## Status
 
-Figures from runs 1 and 2 at commit 5bffb01 and run 3 at commit 7e6e00b (see
-[Runs](runs/runs.rst)), bench figures from the sign-off command's bench run at
-commit 5bffb01.
+Figures from the runs named in the last column (see [Runs](runs/runs.rst)):
+runs 1 and 2 at commit 5bffb01, run 3 at 7e6e00b, run 4 (lane) at 09d2740,
+run 5 (front end) at 09d2740, run 6 (top) at f2b0dc6. Bench figures come from
+the sign-off command's bench run at commit 4fcba87.
 
 | Target | Limit | Measured | Where |
 | --- | --- | --- | --- |
-| Throughput on the product-image workload | at least 3.8 pixels per cycle | 3.809 | bench, workload run |
+| Throughput on the product-image workload | at least 3.8 pixels per cycle | 3.809 (3.726 at twice the object density) | bench, workload run |
 | Latency, pixel to result, no conflicts | at most 26 cycles | 21 | bench, latency run |
-| Setup at SS, 943 ps, 5% OCV, placed, before clock tree | WNS of -47 ps or better (placement target) | lane +28.5 ps, top +73.5 ps (run 2), front end +32.5 ps (run 3) | runs 2, 3 |
-| Setup and hold at SS and FF, routed, extracted | no negative slack | not run | |
+| Setup and hold at SS and FF, routed, extracted, 5% OCV | no negative slack | lane +12.8 / +8.0 ps, front end +8.6 / +7.5 ps; top not routed | runs 4, 5 (sign-off) |
 | Lane size (sets `CLASSES`) | nearest 24,000 cells | 17,804 cells with `CLASSES` = 4 | run 1 |
-| SLVT share of cells | at most 25% | lane 10.6%, front end 0.3%, top 1.4% (synthesis) | run 1 |
-| Starting utilization | lanes 54%, front end 50% | lane 54.0% (run 2), front end 22.0% (run 3, pending: the banks' pin fields set its area) | runs 2, 3 |
-| Front-end global route | no overflow | overflow 309 at 192 x 111 um (49,322 at 160 x 99 um) | runs 2, 3 |
+| SLVT share of cells | at most 25% | lane 10.5%, front end 11.7%, top 4.1% (after its clock tree) | runs 4 to 6 |
+| Hold buffers, share of cell area | 8% lanes and top, 10% front end | lane 2.09%, front end 3.40%, top 8.66% after global route (over) | runs 4 to 6 |
+| Starting utilization | lanes 54%, front end 50% | lane 54.0%, front end 22.0% (pending: the banks' pin fields set its area) | runs 2, 3 |
 | Top outline | 3:2 | 390 x 260 um | run 2 |
-| Monitor keep-out | 6% of the outline at 30% and 60%, no cells or signal routing on M1 to M7 | 78 x 78 um at (78, 117), free of cells | run 2, floorplan check |
+| Monitor keep-out | 6% of the outline at 30% and 60%, no cells or signal routing on M1 to M7 | 78 x 78 um at (78, 117), free of cells; blocked on M1 to M7 | floorplan check |
 | Channels between partitions | at most 12 um | 12 um and 11.96 um | floorplan settings |
-| Clock insertion, skew, H-tree tap spread | 595 ps, 100 ps, 15 ps | not built | |
-| Hold buffers | 8% of cell area (lanes, top), 10% (front end) | not built | |
-| Static IR drop | 3% (2% top, 1% each partition) | not run | |
-| DRC, LVS, antennas | clean | not run | |
-| RTL coverage by the bench | 90% of lines and branches | 99.3% of lines, 98.4% of branches | sign-off coverage check, commit 4fcba87 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | lock, design, bench, coverage and mutants pass (one survivor, the counters' upper half, which only 2^32 results reach) | sign-off run, commit 4fcba87 |
+| H-tree tap spread at SS | 15 ps | 4.2 ps on the tree's global routes, 13.2 ps extracted in a diagnostic route | run 6 |
+| Clock insertion | 595 ps | partitions 246 ps (lane), 258 ps (front end) from their pins; 382 to 530 ps from the `clk` pin | runs 4 to 6 |
+| Skew across both levels | 100 ps | 148 ps (over) | run 6 |
+| Static IR drop | 1% in each partition, 2% at the top | lane 0.23%, front end 0.28%; top not run | runs 4, 5 |
+| DRC, LVS | no marker beyond a stock block's | lane and front end pass; top not run | runs 4, 5 |
+| RTL coverage by the bench | 90% of lines and branches | 99.3% of lines, 98.4% of branches | commit 4fcba87 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | front end PASS; lane fails gatesim only (pending); top: lock, design, bench, coverage and mutants pass in CI | runs 4, 5, CI |
+
+Power on the workload is 14.1 mW per lane and 50.2 mW for the front end,
+estimates that rest on the SRAMs' typical-only views.
 
 Open items are listed in the pending list under `signoff/`, each with its figure and cause.
 
@@ -59,6 +65,9 @@ that is specific to them lives in `tools/`.
 | `make sim` | Every bench run in the simulator |
 | `make synth` | Synthesis of every level |
 | `make place-pcc_lane`, `place-pcc_frontend`, `place-pcc_top` | Floorplan and placement of a level (the top needs the partitions' abstracts: `make abstract-pcc_lane abstract-pcc_frontend`) |
+| `make finish-pcc_lane`, `finish-pcc_frontend` | A partition through clock tree, routing and fill to GDS |
+| `make htree-pcc_top`, `check-tap-spread` | The top's H-tree and its tap-spread check |
+| `make scan-sim`, `xcheck`, `unit`, `check-shares-pcc_lane` | The project's own checks: scan shift through every chain, control outputs known after reset, counter carry, SLVT and hold-buffer shares |
 | `make check-floorplan` | The floorplan and scan check on every placed level, and on its bad case |
 
 A stage is redone when the content of its inputs changes. `build/` holds
