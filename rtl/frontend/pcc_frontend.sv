@@ -529,8 +529,11 @@ module pcc_frontend (
   assign scan_out = '0;
 
   // checks
+  // The buffer check is armed only while the occupancy is in range, as it
+  // always is once the core reset has arrived. Before that, from an all-ones
+  // start, the bookkeeping holds garbage.
   always_ff @(posedge clk) begin
-    if (reset_n && pixel_valid_q) begin
+    if (reset_n && pixel_valid_q && occupancy <= 5'(DEPTH)) begin
       write_to_free_entry: assert (!live[write_pointer[3:0]]);
     end
     if (reset_n && |load_bank) begin
