@@ -35,7 +35,7 @@ it stands in the commit named in the README's status table.
      - Byte select beside each bank; the bank merge per lane is an 8-bit
        AND-OR along the row, about 270 wires.
      - Front-end placement and global route, congestion map and overflow in
-       the run records. Outcome: the cut through the band is not what limits routing. The first global route overflowed by 49,322 in the gaps between the banks' facing pin fields at 160 x 99 um, and by 309 after the front end was rebuilt at 192 x 111 um with a second band; detailed routing is not run yet.
+       the run records. Outcome: the cut through the band is not what limits routing. The first global route overflowed by 49,322 in the gaps between the banks' facing pin fields at 160 x 99 um, and by 309 after the front end was rebuilt at 192 x 111 um with a second band. The routed front end has no overflow and no router markers, and passes sign-off.
    * - R3
      - Entering load mode waited for the output FIFO to drain, so
        ``res_ready`` held low stalled the APB transfer without bound, and an
