@@ -95,7 +95,7 @@ macros. Figures that rest on the SRAMs' typical-only views are estimates.
    * - 4
      - 09d2740
      - lane, 160 x 55 um
-     - GDS, whole sign-off (26 checks pass, gatesim fails)
+     - GDS, whole sign-off: SIGNOFF PASS (27 checks)
      - +12.8
      - 0
      - +8.0

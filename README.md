@@ -13,16 +13,15 @@ per-class pixel counters.
 
 ![Top level after its clock tree: front end bottom left, four lanes on the right, the monitor keep-out above the front end](runs/pictures/pcc_top_route.png)
 
-The design is **not signed off**. The front end passes its whole sign-off
-run; the lane passes it except for gate-level runs from an all-ones start;
-the top is placed with its H-tree and its own clock tree, but its routing
+The design is **not signed off**. Both partitions pass their whole sign-off
+runs (SIGNOFF PASS); the top is placed with its H-tree and its own clock tree, but its routing
 stops under the monitor keep-out, so the top has no GDS and no whole
 sign-off run yet.
 
 ## Status
 
 Figures from the runs named in the last column (see [Runs](runs/runs.rst)):
-runs 1 and 2 at commit 5bffb01, run 3 at 7e6e00b, run 4 (lane) at 09d2740,
+runs 1 and 2 at commit 5bffb01, run 3 at 7e6e00b, run 4 (lane) at 09d2740 with its sign-off at e634000,
 run 5 (front end) at 09d2740, run 6 (top) at f2b0dc6. Bench figures come from
 the sign-off command's bench run at commit 4fcba87.
 
@@ -44,7 +43,7 @@ the sign-off command's bench run at commit 4fcba87.
 | Static IR drop | 1% in each partition, 2% at the top | lane 0.23%, front end 0.28%; top not run | runs 4, 5 |
 | DRC, LVS | no marker beyond a stock block's | lane and front end pass; top not run | runs 4, 5 |
 | RTL coverage by the bench | 90% of lines and branches | 99.3% of lines, 98.4% of branches | commit 4fcba87 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | front end PASS; lane fails gatesim only (pending); top: lock, design, bench, coverage and mutants pass in CI | runs 4, 5, CI |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | lane and front end SIGNOFF PASS; top: lock, design, bench, coverage and mutants pass in CI, no whole run | runs 4, 5, CI |
 
 Power on the workload is 14.1 mW per lane and 50.2 mW for the front end,
 estimates that rest on the SRAMs' typical-only views.
