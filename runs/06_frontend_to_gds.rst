@@ -232,3 +232,7 @@ sign-off run (``signoff run signoff/pcc_frontend.toml -j 5 --record``)::
 Setup slack is +8.6 ps and hold slack +7.5 ps, clock latency 258 ps with
 40.7 ps of skew, power 50.2 mW and static IR drop 0.28% against 1%. Power
 and drop rest on the banks' typical-only views and are estimates.
+
+After the front end's buffer check was armed only after reset (commit
+e634000, netlist unchanged), the same layout was signed off again with
+``--record`` and passes all 27 checks.
