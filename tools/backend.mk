@@ -14,9 +14,8 @@ backend: $(addprefix finish-,$(BACKEND_PARTITIONS))
 # One level: $(1) is its name
 define backend_level
 BACKEND_ENV_$(1) = DESIGN=$(1) RESULTS=$(BACKEND_DIR)/$(1) SDC=constraints/$(1)_func.sdc PYTHON_EXE=$(PYTHON_EXE) \
-	CLOCK_TREE_OPTIONS=tools/clock_tree_options.tcl CLOCK_ARRIVALS=tools/clock_arrivals.tcl
-BACKEND_SETTINGS_$(1) := flow/$(1).tcl $(BACKEND_SCRIPTS) constraints/$(1)_func.sdc $(wildcard constraints/pcc_partition_budget.sdc) \
-	tools/clock_arrivals.tcl
+	CLOCK_TREE_OPTIONS=tools/clock_tree_options.tcl
+BACKEND_SETTINGS_$(1) := flow/$(1).tcl $(BACKEND_SCRIPTS) constraints/$(1)_func.sdc $(wildcard constraints/pcc_partition_budget.sdc)
 
 CTS_INPUTS_$(1) = $$(BACKEND_SETTINGS_$(1)) flow/cts.tcl tools/clock_tree_options.tcl $(BACKEND_DIR)/$(1)/place.odb $$(CTS_START_$(1))
 CTS_COMMAND_$(1) = $$(BACKEND_ENV_$(1)) $(BACKEND_LAYPNR) flow/cts.tcl
