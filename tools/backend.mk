@@ -35,18 +35,28 @@ $(BACKEND_DIR)/$(1)/route.odb: $(STAMP_DIR)/route-$(1).sha
 	@$$(ROUTE_COMMAND_$(1)) > $$(@D)/route.log 2>&1 || { tail -20 $$(@D)/route.log; exit 1; }
 	@grep -E '^(clock insertion|worst slack|tns|hold buffers|slvt|router markers)' $$(@D)/route.log
 
-FINISH_INPUTS_$(1) = $$(BACKEND_SETTINGS_$(1)) flow/finish.tcl $(BACKEND_DIR)/$(1)/route.odb $$(FINISH_BLOCKS_$(1))
+ECO_INPUTS_$(1) = $$(BACKEND_SETTINGS_$(1)) flow/eco.tcl $(BACKEND_DIR)/$(1)/route.odb
+ECO_COMMAND_$(1) = $$(BACKEND_ENV_$(1)) $(BACKEND_LAYPNR) flow/eco.tcl
+$$(eval $$(call content_stamp,eco-$(1),$$(ECO_INPUTS_$(1)),$$(ECO_COMMAND_$(1))))
+$(STAMP_DIR)/eco-$(1).sha: $(BACKEND_DIR)/$(1)/route.odb
+$(BACKEND_DIR)/$(1)/eco.odb: $(STAMP_DIR)/eco-$(1).sha
+	@echo "routed repair of $(1), log in $$(@D)/eco.log"
+	@$$(ECO_COMMAND_$(1)) > $$(@D)/eco.log 2>&1 || { tail -20 $$(@D)/eco.log; exit 1; }
+	@grep -E '^(before repair|eco:|clock insertion|worst slack|tns|hold buffers|router markers)' $$(@D)/eco.log
+
+FINISH_INPUTS_$(1) = $$(BACKEND_SETTINGS_$(1)) flow/finish.tcl $(BACKEND_DIR)/$(1)/eco.odb $$(FINISH_BLOCKS_$(1))
 FINISH_COMMAND_$(1) = $$(BACKEND_ENV_$(1)) $(BACKEND_LAYPNR) flow/finish.tcl
 $$(eval $$(call content_stamp,finish-$(1),$$(FINISH_INPUTS_$(1)),$$(FINISH_COMMAND_$(1))))
-$(STAMP_DIR)/finish-$(1).sha: $(BACKEND_DIR)/$(1)/route.odb $$(FINISH_BLOCKS_$(1))
+$(STAMP_DIR)/finish-$(1).sha: $(BACKEND_DIR)/$(1)/eco.odb $$(FINISH_BLOCKS_$(1))
 $(BACKEND_DIR)/$(1)/final.def $(BACKEND_DIR)/$(1)/final.gds &: $(STAMP_DIR)/finish-$(1).sha
 	@echo "finish of $(1), log in $(BACKEND_DIR)/$(1)/finish.log"
 	@$$(FINISH_COMMAND_$(1)) > $(BACKEND_DIR)/$(1)/finish.log 2>&1 || { tail -20 $(BACKEND_DIR)/$(1)/finish.log; exit 1; }
 	@grep -E '^gds:' $(BACKEND_DIR)/$(1)/finish.log
 
-.PHONY: cts-$(1) route-$(1) finish-$(1)
+.PHONY: cts-$(1) route-$(1) eco-$(1) finish-$(1)
 cts-$(1): $(BACKEND_DIR)/$(1)/cts.odb
 route-$(1): $(BACKEND_DIR)/$(1)/route.odb
+eco-$(1): $(BACKEND_DIR)/$(1)/eco.odb
 finish-$(1): $(BACKEND_DIR)/$(1)/final.gds
 endef
 
@@ -57,11 +67,13 @@ FINISH_BLOCKS_pcc_top := $(foreach level,$(BACKEND_PARTITIONS),$(BACKEND_DIR)/$(
 
 $(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_level,$(level))))
 
-# Abstracts: the routed database once there is one, and a typical view
-# beside the slow and fast ones
+# Abstracts: always of the repaired, routed database, so that a build from
+# a clean checkout never hands the top a placed partition, and a typical
+# view beside the slow and fast ones
 define backend_abstract
-$(BACKEND_DIR)/$(1)/$(1).lef $(BACKEND_DIR)/$(1)/$(1)_SS.lib $(BACKEND_DIR)/$(1)/$(1)_FF.lib: $(wildcard $(BACKEND_DIR)/$(1)/route.odb)
-$(BACKEND_DIR)/$(1)/$(1)_TT.lib: $(STAMP_DIR)/abstract-$(1).sha $(wildcard $(BACKEND_DIR)/$(1)/route.odb)
+ABSTRACT_ROUTED_$(1) := $(BACKEND_DIR)/$(1)/eco.odb
+$(BACKEND_DIR)/$(1)/$(1).lef $(BACKEND_DIR)/$(1)/$(1)_SS.lib $(BACKEND_DIR)/$(1)/$(1)_FF.lib: $(BACKEND_DIR)/$(1)/eco.odb
+$(BACKEND_DIR)/$(1)/$(1)_TT.lib: $(STAMP_DIR)/abstract-$(1).sha $(BACKEND_DIR)/$(1)/eco.odb
 	@echo "abstract of $(1) at TT, log in $(BACKEND_DIR)/$(1)/abstract_TT.log"
 	@CORNER=TT $$(ABSTRACT_COMMAND_$(1)) > $(BACKEND_DIR)/$(1)/abstract_TT.log 2>&1 || { tail -20 $(BACKEND_DIR)/$(1)/abstract_TT.log; exit 1; }
 abstract-$(1): $(BACKEND_DIR)/$(1)/$(1)_TT.lib

@@ -57,14 +57,14 @@ check-floorplan-$(1): $(LAYOUT_DIR)/$(1)/place.odb
 		--pending signoff/pending --lef $(LAYOUT_LEFS) $$(filter %.lef,$$(LAYOUT_BLOCKS_$(1)))
 endef
 
-# Abstracts of a placed partition: its LEF, and a timing model per corner,
+# Abstracts of a routed partition: its LEF, and a timing model per corner,
 # each written in a session of its own, because with both corners loaded
 # the fast model takes the slow clock-to-output
 define layout_abstract
-ABSTRACT_INPUTS_$(1) = $$(LAYOUT_SETTINGS_$(1)) flow/abstract.tcl $(LAYOUT_DIR)/$(1)/place.odb
-ABSTRACT_COMMAND_$(1) = $$(LAYOUT_ENV_$(1)) STAGE=place $(LAYPNR) flow/abstract.tcl
+ABSTRACT_INPUTS_$(1) = $$(LAYOUT_SETTINGS_$(1)) flow/abstract.tcl $$(ABSTRACT_ROUTED_$(1))
+ABSTRACT_COMMAND_$(1) = $$(LAYOUT_ENV_$(1)) $(LAYPNR) flow/abstract.tcl
 $$(eval $$(call content_stamp,abstract-$(1),$$(ABSTRACT_INPUTS_$(1)),$$(ABSTRACT_COMMAND_$(1))))
-$(STAMP_DIR)/abstract-$(1).sha: $(LAYOUT_DIR)/$(1)/place.odb
+$(STAMP_DIR)/abstract-$(1).sha: $$(ABSTRACT_ROUTED_$(1))
 $(LAYOUT_DIR)/$(1)/$(1).lef $(LAYOUT_DIR)/$(1)/$(1)_SS.lib &: $(STAMP_DIR)/abstract-$(1).sha
 	@echo "abstract of $(1) at SS, log in $(LAYOUT_DIR)/$(1)/abstract_SS.log"
 	@CORNER=SS $$(ABSTRACT_COMMAND_$(1)) > $(LAYOUT_DIR)/$(1)/abstract_SS.log 2>&1 || { tail -20 $(LAYOUT_DIR)/$(1)/abstract_SS.log; exit 1; }
