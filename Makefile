@@ -39,9 +39,12 @@ ci:
 # SLVT and hold-buffer shares of a finished level
 SHARE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
 	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef fakeram_256x128.lef)
-.PHONY: check-shares-pcc_lane check-shares-pcc_frontend check-shares-bad
+.PHONY: check-shares-pcc_lane check-shares-pcc_frontend check-shares-pcc_top check-shares-bad
 check-shares-pcc_lane check-shares-pcc_frontend: check-shares-%: $(BUILD)/layout/%/final.def
 	python3 scripts/check_cell_shares.py --def $< --lef $(SHARE_LEFS)
+check-shares-pcc_top: $(BUILD)/layout/pcc_top/final.def
+	python3 scripts/check_cell_shares.py --def $< --lef $(SHARE_LEFS) \
+		$(BUILD)/layout/pcc_lane/pcc_lane.lef $(BUILD)/layout/pcc_frontend/pcc_frontend.lef
 
 # A lane turned to SLVT, with its synthesized cells renamed as hold buffers,
 # must fail both targets
@@ -57,7 +60,8 @@ check-shares-bad: $(BUILD)/layout/pcc_lane/final.def
 # work; SIGNOFF_KEEP_GOING=1 runs every step and fails at the end.
 SIGNOFF_LEVELS := pcc_lane pcc_frontend pcc_top
 SIGNOFF_OWN := unit xcheck xcheck-bad scan-sim scan-sim-bad check-shares-pcc_lane check-shares-pcc_frontend \
-	check-shares-bad check-floorplan check-tap-spread check-tap-spread-bad check-layout-bad
+	check-shares-pcc_top check-shares-bad check-floorplan check-tap-spread check-tap-spread-bad check-layout-bad \
+	flat-timing flat-timing-bad
 .PHONY: signoff signoff-own $(addprefix signoff-,$(SIGNOFF_LEVELS))
 signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS)) signoff-own
 

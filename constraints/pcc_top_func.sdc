@@ -74,6 +74,8 @@ set_input_delay {*}$apb_outside 0 [get_ports presetn]
 # hold is left unchecked because the capturing side samples at no fixed phase.
 set crossing_bound 943
 set first_stages [get_cells -hierarchical *sync_stage1*]
+set core_first_stages [get_cells -hierarchical {u_command?*sync_stage1* u_core_reset_sync?sync_stage1*}]
+set apb_first_stages [get_cells -hierarchical {u_apb?*sync_stage1*}]
 
 # Reset ports into the first stage of their own synchronizer
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports {rst_n presetn}] -to $first_stages
@@ -81,14 +83,14 @@ set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports {rst_n pres
 set_false_path -hold -from [get_ports {rst_n presetn}] -to $first_stages
 
 # APB reset and request toggle into the core synchronizers
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks pclk] -to $first_stages
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks pclk] -to $core_first_stages
 # The core samples them at no fixed phase, so no hold check
-set_false_path -hold -from [get_clocks pclk] -to $first_stages
+set_false_path -hold -from [get_clocks pclk] -to $core_first_stages
 
 # Core reset, status and acknowledge toggle into the APB synchronizers
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to $first_stages
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to $apb_first_stages
 # The APB side samples them at no fixed phase, so no hold check
-set_false_path -hold -from [get_clocks clk] -to $first_stages
+set_false_path -hold -from [get_clocks clk] -to $apb_first_stages
 
 # Command payload, held on the APB side while its request toggle crosses
 set payload [get_cells {u_apb?request_op* u_apb?request_index* u_apb?request_high* u_apb?request_data*}]

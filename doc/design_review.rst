@@ -89,9 +89,12 @@ it stands in the commit named in the README's status table.
      - The partition budget split used the whole period and left nothing for
        uncertainty, setup, skew and OCV.
      - moderate
-     - 215 ps set aside, then 180 ps launch, 370 ps top wire, 180 ps capture.
-     - Partition SDC port budgets; the flat timing script (not yet run).
-       Outcome: the partition constraints take 695 ps on inputs and 735 ps on outputs; the flat timing script is not written yet.
+     - 213 ps set aside, then 180 ps launch, 370 ps top wire, 180 ps capture.
+     - Partition SDC port budgets; the flat timing script at SS and FF, which
+       also adds the parts up. Outcome: the first flat run found that the
+       parts came to 945 ps, since the 215 ps set aside left 728 ps and not
+       730. The skew share is now 143 ps, and the partition constraints take
+       693 ps on inputs and 733 ps on outputs.
    * - R10
      - The front end was sized at 0.14 um2 a cell, though it is mostly flops.
      - moderate

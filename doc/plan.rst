@@ -166,7 +166,8 @@ Block            x (um)         y (um)         Notes
 ===============  =============  =============  =====================================
 Die              0 to 390       0 to 260       3:2, 101,400 um2
 Keep-out         78 to 156      117 to 195     6% of the die, centered 30% and 60%
-Front end        12 to 204      6 to 117       192 x 111
+Front end        12 to 204      4.032 to       192 x 111, 1.97 um below the keep-out so
+                                115.032        that the top reaches its north pins
 Lanes 0 to 3     216 to 376     from 2.016     160 x 55 each, stacked at a 66.96 um
                                                pitch, 11.96 um channels
 West strip       0 to 12        beside front   Input skid and ``pix_ready``
@@ -211,6 +212,15 @@ partition builds its own tree to one shared insertion target, so that the
 total insertion stays under 595 ps and the skew across both levels under
 100 ps.
 
+The shared target is 310 ps behind each tap at SS. The top's own tree spans
+the die, from the input skid in the west strip to the output FIFO and the
+counters in the east strip, and its registers stand about 310 ps behind
+their tap (run 7). A partition's own tree needs only 220 to 260 ps, so each
+partition pads its root up to the target, and an SRAM whose clock pin comes
+out early gets buffers ahead of it until it stands within half a padding
+step of the registers' mean. With about 195 ps through the H-tree, the
+insertion comes to about 510 ps at SS.
+
 Power
 -----
 
@@ -225,8 +235,8 @@ Timing budgets
 --------------
 
 Every path across a partition boundary runs from a register beside one pin to
-a register beside the other. Of the 943 ps period we first set aside 215 ps:
-30 ps of setup uncertainty, 40 ps for the capturing flop's setup and 145 ps
+a register beside the other. Of the 943 ps period we first set aside 213 ps:
+30 ps of setup uncertainty, 40 ps for the capturing flop's setup and 143 ps
 for skew and OCV between the two partitions' trees. Of the remaining 730 ps,
 the launching partition takes 180 ps, the top's wire 370 ps and the capturing
 partition 180 ps. These become the partitions' port budgets, counted from the
@@ -261,3 +271,23 @@ follow from the scan netlist's cell area at the starting utilizations (54%
 for a lane, 50% for the front end) beside the macros. The front end's
 outline is set by its banks instead: at 50% (160 x 99 um) its first global
 route overflowed by 49,322, and at 192 x 111 um it overflows by 309.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit e634000. From there on, a change to the RTL
+needs a reason from a report, a review finding or a failing test, and the
+commit message gives it. The outline that the floorplan and the utilization
+targets give is frozen with it:
+
+===========  ==================  ===========
+Level        Width x height      Area (um2)
+===========  ==================  ===========
+top (die)    390 x 260 um        101,400
+front end    192 x 111 um        21,312
+lane         160 x 55 um         8,800
+===========  ==================  ===========
+
+The die is 3:2. Its height is what the front end under the monitor keep-out
+needs, and its width holds the front end, the 12 um channel and the lane
+column between the west and east strips.

@@ -1,14 +1,13 @@
-# Abstract of a partition, routed or placed: LEF, and a timing model of one corner
+# Abstract of a routed partition: LEF, and a timing model of one corner
 
 set flow_dir [file dirname [file normalize [info script]]]
 set design $::env(DESIGN)
 set results $::env(RESULTS)
-set stage [expr {[file exists $::env(RESULTS)/route.odb] ? "route" : $::env(STAGE)}]
 source $flow_dir/helpers.tcl
 source [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "$flow_dir/$design.tcl"}]
 source $flow_dir/views.tcl
 
-read_db $results/$stage.odb
+read_db $results/eco.odb
 
 # The driving cells name the slow library and would add their delay to
 # every arc of the model, so the model is timed without them. The copy
@@ -25,19 +24,13 @@ foreach line [split $text \n] {
 close $trimmed
 
 # Behind the tree the ports count from its mean arrival
-if {$stage eq "route"} {
-  set ::clock_tree_built 1
-}
+set ::clock_tree_built 1
 read_sdc $results/abstract_$corner.sdc
 source $platform_dir/setRC.tcl
-if {$stage eq "route"} {
-  set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $results/abstract_$corner.spef
-  read_spef $results/abstract_$corner.spef
-} else {
-  estimate_parasitics -placement
-}
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results/abstract_$corner.spef
+read_spef $results/abstract_$corner.spef
 
 write_timing_model -library_name ${design}_$corner $results/${design}_$corner.lib
 if {$corner eq "SS"} {

@@ -171,6 +171,104 @@ proc gate_arrival {gate corner} {
   return [expr {$sum / $count}]
 }
 
+# Markers in a report of the detailed router
+proc router_markers {report_file} {
+  set markers 0
+  if {[file exists $report_file]} {
+    set report [open $report_file]
+    foreach line [split [read $report] \n] {
+      if {[string match {violation type:*} [string trim $line]]} {
+        incr markers
+      }
+    }
+    close $report
+  }
+  return $markers
+}
+
+# Nets named by the router's markers, and the nets of every macro pin within
+# a micron of a marker
+proc marker_nets {report_file} {
+  set names {}
+  set boxes {}
+  set report [open $report_file]
+  foreach line [split [read $report] \n] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      if {$name ni $names} {
+        lappend names $name
+      }
+    }
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+      lappend boxes [lmap value [list [expr {$x1 - 1}] [expr {$y1 - 1}] [expr {$x2 + 1}] [expr {$y2 + 1}]] {ord::microns_to_dbu $value}]
+    }
+  }
+  close $report
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        if {[$pin xMax] >= $x1 && [$pin xMin] <= $x2 && [$pin yMax] >= $y1 && [$pin yMin] <= $y2 && [$net getName] ni $names} {
+          lappend names [$net getName]
+        }
+      }
+    }
+  }
+  return $names
+}
+
+# Detailed routing until no marker is left. A call that stops with a few
+# markers left is followed by at most two more. The wires of the nets at the
+# markers are taken out first, with those of the macro pins beside them,
+# since a call that started from the wires, or rerouted only the two nets
+# named, left the lane's 3 spacing markers at its macro's pins on M4 (run 8).
+proc route_in_detail {report_file} {
+  lassign [split $::signal_layers -] bottom_layer top_layer
+  set calls 0
+  while {$calls == 0 || ([router_markers $report_file] > 0 && $calls < 3)} {
+    if {$calls > 0} {
+      foreach name [marker_nets $report_file] {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          puts "rerouting net $name"
+        }
+      }
+    }
+    detailed_route -output_drc $report_file -bottom_routing_layer $bottom_layer \
+      -top_routing_layer $top_layer -droute_end_iter 64 -verbose 1
+    incr calls
+  }
+  return $calls
+}
+
+# Nets that an earlier stage routed (the top's H-tree) are made special,
+# which the routers leave as they are, and made plain again after detailed
+# routing
+proc hold_prerouted_nets {} {
+  set held {}
+  if {[info exists ::prerouted_nets]} {
+    foreach net [[ord::get_db_block] getNets] {
+      foreach pattern $::prerouted_nets {
+        if {[string match $pattern [$net getName]]} {
+          $net setSpecial
+          lappend held $net
+          break
+        }
+      }
+    }
+    puts "held nets: [llength $held]"
+  }
+  return $held
+}
+
 # Stop on any overflow in the final table of a global route, given the
 # router's output
 proc check_overflow {report} {

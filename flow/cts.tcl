@@ -73,6 +73,7 @@ foreach pair $macro_clocks {
   }
   puts "macro clock: [$inst getName] on [$leaf getName], driven by [[$driver getMaster] getName]"
 }
+
 detailed_placement
 
 # Port budgets from the built tree
@@ -80,6 +81,40 @@ set ::clock_tree_built 1
 read_sdc_strictly $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Macros level with the registers
+# On the nearest leaf the front end's banks came out 184 to 291 ps behind
+# its pin, against 249 to 285 ps for its flops (run 7). An early macro gets
+# buffers ahead of its clock pin. A late one stays, because on a net higher
+# up the tree its pin and wire delayed every register below that net, and
+# the front end's port registers for lanes 2 and 3 came 55 ps late (run 8).
+proc macro_clock_arrival {pin_name} {
+  dict for {pin arrival} [dict get [::clock_arrival::sinks clk] SS] {
+    if {[get_full_name $pin] eq $pin_name} {
+      return $arrival
+    }
+  }
+  error "no clock arrival at $pin_name"
+}
+
+set register_mean [mean_clock_arrival clk SS]
+foreach pair $macro_clocks {
+  set inst [lindex $pair 0]
+  set pin_name [$inst getName]/$macro_clock_pin
+  set arrival [macro_clock_arrival $pin_name]
+  set before $arrival
+  set pads 0
+  while {$arrival < $register_mean - $clock_padding_step / 2.0 && $pads < 6} {
+    set buffer [insert_buffer -buffer_cell $clock_padding_cell -load_pins [list $pin_name] \
+      -buffer_name macro_clock_pad -net_name macro_clock_pad_net]
+    set_dont_touch $buffer
+    incr pads
+    estimate_parasitics -placement
+    set arrival [macro_clock_arrival $pin_name]
+  }
+  puts [format "macro clock %s: %.1f ps, was %.1f ps, registers %.1f ps, %d buffers ahead" \
+    [$inst getName] $arrival $before $register_mean $pads]
+}
 
 # Port buffers
 # Sign-off wants a buffer between every switching port and the logic, and

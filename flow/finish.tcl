@@ -9,7 +9,7 @@ source $flow_dir/backend.tcl
 source [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "$flow_dir/$design.tcl"}]
 
 read_views {SS}
-read_db $results/route.odb
+read_db $results/eco.odb
 
 # Fill
 # Plain fillers close every row. Decap cells are left out, because added

@@ -144,8 +144,11 @@ foreach iterm [$clock_net getITerms] {
 }
 
 # Cells and nets
-set trunk_buffer [add_buffer htree_trunk $trunk]
-set hub_buffer [add_buffer htree_hub $hub]
+# A buffer is never named after a net, since a Verilog netlist has one name
+# space for both and the sign-off's netlist reader stopped on htree_hub
+# (run 7).
+set trunk_buffer [add_buffer htree_trunk_buffer $trunk]
+set hub_buffer [add_buffer htree_hub_buffer $hub]
 set drivers [list \
   frontend [add_buffer htree_frontend $frontend_driver] \
   lane0 [add_buffer htree_lane0 $lower_cluster] \

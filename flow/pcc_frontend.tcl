@@ -133,15 +133,20 @@ set clock_buffers {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BU
 set clock_cluster_size 32
 set clock_cluster_diameter 25
 set clock_max_skew 25
-set clock_insertion_target 250
+# Shared insertion target behind each tap. The top's own tree spans the
+# die and stands about 310 ps behind its tap at SS (run 7), so every
+# partition pads up to that and skew across the levels stays small.
+set clock_insertion_target 310
 set clock_padding_cell BUFx4_ASAP7_75t_L
 set clock_padding_step 22
 set clock_gate_cell ICGx8DC_ASAP7_75t_L
 
 # The pixel gate's registers are port registers, which sign-off holds
 # within 30 ps of the mean arrival, so its clock pin may be padded by at
-# most this much.
-set clock_gate_late 22
+# most this much. With the banks' clocks levelled the registers stood 0.8 ps
+# late before padding (run 8), and at 22 the one buffer that its enable
+# needs was refused.
+set clock_gate_late 26
 
 # Repair
 # Hold is mended with a margin of 5 ps behind the tree, not 15. The worst
@@ -152,6 +157,8 @@ set scan_enable scan_en
 set setup_margin 10
 set hold_margin 5
 set route_hold_margin 5
+# On extracted wires the routed repair buys back hold below this margin
+set eco_hold_margin 5
 set hold_cells {HB*xp67_ASAP7_75t_*}
 
 # Routing

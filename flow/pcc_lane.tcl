@@ -92,7 +92,19 @@ proc add_level_blockages {} {
   set macro_south [expr {[$box yMin] / 1000.0}]
   create_blockage -soft -region [list [expr {$west + $::port_strip}] $south $macro_west $north]
   create_blockage -soft -region [list $macro_west $south $macro_east $macro_south]
+
+  # Room beside each macro's pin field
+  # The read pins stand 48 nm apart on M4. With cells up to the halo the
+  # router left 3 end-of-line markers at macro 0's pins, where a wire from
+  # one read pin ran north past the others, and further calls did not clear
+  # them (run 8).
+  set second [[lindex [sort_by_name [find_macros_of fakeram7_64x256]] 1] getBBox]
+  set second_west [expr {[$second xMin] / 1000.0}]
+  set second_south [expr {[$second yMin] / 1000.0}]
+  create_blockage -soft -region [list $macro_east $macro_south [expr {$macro_east + $::macro_halo + $::pin_field_room}] $north]
+  create_blockage -soft -region [list [expr {$second_west - $::macro_halo - $::pin_field_room}] $second_south $second_west $north]
 }
+set pin_field_room 1.5
 
 # Clock tree
 set clock_root_buffer BUFx12_ASAP7_75t_L
@@ -103,7 +115,10 @@ set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4
 set clock_cluster_size 32
 set clock_cluster_diameter 25
 set clock_max_skew 25
-set clock_insertion_target 250
+# Shared insertion target behind each tap. The top's own tree spans the
+# die and stands about 310 ps behind its tap at SS (run 7), so every
+# partition pads up to that and skew across the levels stays small.
+set clock_insertion_target 310
 set clock_padding_cell BUFx4_ASAP7_75t_L
 set clock_padding_step 22
 set clock_gate_late 22
@@ -115,6 +130,8 @@ set scan_enable scan_en
 set setup_margin 10
 set hold_margin 15
 set route_hold_margin 5
+# On extracted wires the routed repair buys back hold below this margin
+set eco_hold_margin 5
 set hold_cells {HB*xp67_ASAP7_75t_*}
 
 # Routing

@@ -20,14 +20,18 @@ set top_routing_layer M7
 set keepout {78.0 117.0 156.0 195.0}
 set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
 
-# Partitions. The front end spans x 12 to 204, and a 12 um channel puts
+# Partitions. The front end spans x 12 to 204 and y 4.032 to 115.032, 1.968
+# um below the keep-out, so that the top's wires reach its load-port pins on
+# the north edge from M4, M5 and M6 in the band between; with its north edge
+# on the keep-out's south edge only one M6 track reached those pins and the
+# route failed with 186 markers there (run 6). A 12 um channel puts
 # the lane column at 216 to 376. The lanes are 55 um tall with 11.96 um
 # channels. The west strip beside the front end holds the input skid, and
 # the east strip from 376 the output FIFO and the counters. Every block
 # origin is a multiple of 48 nm, the M4 and M5 track pitch, so that the
 # blocks' pins fall on the top's tracks.
 set macro_halo 1.0
-set frontend_origin {12.0 6.0}
+set frontend_origin {12.0 4.032}
 set lane_column 216.0
 set lane_rows {2.016 68.976 135.936 202.896}
 
@@ -123,7 +127,10 @@ set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4
 set clock_cluster_size 32
 set clock_cluster_diameter 25
 set clock_max_skew 25
-set clock_insertion_target 250
+# Shared insertion target behind each tap. The top's own tree spans the
+# die and stands about 310 ps behind its tap at SS (run 7), so every
+# partition pads up to that and skew across the levels stays small.
+set clock_insertion_target 310
 set clock_padding_cell BUFx4_ASAP7_75t_L
 set clock_padding_step 22
 set clock_gate_late 22
@@ -135,6 +142,8 @@ set scan_enable scan_en
 set setup_margin 10
 set hold_margin 15
 set route_hold_margin 5
+# On extracted wires the routed repair buys back hold below this margin
+set eco_hold_margin 5
 set hold_cells {HB*xp67_ASAP7_75t_*}
 
 # Routing

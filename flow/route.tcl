@@ -25,22 +25,7 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 
-# Nets that an earlier stage routed (the top's H-tree) are made special,
-# which the routers leave as they are, and made plain again after detailed
-# routing
-set held_nets {}
-if {[info exists prerouted_nets]} {
-  foreach net [[ord::get_db_block] getNets] {
-    foreach pattern $prerouted_nets {
-      if {[string match $pattern [$net getName]]} {
-        $net setSpecial
-        lappend held_nets $net
-        break
-      }
-    }
-  }
-  puts "held nets: [llength $held_nets]"
-}
+set held_nets [hold_prerouted_nets]
 
 # Global route
 # The router goes on with overflow left, so its final table is read and any
@@ -103,26 +88,15 @@ if {$diodes ne {}} {
 }
 
 # Detailed route
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $results/route_drc.rpt -bottom_routing_layer $bottom_layer \
-  -top_routing_layer $top_layer -droute_end_iter 64 -verbose 1
+set calls [route_in_detail $results/route_drc.rpt]
 foreach net $held_nets {
   $net clearSpecial
 }
 write_stage $results route
 
 # Router markers and antennas
-set markers 0
-if {[file exists $results/route_drc.rpt]} {
-  set report [open $results/route_drc.rpt]
-  foreach line [split [read $report] \n] {
-    if {[string match {violation type:*} [string trim $line]]} {
-      incr markers
-    }
-  }
-  close $report
-}
-puts "router markers: $markers"
+set markers [router_markers $results/route_drc.rpt]
+puts "router markers: $markers after $calls calls"
 if {$markers > 0} {
   lappend ::layout_failures "routing: $markers markers left by the router"
 }

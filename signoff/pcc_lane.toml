@@ -34,8 +34,8 @@ output_pct = [0.0, 75.0]
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.695]
-output_ns = [0.0, 0.735]
+input_ns = [0.0, 0.693]
+output_ns = [0.0, 0.733]
 
 [[timing.port]]
 name = ["*"]
