@@ -57,7 +57,8 @@ check-shares-bad: $(BUILD)/layout/pcc_lane/final.def
 
 # Sign-off: every level rebuilt to GDS, the sign-off command on each, and
 # the project's own checks. It stops at the first failure, which is the next
-# work; SIGNOFF_KEEP_GOING=1 runs every step and fails at the end.
+# work; make -k signoff SIGNOFF_KEEP_GOING=1 runs every step and fails at the
+# end.
 SIGNOFF_LEVELS := pcc_lane pcc_frontend pcc_top
 SIGNOFF_OWN := unit xcheck xcheck-bad scan-sim scan-sim-bad check-shares-pcc_lane check-shares-pcc_frontend \
 	check-shares-pcc_top check-shares-bad check-floorplan check-tap-spread check-tap-spread-bad check-layout-bad \
@@ -68,7 +69,7 @@ signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS)) signoff-own
 signoff-pcc_lane signoff-pcc_frontend: signoff-%: finish-%
 	signoff run signoff/$*.toml -j 5 --out $(BUILD)/signoff/$*
 
-signoff-pcc_top: signoff-pcc_lane signoff-pcc_frontend finish-pcc_top
+signoff-pcc_top: finish-pcc_top
 	signoff run signoff/pcc_top.toml -j 5 --out $(BUILD)/signoff/pcc_top
 
 signoff-own:
