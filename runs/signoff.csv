@@ -15,15 +15,15 @@ pcc_frontend,timed_endpoints,17616
 pcc_frontend,wire_length_um,225923
 pcc_lane,bench_latency_cycles,21
 pcc_lane,bench_pixels_per_cycle,3.809
-pcc_lane,cell_area_um2,3125.73
+pcc_lane,cell_area_um2,3190.88
 pcc_lane,core_area_um2,8535.98
 pcc_lane,die_area_um2,8800
 pcc_lane,excepted_endpoints,0
 pcc_lane,exceptions,2
-pcc_lane,hold_slack_ns,0.007952
+pcc_lane,hold_slack_ns,0.001179
 pcc_lane,period_ns,0.943
-pcc_lane,power_mw,14.0931
-pcc_lane,setup_slack_ns,0.012766
-pcc_lane,synth_cells,17804
+pcc_lane,power_mw,14.1598
+pcc_lane,setup_slack_ns,0.015906
+pcc_lane,synth_cells,17770
 pcc_lane,timed_endpoints,15220
-pcc_lane,wire_length_um,121779
+pcc_lane,wire_length_um,128795

@@ -46,3 +46,42 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and their chains stitched in layout, and scan_out is tied low in the RTL"
+
+# The register map decodes words only
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "bits 1:0 of the byte address are ignored (interface specification, APB ports)"
+
+# Crossings between clk and pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_command.acknowledge", "u_command.drained", "u_command.load_mode"]
+reason = "request and acknowledge toggles of the command handshake, and the drained and load-mode status levels, each into a two-stage synchronizer of the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.sync_stage1"]
+reason = "core reset port, asserted at any time and released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb.u_reset_sync.sync_stage1"]
+reason = "APB reset port, asserted at any time and released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb.u_reset_sync.sync_stage2", "u_core_reset_sync.sync_stage2"]
+reason = "each clock's synchronized reset also clears the other side of the command handshake, through a synchronizer of that side's clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_op", "u_apb.request_index", "u_apb.request_high", "u_apb.request_data"]
+reason = "command payload, held on the APB side from the request toggle until the acknowledge returns; the core takes it when the synchronized request toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_command.response_error", "u_command.response_data"]
+reason = "command response, held in the core from the acknowledge toggle until the next request; the APB side takes it when the synchronized acknowledge toggle changes"
