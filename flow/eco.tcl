@@ -50,6 +50,51 @@ proc cell_states {} {
   return $states
 }
 
+# Buffers that drive a pin, back to the logic or the port before them
+proc buffer_chain {pin_name} {
+  set chain {}
+  set net [[get_pin_iterm $pin_name] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      break
+    }
+    lappend chain $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return $chain
+}
+
+proc get_pin_iterm {pin_name} {
+  set slash [string last / $pin_name]
+  set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  return [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+}
+
+# Swaps a cell for the next one in a list while the endpoint's setup slack
+# rises and its hold slack keeps the margin
+proc speed_up {inst faster endpoint margin} {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  set index [lsearch -exact $faster $master]
+  if {$index < 0 || $index == [llength $faster] - 1} {
+    return 0
+  }
+  set setup [get_property $endpoint slack_max]
+  set next [lindex $faster [expr {$index + 1}]]
+  $inst setDoNotTouch 0
+  replace_cell $name $next
+  if {[get_property $endpoint slack_max] <= $setup || [get_property $endpoint slack_min] < $margin} {
+    replace_cell $name $master
+    set next {}
+  }
+  return [expr {$next ne {}}]
+}
+
 # Slack on the routed wires
 extract $results
 set setup_before [worst_slack -max]
@@ -63,17 +108,45 @@ puts [format "before repair: setup %.1f ps, hold %.1f ps" $setup_before $hold_be
 # to spare, run 8) and hold repair adds buffers. Every net on a new, moved
 # or resized cell is routed again from the global route's guides, since its
 # old wires no longer fit its pins.
+# Repair to 0 left the front end's pixel inputs at 0.0 ps, with nothing
+# for the sign-off's own extraction to take
+set eco_setup_margin 3
 set calls 0
-if {$hold_before < $eco_hold_margin || $setup_before < 0} {
+if {$hold_before < $eco_hold_margin || $setup_before < $eco_setup_margin} {
   set before [cell_states]
   global_route -start_incremental
-  if {$setup_before < 0} {
-    repair_timing -setup -setup_margin 0 -skip_pin_swap
+  if {$setup_before < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
   }
   if {[worst_slack -min] < $eco_hold_margin} {
     unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin -skip_pin_swap
     set_dont_use $hold_cells
+  }
+
+  # Port paths
+  # Repair leaves the port buffers as they are, and does not trade a hold
+  # cell on a port path for a faster one. The front end missed setup by
+  # 10 ps into pixel_q[59]/SI behind an HB2 cell with 11 ps of hold to
+  # spare at FF, and by 7 ps at lane2_data[36], whose BUFx2 port buffer
+  # drives 100 um (run 8). On each failing port path the hold cells step
+  # down towards a plain buffer, and an output's port buffer steps up, as
+  # long as setup gains and hold keeps a margin of eco_port_hold_margin.
+  set hold_ladder {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+  set port_ladder {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
+  foreach path [find_timing_paths -path_delay max -group_path_count 50 -slack_max $eco_setup_margin] {
+    set endpoint [get_property $path endpoint]
+    set start [get_property $path startpoint]
+    if {[get_property $endpoint direction] eq "output" && [get_ports -quiet [get_full_name $endpoint]] ne {}} {
+      set net [[[ord::get_db_block] findBTerm [get_full_name $endpoint]] getNet]
+      set driver [[$net getFirstOutput] getInst]
+      while {[speed_up $driver $port_ladder $endpoint $eco_port_hold_margin]} {}
+    } elseif {[get_ports -quiet [get_full_name $start]] ne {}} {
+      foreach inst [buffer_chain [get_full_name $endpoint]] {
+        while {[get_property $endpoint slack_max] < $eco_setup_margin && [speed_up $inst $hold_ladder $endpoint $eco_port_hold_margin]} {}
+      }
+    }
+    puts [format "port path %s to %s: %.1f ps" [get_full_name $start] [get_full_name $endpoint] [get_property $endpoint slack_max]]
   }
   detailed_placement
   global_route -end_incremental

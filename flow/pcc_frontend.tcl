@@ -159,6 +159,9 @@ set hold_margin 5
 set route_hold_margin 5
 # On extracted wires the routed repair buys back hold below this margin
 set eco_hold_margin 5
+# The scan input path into pixel_q[59] gains 24 ps of setup with its HB2
+# cell taken down to HB1, which leaves 1.9 ps of hold at FF (run 8)
+set eco_port_hold_margin 1.5
 set hold_cells {HB*xp67_ASAP7_75t_*}
 
 # Routing

@@ -144,6 +144,7 @@ set hold_margin 15
 set route_hold_margin 5
 # On extracted wires the routed repair buys back hold below this margin
 set eco_hold_margin 5
+set eco_port_hold_margin 3
 set hold_cells {HB*xp67_ASAP7_75t_*}
 
 # Routing
