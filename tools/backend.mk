@@ -79,4 +79,4 @@ $(BACKEND_DIR)/$(1)/$(1)_TT.lib: $(STAMP_DIR)/abstract-$(1).sha $(BACKEND_DIR)/$
 abstract-$(1): $(BACKEND_DIR)/$(1)/$(1)_TT.lib
 endef
 
-$(foreach level,$(BACKEND_PARTITIONS),$(eval $(call backend_abstract,$(level))))
+$(foreach level,$(BACKEND_PARTITIONS) pcc_top,$(eval $(call backend_abstract,$(level))))

@@ -80,7 +80,7 @@ LAYOUT_BLOCKS_pcc_top := $(foreach level,$(LAYOUT_PARTITIONS),$(LAYOUT_DIR)/$(le
 $(eval $(call layout_level,pcc_lane,lane))
 $(eval $(call layout_level,pcc_frontend,frontend))
 $(eval $(call layout_level,pcc_top,top))
-$(foreach level,$(LAYOUT_PARTITIONS),$(eval $(call layout_abstract,$(level))))
+$(foreach level,$(LAYOUT_PARTITIONS) pcc_top,$(eval $(call layout_abstract,$(level))))
 
 # The front end's congestion map comes with its picture
 $(LAYOUT_DIR)/pcc_frontend/congestion.png: $(LAYOUT_DIR)/pcc_frontend/place.png
