@@ -18,14 +18,23 @@ $(HTREE_RESULTS)/htree.odb: $(STAMP_DIR)/htree-pcc_top.sha
 # The spread at both corners, from the tree's wires on M6 and M7
 TAP_SPREAD_CHECK = DATABASE=$(1) SDC=constraints/pcc_top_func.sdc CORNER=$(2) $(HTREE_LAYPNR) scripts/check_tap_spread.tcl
 
-.PHONY: htree-pcc_top check-tap-spread check-tap-spread-bad
+.PHONY: htree-pcc_top check-tap-spread check-tap-spread-htree check-tap-spread-bad
 htree-pcc_top: $(HTREE_RESULTS)/htree.odb
 
-check-tap-spread: $(HTREE_RESULTS)/htree.odb
+# On the routed and repaired top, extracted; check-tap-spread-htree judges
+# the tree on its own routes before the rest of the top is routed
+check-tap-spread: $(HTREE_RESULTS)/eco.odb
 	@for corner in SS FF; do \
 	  $(call TAP_SPREAD_CHECK,$<,$$corner) > $(HTREE_RESULTS)/tap_spread_$$corner.log 2>&1; \
 	  status=$$?; sed -n '/^tap spread at/,$$p' $(HTREE_RESULTS)/tap_spread_$$corner.log; \
 	  test $$status -eq 0 || { tail -3 $(HTREE_RESULTS)/tap_spread_$$corner.log; exit 1; }; \
+	done
+
+check-tap-spread-htree: $(HTREE_RESULTS)/htree.odb
+	@for corner in SS FF; do \
+	  $(call TAP_SPREAD_CHECK,$<,$$corner) > $(HTREE_RESULTS)/tap_spread_htree_$$corner.log 2>&1; \
+	  status=$$?; sed -n '/^tap spread at/,$$p' $(HTREE_RESULTS)/tap_spread_htree_$$corner.log; \
+	  test $$status -eq 0 || { tail -3 $(HTREE_RESULTS)/tap_spread_htree_$$corner.log; exit 1; }; \
 	done
 
 # A tree whose lane 2 driver is cut down to BUFx2 must fail at SS
