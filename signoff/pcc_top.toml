@@ -14,6 +14,30 @@ sdc = ["constraints/pcc_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/pcc_top_shift.sdc"]
 
+# The SoC's bumps: VDD and VSS each on a 50 um grid, VSS offset by 25 um in
+# both directions, each bump a feed point on an M9 strap of its net
+[power]
+sources.VDD = [
+  ["M9", 8.74, 25.0], ["M9", 8.74, 75.0], ["M9", 8.74, 125.0], ["M9", 8.74, 175.0], ["M9", 8.74, 225.0],
+  ["M9", 58.74, 25.0], ["M9", 58.74, 75.0], ["M9", 58.74, 125.0], ["M9", 58.74, 175.0], ["M9", 58.74, 225.0],
+  ["M9", 108.74, 25.0], ["M9", 108.74, 75.0], ["M9", 108.74, 125.0], ["M9", 108.74, 175.0], ["M9", 108.74, 225.0],
+  ["M9", 158.74, 25.0], ["M9", 158.74, 75.0], ["M9", 158.74, 125.0], ["M9", 158.74, 175.0], ["M9", 158.74, 225.0],
+  ["M9", 208.74, 25.0], ["M9", 208.74, 75.0], ["M9", 208.74, 125.0], ["M9", 208.74, 175.0], ["M9", 208.74, 225.0],
+  ["M9", 258.74, 25.0], ["M9", 258.74, 75.0], ["M9", 258.74, 125.0], ["M9", 258.74, 175.0], ["M9", 258.74, 225.0],
+  ["M9", 308.74, 25.0], ["M9", 308.74, 75.0], ["M9", 308.74, 125.0], ["M9", 308.74, 175.0], ["M9", 308.74, 225.0],
+  ["M9", 358.74, 25.0], ["M9", 358.74, 75.0], ["M9", 358.74, 125.0], ["M9", 358.74, 175.0], ["M9", 358.74, 225.0],
+]
+sources.VSS = [
+  ["M9", 30.54, 50.0], ["M9", 30.54, 100.0], ["M9", 30.54, 150.0], ["M9", 30.54, 200.0], ["M9", 30.54, 250.0],
+  ["M9", 80.54, 50.0], ["M9", 80.54, 100.0], ["M9", 80.54, 150.0], ["M9", 80.54, 200.0], ["M9", 80.54, 250.0],
+  ["M9", 130.54, 50.0], ["M9", 130.54, 100.0], ["M9", 130.54, 150.0], ["M9", 130.54, 200.0], ["M9", 130.54, 250.0],
+  ["M9", 180.54, 50.0], ["M9", 180.54, 100.0], ["M9", 180.54, 150.0], ["M9", 180.54, 200.0], ["M9", 180.54, 250.0],
+  ["M9", 230.54, 50.0], ["M9", 230.54, 100.0], ["M9", 230.54, 150.0], ["M9", 230.54, 200.0], ["M9", 230.54, 250.0],
+  ["M9", 280.54, 50.0], ["M9", 280.54, 100.0], ["M9", 280.54, 150.0], ["M9", 280.54, 200.0], ["M9", 280.54, 250.0],
+  ["M9", 330.54, 50.0], ["M9", 330.54, 100.0], ["M9", 330.54, 150.0], ["M9", 330.54, 200.0], ["M9", 330.54, 250.0],
+  ["M9", 380.54, 50.0], ["M9", 380.54, 100.0], ["M9", 380.54, 150.0], ["M9", 380.54, 200.0], ["M9", 380.54, 250.0],
+]
+
 # Hardened partitions, from their own layouts
 [[macro]]
 name = "pcc_frontend"
