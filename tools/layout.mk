@@ -76,7 +76,8 @@ $(LAYOUT_DIR)/$(1)/$(1)_FF.lib: $(STAMP_DIR)/abstract-$(1).sha
 abstract-$(1): $(LAYOUT_DIR)/$(1)/$(1).lef $(LAYOUT_DIR)/$(1)/$(1)_SS.lib $(LAYOUT_DIR)/$(1)/$(1)_FF.lib
 endef
 
-LAYOUT_BLOCKS_pcc_top := $(foreach level,$(LAYOUT_PARTITIONS),$(LAYOUT_DIR)/$(level)/$(level).lef $(LAYOUT_DIR)/$(level)/$(level)_SS.lib)
+LAYOUT_BLOCKS_pcc_top := $(foreach level,$(LAYOUT_PARTITIONS),$(LAYOUT_DIR)/$(level)/$(level).lef \
+	$(foreach corner,SS TT FF,$(LAYOUT_DIR)/$(level)/$(level)_$(corner).lib))
 $(eval $(call layout_level,pcc_lane,lane))
 $(eval $(call layout_level,pcc_frontend,frontend))
 $(eval $(call layout_level,pcc_top,top))
