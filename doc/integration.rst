@@ -36,9 +36,24 @@ Clocks and port timing
 block's port delays count from the mean clock arrival at its own port
 registers, not from the ``clk`` pin. The SoC must therefore clock the
 aggregator and the ejector controller so that their registers see ``clk`` at
-that arrival, which is handed off for the slow and fast corners with the
-block's timing views once its clock tree is built. Inside the block the
-insertion delay from the ``clk`` pin stays under 595 ps.
+that arrival, and the APB master so that it sees ``pclk`` at the APB
+registers' arrival. Inside the block the insertion delay from the ``clk``
+pin stays under 595 ps.
+
+The arrivals of the routed and extracted top (run 9), mean of early and
+late at the top's own registers, with the sign-off's 5% OCV:
+
+======  ==========  ==========
+Clock   SS (ps)     FF (ps)
+======  ==========  ==========
+clk     521.8       314.2
+pclk    105.7       61.4
+======  ==========  ==========
+
+They move with every rebuild of the top's clock tree, so the SoC takes them
+from the release it integrates. The timing views that ``make
+abstract-pcc_top`` writes (LEF, Liberty at SS, TT and FF, SPEF and the SDC
+without driving cells) carry the same reference.
 
 Resets
 ------

@@ -7,7 +7,9 @@ and 30 ps of setup uncertainty, on estimated parasitics before the clock
 tree (ideal clocks). Hold at placement has no clock tree and no hold repair
 yet, so it is shown but not judged. Overflow is the global router's total
 congestion after its first pass. Area is the standard-cell area without the
-macros. Figures that rest on the SRAMs' typical-only views are estimates.
+macros. From run 4 on, slack and hold are those of the sign-off run, on
+extracted parasitics at SS and FF. Figures that rest on the SRAMs'
+typical-only views are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -122,7 +124,66 @@ macros. Figures that rest on the SRAMs' typical-only views are estimates.
      - 0
      - not run
      - n/a
-
+   * - 7
+     - 523a3ba, front end 1.97 um lower
+     - top, 390 x 260 um
+     - GDS, whole sign-off: FAIL (netlist names, via stacks)
+     - +72.8
+     - 0
+     - +10.5
+     - 0
+     - 2 rules (M6 width, V6 spacing)
+     - 2,404
+   * - 8
+     - e62f8b3
+     - lane, 160 x 55 um
+     - GDS, whole sign-off: SIGNOFF PASS (27 checks)
+     - +15.9
+     - 0
+     - +1.2
+     - 0
+     - 0 beyond stock
+     - 3,191
+   * - 8
+     - e62f8b3
+     - top, 390 x 260 um
+     - GDS, whole sign-off: FAIL (structure, crossings, levels)
+     - +86.1
+     - 0
+     - +5.2
+     - 0
+     - 0 beyond stock
+     - 2,359
+   * - 9
+     - e664214, clean checkout
+     - lane, 160 x 55 um
+     - GDS, whole sign-off: SIGNOFF PASS (28 checks)
+     - +15.9
+     - 0
+     - +1.2
+     - 0
+     - 0 beyond stock
+     - 3,191
+   * - 9
+     - e664214, clean checkout
+     - front end, 192 x 111 um
+     - GDS, whole sign-off: SIGNOFF PASS (28 checks)
+     - +5.5
+     - 0
+     - +0.2
+     - 0
+     - 0 beyond stock
+     - 2,562
+   * - 9
+     - e664214, clean checkout
+     - top, 390 x 260 um
+     - GDS, whole sign-off: FAIL (static drop 8.16%)
+     - +99.2
+     - 0
+     - +5.8
+     - 0
+     - 0 beyond stock
+     - 2,373
 Records of the runs that decided something:
 
 - First synthesis: cell counts, ``CLASSES`` and the partition sizes.
@@ -135,3 +196,5 @@ Records of the runs that decided something:
 - Lane to GDS: clock tree, routing, GDS and the lane's whole sign-off run.
 - Front end to GDS: the same for the front end.
 - Top assembly: placement, H-tree, tap spread and the top's own tree.
+- Top to GDS: routing under the keep-out, the shared insertion target,
+  the routed repair, flat timing and the whole sign-off of every level.
