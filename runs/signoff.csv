@@ -37,7 +37,7 @@ pcc_top,exceptions,22
 pcc_top,hold_slack_ns,0.005824
 pcc_top,max_delays_ns,10.943
 pcc_top,period_ns,0.943
-pcc_top,power_mw,1.88791
+pcc_top,power_mw,109.081
 pcc_top,setup_slack_ns,0.099222
 pcc_top,synth_cells,8830
 pcc_top,timed_endpoints,14446
