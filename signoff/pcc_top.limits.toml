@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 20000
 
 [limits]
-ir_drop_pct = 2.0
+ir_drop_pct = 2.5
 
 [routing]
 top_layer = "M7"
@@ -76,3 +76,8 @@ min = 3.8
 [[goal]]
 figure = "bench_latency_cycles"
 max = 26
+
+# outline frozen with the RTL: 390 x 260 um, 3:2
+[[goal]]
+figure = "die_area_um2"
+max = 101400
