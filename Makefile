@@ -62,7 +62,7 @@ check-shares-bad: $(BUILD)/layout/pcc_lane/final.def
 SIGNOFF_LEVELS := pcc_lane pcc_frontend pcc_top
 SIGNOFF_OWN := unit xcheck xcheck-bad scan-sim scan-sim-bad check-shares-pcc_lane check-shares-pcc_frontend \
 	check-shares-pcc_top check-shares-bad check-floorplan check-tap-spread check-tap-spread-bad check-layout-bad \
-	flat-timing flat-timing-bad
+	flat-timing flat-timing-bad handoff handoff-bad
 .PHONY: signoff signoff-own $(addprefix signoff-,$(SIGNOFF_LEVELS))
 signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS)) signoff-own
 

@@ -3,8 +3,8 @@ Integration notes
 
 The engine is delivered as one hard block, ``pcc_top``, with its two kinds of
 partition already placed inside it. This page lists what the SoC must provide
-around it. The ports, registers and reset rules are in the interface
-document.
+around it, and what the block's views, budgets and timing runs hold. The
+ports, registers and reset rules are in the interface specification.
 
 Placement and outline
 ---------------------
@@ -29,16 +29,52 @@ each on a 50 um grid. The static drop inside the block is held to 2% at the
 top level and 1% inside each partition, with 3 mW assumed for each SRAM
 macro.
 
+Pin order
+---------
+
+The pin order of each level is generated from its final layout, so it
+always matches the GDS it comes with. ``make pin-tables`` runs
+``scripts/pin_table.py`` on the filled and routed DEF of every level
+(``build/layout/LEVEL/final.def``) and writes one page per level:
+
+================  ===========================  =======  ====================
+Level             Page                         Pins     Edges
+================  ===========================  =======  ====================
+``pcc_top``       Pin order of pcc_top         282      west, south, east
+``pcc_frontend``  Pin order of pcc_frontend    380      all four
+``pcc_lane``      Pin order of pcc_lane        138      west, south, east
+================  ===========================  =======  ====================
+
+Each page lists the signal pins edge by edge, from south to north or from
+west to east, with their direction, layer and center. Every signal pin lies
+on M4 (west and east edges) or M5 (south and north edges). The supply pins
+are straps, on M9 at the top and M5 in the partitions, and are left out.
+
+A partition's positions count from its own south-west corner. In the top,
+every partition is placed unrotated (R0) at these origins:
+
+==============  ============  ==================  ===========
+Instance        Master        Origin (um)         Size (um)
+==============  ============  ==================  ===========
+``u_frontend``  pcc_frontend  (12.0, 4.032)       192 x 111
+``u_lane0``     pcc_lane      (216.0, 2.016)      160 x 55
+``u_lane1``     pcc_lane      (216.0, 68.976)     160 x 55
+``u_lane2``     pcc_lane      (216.0, 135.936)    160 x 55
+``u_lane3``     pcc_lane      (216.0, 202.896)    160 x 55
+==============  ============  ==================  ===========
+
+So lane 2's ``res_data[0]``, for example, lies at its page's position plus
+(216.0, 135.936) um in the top.
+
 Clocks and port timing
 ----------------------
 
 ``clk`` (943 ps) and ``pclk`` (10 ns) are asynchronous to each other. The
-block's port delays count from the mean clock arrival at its own port
-registers, not from the ``clk`` pin. The SoC must therefore clock the
-aggregator and the ejector controller so that their registers see ``clk`` at
-that arrival, and the APB master so that it sees ``pclk`` at the APB
-registers' arrival. Inside the block the insertion delay from the ``clk``
-pin stays under 595 ps.
+block's port delays count from the mean clock arrival at its own registers,
+not from the ``clk`` pin. The SoC must therefore clock the aggregator and the
+ejector controller so that their registers see ``clk`` at that arrival, and
+the APB master so that it sees ``pclk`` at the APB registers' arrival. Inside
+the block the insertion delay from the ``clk`` pin stays under 595 ps.
 
 The arrivals of the routed and extracted top (run 9), mean of early and
 late at the top's own registers, with the sign-off's 5% OCV:
@@ -51,18 +87,205 @@ pclk    105.7       61.4
 ======  ==========  ==========
 
 They move with every rebuild of the top's clock tree, so the SoC takes them
-from the release it integrates. The timing views that ``make
-abstract-pcc_top`` writes (LEF, Liberty at SS, TT and FF, SPEF and the SDC
-without driving cells) carry the same reference.
+from the release it integrates. The hand-off constraints below name the
+register that stands nearest this mean as the reference pin of every port
+delay.
+
+The top's own budgets by mode, each counted from that reference of the clock
+named:
+
+==================================  =========  ==========  ===========  =====
+Ports                               Clock      Input (ps)  Output (ps)  Mode
+==================================  =========  ==========  ===========  =====
+``pix_valid``, ``pix_data``,        clk        380         380          func
+``pix_ready``
+``res_ready``, ``res_valid``,       clk        470         470          func
+``res_data`` (10 fF load)
+APB ports                           pclk       4000        4000         func
+``scan_en``, chains 0 to 14         clk        377.2       377.2        func
+Chain 15                            pclk       4000        4000         func
+Every port but the clocks           clk, pclk  4000        4000         shift
+==================================  =========  ==========  ===========  =====
+
+In shift mode the APB ports, ``presetn`` and chain 15 count against
+``pclk``, the rest against ``clk``. Every minimum delay is 0. The resets
+are asynchronous. ``rst_n`` and ``presetn`` are bounded to one ``clk``
+period (943 ps in func, 10 ns in shift) into the first stage of their
+synchronizer, and have no hold check.
+
+Partition timing budgets
+------------------------
+
+Every path between two partitions runs from a register beside a pin of one,
+through the top's wire, to a register beside a pin of the other. The
+partitions' port budgets share the 943 ps period between the two
+partitions, the top's wire and the margins that the timer adds:
+
+===============================================  ==========
+Share                                            ps
+===============================================  ==========
+Setup uncertainty                                30
+Setup of the capturing flop                      40
+Skew and OCV between the two partitions' trees   143
+Launching partition (clock to output, to pin)    180
+Top's wire between the pins                      370
+Capturing partition (pin to flop)                180
+Period                                           943
+===============================================  ==========
+
+An input then gets 180 + 370 + 143 = 693 ps outside the partition, which
+leaves the capturing partition 943 - 693 - 30 = 220 ps for its 180 and the
+flop's setup. An output gets 370 + 180 + 40 + 143 = 733 ps outside, which
+leaves the launching partition 943 - 733 - 30 = 180 ps. The shares are set
+in ``constraints/pcc_partition_budget.sdc``, and the design plan (section
+Timing budgets) derives them.
+
+Both delays count from ``clk`` at the mean clock arrival over the
+partition's own registers, so the skew between two partitions' trees is
+carried in the budget rather than in the partition. Every minimum delay is
+0, because hold between partitions is closed on the flat design at FF.
+
+========================================  =========  =====  ==========  ===========
+Ports                                     Partition  Mode   Input (ps)  Output (ps)
+========================================  =========  =====  ==========  ===========
+``rst_n``, ``pix_valid``, ``pix_data``,   both       func   693
+``ld_valid``, ``ld_op``, ``ld_sel``,
+``ld_addr``, ``ld_slice``, ``ld_data``
+``pix_ready``, ``laneN_valid``,           front end  func               733
+``laneN_data``, ``ld_rvalid``,
+``ld_rdata``
+``res_valid``, ``res_data``,              lane       func               733
+``ld_rvalid``, ``ld_rdata``
+``scan_en``, ``scan_in``, ``scan_out``    both       func   707.25      707.25
+Every port but ``clk``                    both       shift  5000        5000
+========================================  =========  =====  ==========  ===========
+
+The scan ports are idle in func mode but still timed through the top, whose
+own scan ports take 40% of the period outside. A partition keeps a quarter
+of the period between its pin and the end of a chain, which leaves 75%
+outside it. In shift mode the top takes 40% of the 10 ns outside and its
+wiring another 10%, so a partition port counts as half the period. The
+sign-off runs of the partitions hold these same budgets as their port
+limits. The 20 worst partition to partition setup paths of run 9 used at
+most 121.1 ps of the launch share, 359.0 ps of the wire share and 150.4 ps
+of the capture share at SS.
+
+Clock H-tree
+------------
+
+``clk`` reaches six taps through an H-tree on M6 and M7: the clock pins of
+``u_frontend`` and of the four lanes, and the root of the top's own tree
+(``clk_top_root``). From the pin in the middle of the south edge a trunk
+buffer drives a hub buffer in the channel between the front end and the
+lane column, at the middle height of the lanes. The hub drives six tap
+buffers (``BUFx16f``) in two clusters, one level with each pair of lanes,
+and each tap buffer drives exactly one tap. Every path has three buffers,
+a 67 um arm and a 119.5 um branch, and goes round the monitor keep-out. Its
+wires take double width and spacing.
+
+The tree is built by ``flow/htree.tcl`` on the placed top, before the
+top's own clock tree, which starts from its result. An integrator who
+moves a partition or the ``clk`` pin rebuilds it with ``make
+htree-pcc_top``, checks its own routes with ``make check-tap-spread-htree``
+and, once the top is routed again (``make finish-pcc_top``), the extracted
+layout with ``make check-tap-spread``. The script finds the partitions and
+their clock pins in the database, so it takes a new floorplan as long as
+the four lane clock pins stay in one column.
+
+The arrivals at the six taps must lie within 15 ps of each other at SS.
+In run 9 they spread by 8.1 ps at SS (187.5 to 195.6 ps from the ``clk``
+pin) and 7.8 ps at FF (112.1 to 119.9 ps).
+
+Flat timing
+-----------
+
+Each level's own sign-off times it alone, against its port budgets. Flat
+timing reads the final netlists of the top and both partitions together,
+with each level's extracted parasitics (the four lanes share one layout),
+the top's constraints of each mode and the sign-off's 5% OCV, at SS and FF.
+``make flat-timing`` runs ``flow/flat_timing.tcl`` and judges its summary
+with ``scripts/check_flat_timing.py``. ``make flat-timing-bad`` shows that
+a weakened H-tree branch fails it.
+
+It judges every path from a register or macro to a register or macro,
+across both levels, for setup and hold, and the clock arrival at every
+sink: the insertion from the ``clk`` pin (at most 595 ps) and the skew
+across both levels (at most 100 ps). It also checks that the partition
+budgets add up to the period and splits the worst partition to partition
+paths into their three shares. Paths from and to the top's ports are shown
+but left to the top's own sign-off, because the port delays count from the
+mean arrival at the top's registers while a flat run takes its mean over
+the partitions' registers too. Slew, capacitance and the partitions' port
+budgets also stay with each level's own run.
+
+Run 9 gave, between registers:
+
+==========================  ==========  ==========
+Figure                      SS          FF
+==========================  ==========  ==========
+Setup slack                 +12.2 ps    +371.2 ps
+Hold slack                  +20.4 ps    +7.4 ps
+Insertion from ``clk``      530.9 ps    322.3 ps
+Skew across both levels     59.8 ps     39.9 ps
+==========================  ==========  ==========
+
+The partition budgets came to 943 ps, the whole period. With port paths
+included, hold at FF read -8.9 ps. The top's own sign-off judges those paths
+against its port budgets and passed them with +5.8 ps of hold.
+
+Hand-off views
+--------------
+
+``make handoff`` gathers the views of every level into
+``build/handoff/LEVEL/`` and checks them. Nothing there is committed.
+
+=============  ==========================  ==================================================
+View           File                        Source
+=============  ==========================  ==================================================
+Layout         ``LEVEL.gds``               The filled final layout, the top's with both
+                                           partitions' GDS merged
+Abstract       ``LEVEL.lef``               Written at SS from the routed and repaired layout
+Timing models  ``LEVEL_SS.lib``,           One per corner, each written in a session of its
+               ``LEVEL_TT.lib``,           own, from constraints without driving cells
+               ``LEVEL_FF.lib``
+Netlist        ``LEVEL.v``                 The final layout, without taps and fillers
+Parasitics     ``LEVEL_SS.spef``,          Extracted from the final layout
+               ``LEVEL_TT.spef``,
+               ``LEVEL_FF.spef``
+Constraints    ``LEVEL_func.sdc``,         The mode's constraints as read on the extracted
+               ``LEVEL_shift.sdc``         layout at SS, driving cells included
+=============  ==========================  ==================================================
+
+The GDS, LEF and Liberty are copies of the layout's own products. The
+netlist, parasitics and constraints are written by ``flow/handoff.tcl``. The
+kit has one set of extraction rules for every corner, so the three SPEF
+files of a level hold the same values. In the constraints, each port delay
+names a fixed register as its reference pin, the one that stood nearest the
+mean clock arrival at SS. Times are in ps and loads in fF, the units of the
+kit's libraries, and the files hold no ``set_units``.
+
+``scripts/check_views.py`` then holds the views of each level against its
+netlist and its placed layout (the final DEF). The LEF, every Liberty model
+and every SPEF must have the netlist's ports, bit by bit and with the same
+directions, and every port that a constraint file names must exist. The
+LEF's size must equal the layout's die area, and each of its pins must lie
+on the same layers as in the layout, a signal pin also at the same place.
+The GDS must have the level as its only top cell and the same outline. At
+the top, the cell of each placed partition must hold exactly the instances
+and shapes of that partition's own GDS, so a top merged with an older
+partition fails. A view that is missing or can't be parsed fails. ``make handoff-bad`` gives the check a
+copy of the lane's LEF without one pin and 1 um taller, which must fail.
 
 Resets
 ------
 
 ``rst_n`` and ``presetn`` are asynchronous and synchronized inside the block.
 Each must be held low for at least 64 ``clk`` cycles and 8 ``pclk`` cycles,
-with both clocks running. After a core reset the engine is in load mode with
-undefined tables, and software must load the table and coefficients before
-it leaves load mode.
+whichever is longer, with both clocks running. At the functional clocks
+that is 80 ns. Either may be asserted alone or with the other, at any time. After a
+core reset the engine is in load mode with undefined tables, and software
+must load the table and coefficients before it leaves load mode. The
+interface specification, section Resets, gives what each reset does alone.
 
 Scan
 ----
