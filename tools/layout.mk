@@ -14,6 +14,11 @@ LAYOUT_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_
 layout: $(addprefix place-,$(LAYOUT_LEVELS))
 check-floorplan: $(addprefix check-floorplan-,$(LAYOUT_LEVELS)) check-floorplan-bad
 
+# Power grid script of each level
+LAYOUT_GRID_pcc_lane := flow/pdn_block.tcl
+LAYOUT_GRID_pcc_frontend := flow/pdn_block.tcl
+LAYOUT_GRID_pcc_top := flow/pdn_top.tcl
+
 # One level: $(1) is its name, $(2) the short name of its synthesis folder
 define layout_level
 LAYOUT_NETLIST_$(1) := $(SYNTH_DIR)/$(2)/$(1).v
@@ -21,7 +26,7 @@ LAYOUT_SDC_$(1) := constraints/$(1)_func.sdc
 LAYOUT_ENV_$(1) = DESIGN=$(1) RESULTS=$(LAYOUT_DIR)/$(1) NETLIST=$$(LAYOUT_NETLIST_$(1)) SDC=$$(LAYOUT_SDC_$(1))
 LAYOUT_SETTINGS_$(1) := flow/$(1).tcl $(LAYOUT_SCRIPTS) $$(LAYOUT_SDC_$(1)) $(wildcard constraints/pcc_partition_budget.sdc)
 
-FLOORPLAN_INPUTS_$(1) = $$(LAYOUT_SETTINGS_$(1)) flow/floorplan.tcl flow/pdn_block.tcl flow/pdn_top.tcl \
+FLOORPLAN_INPUTS_$(1) = $$(LAYOUT_SETTINGS_$(1)) flow/floorplan.tcl $$(LAYOUT_GRID_$(1)) \
 	flow/scripts/scan_swap.tcl $$(LAYOUT_NETLIST_$(1)) $$(LAYOUT_BLOCKS_$(1))
 FLOORPLAN_COMMAND_$(1) = $$(LAYOUT_ENV_$(1)) $(LAYPNR) flow/floorplan.tcl
 $$(eval $$(call content_stamp,floorplan-$(1),$$(FLOORPLAN_INPUTS_$(1)),$$(FLOORPLAN_COMMAND_$(1))))
