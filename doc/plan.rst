@@ -224,13 +224,31 @@ insertion comes to about 510 ps at SS.
 Power
 -----
 
-Each partition has M1 and M2 rails and M5 straps, and its power pins are the
-M5 straps. The top has an M8 and M9 mesh with via stacks down to the
+Each partition has M1 and M2 rails and M5 straps at a pitch of 5.4 um, and
+its power pins are the M5 straps: 0.12 um wide in the lane and 0.216 um in
+the front end. The top has an M8 and M9 mesh with via stacks down to the
 partitions' straps and its own rails. The SoC's bump array is modelled as one
-feed point per bump on M9, VDD and VSS bumps each on a 50 um grid. The 3%
-static drop is shared out as 2% for the top and 1% inside each partition, with
-3 mW assumed for each SRAM macro.
+feed point per bump on M9, VDD and VSS bumps each on a 50 um grid, with VSS
+25 um east and 25 um north of VDD. The 3% static drop is shared out as 2.5%
+for the top and 0.5% inside each partition, with 3 mW assumed for each SRAM
+macro. The first split gave the partitions 1%, but their routed drops came
+out near 0.3% while the top carries every partition's current across the
+die, so the budget moved to the top at RTL freeze.
 
+The sign-off's drop analysis draws a partition's current at the middle of
+each of its M5 straps. The front end takes 50 mW, about 71 mA, spread over
+36 straps of each net, so about 2 mA enters each strap at the front end's
+middle row and must reach a via stack. The grid is sized from that path:
+
+- M9 straps are 2 um wide, seven pairs in every 50 um, so that a strap of
+  each net lies under every bump of that net.
+- M8 straps are 1.2 um wide with 1 um between them, a pair every 4.4 um. One
+  pair straddles the front end's middle row, so a strap of each net is 1.1 um
+  from it.
+- The stacks from M5 to M8 take seven rows of cuts, as many as the M6 width
+  limit allows. On the front end's 0.216 um straps they take three columns.
+
+Run 10 gives the drop along the worst path before and after this design.
 Timing budgets
 --------------
 

@@ -81,6 +81,11 @@ proc add_level_blockages {} {
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25.0
 set power_grid pdn_block.tcl
+# The M5 straps are the block's supply pins. At 0.12 um, with 2 mA through
+# each strap, the top's drop analysis read 5.4 mV along the strap and 9.2 mV
+# in the one-column via stack above it (run 10), so the straps take the
+# next width that the deck allows, which holds three columns of cuts.
+set power_strap_width 0.216
 
 # Pins. Every lane port leaves the east edge at the height of a band, lanes
 # 0 and 1 at the south-east corner beside their reorder buffers and lanes 2
@@ -103,8 +108,13 @@ set pin_ranges {
   {lane2_* right 97.6 104.0}
   {lane3_* right 104.0 110.4}
   {ld_* top 4.0 100.0}
+  {pix_valid left 54.0 57.0}
 }
 set clock_pin {clk south 96.0}
+# pix_valid enables the pixel registers' clock gate, which the placer puts
+# among those registers, in the middle of the west edge. From the pin 70 um
+# south of it the enable missed the gate's setup by 30 ps after routing
+# (run 10), so the pin stands in the middle too.
 
 # Placement, with a congestion map from a first global route. At a density
 # of 0.62 the reorder buffers and the bank merge packed into the middle of
@@ -159,9 +169,9 @@ set hold_margin 5
 set route_hold_margin 5
 # On extracted wires the routed repair buys back hold below this margin
 set eco_hold_margin 5
-# The scan input path into pixel_q[59] gains 24 ps of setup with its HB2
-# cell taken down to HB1, which leaves 1.9 ps of hold at FF (run 8)
-set eco_port_hold_margin 1.5
+# Sign-off reads port-path hold about 1.8 ps below the routed repair's own
+# figure (run 9: 1.9 ps here, 0.2 ps there), so the repair aims 5 ps high
+set eco_port_hold_margin 5
 set hold_cells {HB*xp67_ASAP7_75t_*}
 
 # Routing

@@ -43,6 +43,7 @@ proc place_level_macros {} {
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25.0
 set power_grid pdn_block.tcl
+set power_strap_width 0.12
 
 # Pins. The macros leave a band of about 6 um along the south edge, and the
 # east pins must land in it. The clock pin is the H-tree's tap.
@@ -132,13 +133,19 @@ set hold_margin 15
 set route_hold_margin 5
 # On extracted wires the routed repair buys back hold below this margin
 set eco_hold_margin 5
-set eco_port_hold_margin 3
+# Sign-off reads port-path hold about 1.8 ps below the routed repair's own
+# figure (run 9: 3 ps here, 1.2 ps there)
+set eco_port_hold_margin 5
 set hold_cells {HB*xp67_ASAP7_75t_*}
 
 # Routing
 # A reserve of 0.25, as in the placement stage, left a global-route overflow
-# of 16 after the clock tree, and 0.15 one of 1.
-set route_adjustment 0.10
+# of 16 after the clock tree, and 0.15 one of 1. At 0.10 one M3 edge came
+# one track over at the south-east corner of coefficient macro 0, where the
+# band's wires turn north along its pins, and at 0.05 the same edge and one
+# of M4 (run 10). As in the front end, the global route keeps no reserve
+# and the detailed router, which has the tracks, judges that corner.
+set route_adjustment 0.0
 
 # Fill, one pair of cells for each implant
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -15,7 +15,8 @@ name = "shift"
 sdc = ["constraints/pcc_top_shift.sdc"]
 
 # The SoC's bumps: VDD and VSS each on a 50 um grid, VSS offset by 25 um in
-# both directions, each bump a feed point on an M9 strap of its net
+# both directions, each bump one feed point on the M9 strap of its net
+# beneath it
 [power]
 sources.VDD = [
   ["M9", 8.74, 25.0], ["M9", 8.74, 75.0], ["M9", 8.74, 125.0], ["M9", 8.74, 175.0], ["M9", 8.74, 225.0],
@@ -28,14 +29,14 @@ sources.VDD = [
   ["M9", 358.74, 25.0], ["M9", 358.74, 75.0], ["M9", 358.74, 125.0], ["M9", 358.74, 175.0], ["M9", 358.74, 225.0],
 ]
 sources.VSS = [
-  ["M9", 30.54, 50.0], ["M9", 30.54, 100.0], ["M9", 30.54, 150.0], ["M9", 30.54, 200.0], ["M9", 30.54, 250.0],
-  ["M9", 80.54, 50.0], ["M9", 80.54, 100.0], ["M9", 80.54, 150.0], ["M9", 80.54, 200.0], ["M9", 80.54, 250.0],
-  ["M9", 130.54, 50.0], ["M9", 130.54, 100.0], ["M9", 130.54, 150.0], ["M9", 130.54, 200.0], ["M9", 130.54, 250.0],
-  ["M9", 180.54, 50.0], ["M9", 180.54, 100.0], ["M9", 180.54, 150.0], ["M9", 180.54, 200.0], ["M9", 180.54, 250.0],
-  ["M9", 230.54, 50.0], ["M9", 230.54, 100.0], ["M9", 230.54, 150.0], ["M9", 230.54, 200.0], ["M9", 230.54, 250.0],
-  ["M9", 280.54, 50.0], ["M9", 280.54, 100.0], ["M9", 280.54, 150.0], ["M9", 280.54, 200.0], ["M9", 280.54, 250.0],
-  ["M9", 330.54, 50.0], ["M9", 330.54, 100.0], ["M9", 330.54, 150.0], ["M9", 330.54, 200.0], ["M9", 330.54, 250.0],
-  ["M9", 380.54, 50.0], ["M9", 380.54, 100.0], ["M9", 380.54, 150.0], ["M9", 380.54, 200.0], ["M9", 380.54, 250.0],
+  ["M9", 33.74, 50.0], ["M9", 33.74, 100.0], ["M9", 33.74, 150.0], ["M9", 33.74, 200.0], ["M9", 33.74, 250.0],
+  ["M9", 83.74, 50.0], ["M9", 83.74, 100.0], ["M9", 83.74, 150.0], ["M9", 83.74, 200.0], ["M9", 83.74, 250.0],
+  ["M9", 133.74, 50.0], ["M9", 133.74, 100.0], ["M9", 133.74, 150.0], ["M9", 133.74, 200.0], ["M9", 133.74, 250.0],
+  ["M9", 183.74, 50.0], ["M9", 183.74, 100.0], ["M9", 183.74, 150.0], ["M9", 183.74, 200.0], ["M9", 183.74, 250.0],
+  ["M9", 233.74, 50.0], ["M9", 233.74, 100.0], ["M9", 233.74, 150.0], ["M9", 233.74, 200.0], ["M9", 233.74, 250.0],
+  ["M9", 283.74, 50.0], ["M9", 283.74, 100.0], ["M9", 283.74, 150.0], ["M9", 283.74, 200.0], ["M9", 283.74, 250.0],
+  ["M9", 333.74, 50.0], ["M9", 333.74, 100.0], ["M9", 333.74, 150.0], ["M9", 333.74, 200.0], ["M9", 333.74, 250.0],
+  ["M9", 383.74, 50.0], ["M9", 383.74, 100.0], ["M9", 383.74, 150.0], ["M9", 383.74, 200.0], ["M9", 383.74, 250.0],
 ]
 
 # Hardened partitions, from their own layouts
