@@ -20,7 +20,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The platform estimates clock wires at 51 ohm/um, nearly three times what
 # the tree's M5 trunk has, and the tree then comes out too deep.
 set_wire_rc -clock -layer M5
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICGx*DC*}
 
 # Macros off the tree
 # The builder would give the macros a tree of their own with its own

@@ -12,7 +12,7 @@ read_views {SS FF}
 read_db $results/route.odb
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICGx*DC*}
 
 set held_nets [hold_prerouted_nets]
 
@@ -95,6 +95,26 @@ proc speed_up {inst faster endpoint margin} {
   return [expr {$next ne {}}]
 }
 
+# Swaps a cell for the one before it in a list while the endpoint's hold
+# slack rises and its setup slack keeps the margin
+proc slow_down {inst faster endpoint} {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  set index [lsearch -exact $faster $master]
+  if {$index <= 0} {
+    return 0
+  }
+  set hold [get_property $endpoint slack_min]
+  set next [lindex $faster [expr {$index - 1}]]
+  $inst setDoNotTouch 0
+  replace_cell $name $next
+  if {[get_property $endpoint slack_min] <= $hold || [get_property $endpoint slack_max] < $::eco_setup_margin} {
+    replace_cell $name $master
+    set next {}
+  }
+  return [expr {$next ne {}}]
+}
+
 # Slack on the routed wires
 extract $results
 set setup_before [worst_slack -max]
@@ -132,6 +152,7 @@ if {$hold_before < $eco_hold_margin || $setup_before < $eco_setup_margin} {
   # drives 100 um (run 8). On each failing port path the hold cells step
   # down towards a plain buffer, and an output's port buffer steps up, as
   # long as setup gains and hold keeps a margin of eco_port_hold_margin.
+  # An input's port buffer steps up too, where it drives a long wire.
   set hold_ladder {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
   set port_ladder {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
   foreach path [find_timing_paths -path_delay max -group_path_count 50 -slack_max $eco_setup_margin] {
@@ -143,10 +164,31 @@ if {$hold_before < $eco_hold_margin || $setup_before < $eco_setup_margin} {
       while {[speed_up $driver $port_ladder $endpoint $eco_port_hold_margin]} {}
     } elseif {[get_ports -quiet [get_full_name $start]] ne {}} {
       foreach inst [buffer_chain [get_full_name $endpoint]] {
-        while {[get_property $endpoint slack_max] < $eco_setup_margin && [speed_up $inst $hold_ladder $endpoint $eco_port_hold_margin]} {}
+        set ladder [expr {[string match port_buffer* [$inst getName]] ? $port_ladder : $hold_ladder}]
+        while {[get_property $endpoint slack_max] < $eco_setup_margin && [speed_up $inst $ladder $endpoint $eco_port_hold_margin]} {}
       }
     }
     puts [format "port path %s to %s: %.1f ps" [get_full_name $start] [get_full_name $endpoint] [get_property $endpoint slack_max]]
+  }
+
+  # Port inputs short of hold
+  # With the wires extracted, hold repair could not add delay on a scan
+  # input into the lane's first scan flop, whose clock comes 45 ps after the
+  # mean arrival, and left 2.9 ps (run 10). The hold cells on such a path
+  # step up the ladder instead, while setup keeps its margin.
+  foreach path [find_timing_paths -path_delay min -group_path_count 50 -slack_max $eco_port_hold_margin] {
+    set endpoint [get_property $path endpoint]
+    set start [get_property $path startpoint]
+    if {[get_ports -quiet [get_full_name $start]] eq {}} {
+      continue
+    }
+    foreach inst [buffer_chain [get_full_name $endpoint]] {
+      if {[string match port_buffer* [$inst getName]]} {
+        continue
+      }
+      while {[get_property $endpoint slack_min] < $eco_port_hold_margin && [slow_down $inst $hold_ladder $endpoint]} {}
+    }
+    puts [format "port hold %s to %s: %.1f ps" [get_full_name $start] [get_full_name $endpoint] [get_property $endpoint slack_min]]
   }
   detailed_placement
   global_route -end_incremental

@@ -14,8 +14,11 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # The platform's list, but for its bar on scan flops and clock gates, which
-# the netlist holds and repair may size
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+# the netlist holds and repair may size. The DC clock gates stay barred:
+# their setup time is about twice that of the plain ones, and the front
+# end's pixel gate, whose enable comes from a port, missed it by 66 ps once
+# repair had chosen one (run 10).
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICGx*DC*}
 
 # Global placement
 global_placement -timing_driven -density $place_density

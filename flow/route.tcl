@@ -23,7 +23,7 @@ read_sdc_strictly $::env(SDC)
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICGx*DC*}
 
 set held_nets [hold_prerouted_nets]
 
