@@ -66,11 +66,12 @@ SIGNOFF_OWN := unit xcheck xcheck-bad scan-sim scan-sim-bad check-shares-pcc_lan
 .PHONY: signoff signoff-own $(addprefix signoff-,$(SIGNOFF_LEVELS))
 signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS)) signoff-own
 
+# SIGNOFF_FLAGS=--record renews the figures in runs/signoff.csv
 signoff-pcc_lane signoff-pcc_frontend: signoff-%: finish-%
-	signoff run signoff/$*.toml -j 5 --out $(BUILD)/signoff/$*
+	signoff run signoff/$*.toml -j 5 --out $(BUILD)/signoff/$* $(SIGNOFF_FLAGS)
 
 signoff-pcc_top: finish-pcc_top
-	signoff run signoff/pcc_top.toml -j 5 --out $(BUILD)/signoff/pcc_top
+	signoff run signoff/pcc_top.toml -j 5 --out $(BUILD)/signoff/pcc_top $(SIGNOFF_FLAGS)
 
 signoff-own:
 	$(MAKE) $(if $(SIGNOFF_KEEP_GOING),-k) $(SIGNOFF_OWN)
