@@ -246,7 +246,8 @@ middle row and must reach a via stack. The grid is sized from that path:
   pair straddles the front end's middle row, so a strap of each net is 1.1 um
   from it.
 - The stacks from M5 to M8 take seven rows of cuts, as many as the M6 width
-  limit allows. On the front end's 0.216 um straps they take three columns.
+  limit allows. On the front end's 0.216 um straps they take two columns,
+  since pads of three columns break the deck's rule on M7 widths.
 
 Run 10 gives the drop along the worst path before and after this design.
 Timing budgets

@@ -84,8 +84,13 @@ set power_grid pdn_block.tcl
 # The M5 straps are the block's supply pins. At 0.12 um, with 2 mA through
 # each strap, the top's drop analysis read 5.4 mV along the strap and 9.2 mV
 # in the one-column via stack above it (run 10), so the straps take the
-# next width that the deck allows, which holds three columns of cuts.
+# next width that the deck allows, which holds two columns of cuts.
 set power_strap_width 0.216
+# On these straps the grid generator took three-cut and wide-cut vias down
+# to M4, whose 96 nm pads on the banks' M4 pins broke the deck's rule
+# against even multiples of the minimum M4 width (run 10). Two cuts a via,
+# as on the lane's straps, keep the pads 24 nm tall.
+set power_via_options {-max_columns 2 -dont_use_vias M5_M4widePWR0p864}
 
 # Pins. Every lane port leaves the east edge at the height of a band, lanes
 # 0 and 1 at the south-east corner beside their reorder buffers and lanes 2

@@ -44,6 +44,7 @@ set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25.0
 set power_grid pdn_block.tcl
 set power_strap_width 0.12
+set power_via_options {}
 
 # Pins. The macros leave a band of about 6 um along the south edge, and the
 # east pins must land in it. The clock pin is the H-tree's tap.

@@ -10,10 +10,10 @@ add_pdn_stripe -grid block -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid block -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid block -layer M5 -width $power_strap_width -spacing 0.072 -pitch 5.4 -offset 1.2
 add_pdn_connect -grid block -layers {M1 M2}
-add_pdn_connect -grid block -layers {M2 M5}
+add_pdn_connect -grid block -layers {M2 M5} {*}$power_via_options
 
 # The macros' supply pins run east-west on M4, under the M5 straps
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {0.5 0.5 0.5 0.5}
-add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M4 M5} {*}$power_via_options
 
 pdngen

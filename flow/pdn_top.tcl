@@ -51,13 +51,14 @@ add_pdn_connect -grid top -layers {M2 M5}
 # The stacks from M5 to M8 take seven rows of cuts at a pitch of 80 nm.
 # Their M6 pads then span 0.53 um across the layer, under the deck's 640 nm
 # limit on M6 width, and the 80 nm pitch keeps the 45 nm spacing of V6 cuts
-# (run 7).
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.08 -max_rows 7
+# (run 7). At most two columns: three made M7 pads 192 nm wide, an even
+# multiple of the minimum M7 width, which the deck forbids (run 10).
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.08 -max_rows 7 -max_columns 2
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Partitions bring their supply on M5 straps
 define_pdn_grid -name partitions -voltage_domains CORE -macro -default -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.08 -max_rows 7
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.08 -max_rows 7 -max_columns 2
 
 pdngen
 
