@@ -213,9 +213,17 @@ if {[info exists clock_tap_pin]} {
   set root_xy [list [expr {[$root_box xMax] / 1000.0 + 1.0}] [expr {[$root_box yMin] / 1000.0}]]
   puts [format "clock tap %s at %.1f ps, root net %s" $clock_tap_pin $tap_arrival [$root_net getName]]
 }
+
+# The tap's buffer is under dont_touch, and repair will not put a buffer
+# right after a driver it may not touch, so below a tap the padding goes in
+# ahead of the net's loads instead
+set pad_target [list -net [$root_net getName]]
+if {[info exists clock_tap_pin]} {
+  set pad_target [list -load_pins [get_pins -of_objects [get_nets [$root_net getName]] -filter "direction == input"]]
+}
 set added 0
 while {$clock_insertion_target - $insertion > $clock_padding_step / 2 && $added < 12} {
-  set buffer [insert_buffer -buffer_cell $clock_padding_cell -net [$root_net getName] -location $root_xy \
+  set buffer [insert_buffer -buffer_cell $clock_padding_cell {*}$pad_target -location $root_xy \
     -buffer_name clock_pad -net_name clock_pad_net]
   set_dont_touch $buffer
   incr added

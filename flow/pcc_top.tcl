@@ -122,8 +122,13 @@ set sync_first_stage {*sync_stage1*}
 # from the tap, like a partition's from its pin.
 set clock_tree_input htree
 set clock_tap_pin clk_top_root/A
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+# SLVT buffers, as in the front end. In LVT the tree below the tap came to
+# 331 to 348 ps for 3,156 registers spread over both strips and the
+# channels, 45 ps past the shared target, and those registers clocked late
+# took hold buffers on every path from a partition, 8.8% of the top's cell
+# area against its 8% (run 10).
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_buffers {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 set clock_cluster_size 32
 set clock_cluster_diameter 25
 set clock_max_skew 25
