@@ -2,9 +2,9 @@ Integration notes
 =================
 
 The engine is delivered as one hard block, ``pcc_top``, with its two kinds of
-partition already placed inside it. This page lists what the SoC must provide
-around it, and what the block's views, budgets and timing runs hold. The
-ports, registers and reset rules are in the interface specification.
+partition already placed inside it. The SoC must place it, feed its supplies
+and clocks, and time its ports as described here. The ports, registers and
+reset rules are in the interface specification.
 
 Placement and outline
 ---------------------
@@ -24,10 +24,39 @@ Routing and power
 -----------------
 
 The block routes signals on M1 to M7 and uses M8 and M9 for power only. Its
-power grid ends in an M8 and M9 mesh, fed from the SoC's bumps, VDD and VSS
-each on a 50 um grid. The static drop inside the block is held to 2% at the
-top level and 1% inside each partition, with 3 mW assumed for each SRAM
-macro.
+power grid ends in an M8 and M9 mesh. M9 runs north-south, 2 um wide, with
+seven straps of each net in every 50 um, so that the SoC's bumps land on a
+strap of their own net. The grid assumes VDD and VSS bumps each on a 50 um
+grid, VSS 25 um east and 25 um north of VDD, and the sign-off's drop
+analysis feeds each rail at one point per bump on M9:
+
+======  ======================  ======================
+Net     x (um)                  y (um)
+======  ======================  ======================
+VDD     8.74 + 50 i, i = 0..7   25 + 50 j, j = 0..4
+VSS     33.74 + 50 i, i = 0..7  50 + 50 j, j = 0..4
+======  ======================  ======================
+
+A bump map that moves these columns must move the M9 straps with them: the
+grid script takes the first VDD column and the pitch as settings, and stops
+when a column has no strap of its net.
+
+The 3% static drop per rail is shared out as 2.5% in the top's grid and
+0.5% inside each partition, with 3 mW assumed for each SRAM macro. The
+drops and power below come from the sign-off runs of release 1.0 (run 11).
+They rest on the SRAMs' typical-only views, so they are estimates.
+
+================  ================  ==========  ==========
+Level             Power (mW)        VDD drop    VSS drop
+================  ================  ==========  ==========
+``pcc_lane``      14.04 each        0.19 %      0.19 %
+``pcc_frontend``  50.07             0.35 %      0.36 %
+``pcc_top``       107.68 in all     1.82 %      1.73 %
+================  ================  ==========  ==========
+
+The top's figure is its own grid's drop, with each partition's power drawn
+at its M5 straps, so a partition's worst point adds its own drop to it:
+about 2.2% in all on the front end's VDD, within the 3%.
 
 Pin order
 ---------
@@ -76,14 +105,14 @@ ejector controller so that their registers see ``clk`` at that arrival, and
 the APB master so that it sees ``pclk`` at the APB registers' arrival. Inside
 the block the insertion delay from the ``clk`` pin stays under 595 ps.
 
-The arrivals of the routed and extracted top (run 9), mean of early and
-late at the top's own registers, with the sign-off's 5% OCV:
+The arrivals of the routed and extracted top (run 11, release 1.0), mean of
+early and late at the top's own registers, with the sign-off's 5% OCV:
 
 ======  ==========  ==========
 Clock   SS (ps)     FF (ps)
 ======  ==========  ==========
-clk     521.8       314.2
-pclk    105.7       61.4
+clk     508.2       318.6
+pclk    73.1        44.5
 ======  ==========  ==========
 
 They move with every rebuild of the top's clock tree, so the SoC takes them
@@ -166,8 +195,8 @@ of the period between its pin and the end of a chain, which leaves 75%
 outside it. In shift mode the top takes 40% of the 10 ns outside and its
 wiring another 10%, so a partition port counts as half the period. The
 sign-off runs of the partitions hold these same budgets as their port
-limits. The 20 worst partition to partition setup paths of run 9 used at
-most 121.1 ps of the launch share, 359.0 ps of the wire share and 150.4 ps
+limits. The 20 worst partition to partition setup paths of run 11 used at
+most 124.2 ps of the launch share, 317.0 ps of the wire share and 153.1 ps
 of the capture share at SS.
 
 Clock H-tree
@@ -193,8 +222,8 @@ their clock pins in the database, so it takes a new floorplan as long as
 the four lane clock pins stay in one column.
 
 The arrivals at the six taps must lie within 15 ps of each other at SS.
-In run 9 they spread by 8.1 ps at SS (187.5 to 195.6 ps from the ``clk``
-pin) and 7.8 ps at FF (112.1 to 119.9 ps).
+In run 11 they spread by 11.1 ps at SS (191.0 to 202.1 ps from the
+``clk`` pin) and 10.1 ps at FF (114.3 to 124.3 ps).
 
 Flat timing
 -----------
@@ -218,20 +247,20 @@ mean arrival at the top's registers while a flat run takes its mean over
 the partitions' registers too. Slew, capacitance and the partitions' port
 budgets also stay with each level's own run.
 
-Run 9 gave, between registers:
+Run 11 (release 1.0) gave, between registers:
 
 ==========================  ==========  ==========
 Figure                      SS          FF
 ==========================  ==========  ==========
-Setup slack                 +12.2 ps    +371.2 ps
-Hold slack                  +20.4 ps    +7.4 ps
-Insertion from ``clk``      530.9 ps    322.3 ps
-Skew across both levels     59.8 ps     39.9 ps
+Setup slack                 +12.2 ps    +406.8 ps
+Hold slack                  +17.9 ps    +7.9 ps
+Insertion from ``clk``      520.8 ps    323.5 ps
+Skew across both levels     58.3 ps     49.2 ps
 ==========================  ==========  ==========
 
 The partition budgets came to 943 ps, the whole period. With port paths
-included, hold at FF read -8.9 ps. The top's own sign-off judges those paths
-against its port budgets and passed them with +5.8 ps of hold.
+included, hold at FF read +0.2 ps. The top's own sign-off judges those
+paths against its port budgets and passed them with +6.5 ps of hold.
 
 Hand-off views
 --------------

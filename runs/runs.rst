@@ -184,6 +184,67 @@ typical-only views are estimates.
      - 0
      - 0 beyond stock
      - 2,373
+   * - 10
+     - 2bbae0c, before it was committed
+     - lane, 160 x 55 um
+     - GDS, whole sign-off: SIGNOFF PASS (28 checks)
+     - +8.7
+     - 0
+     - +5.5
+     - 0
+     - 0 beyond stock
+     - 3,131
+   * - 10
+     - 2bbae0c, before it was committed
+     - front end, 192 x 111 um, 0.216 um straps
+     - GDS, whole sign-off: FAIL (record only: cell area moved)
+     - +2.1
+     - 0
+     - +4.7
+     - 0
+     - 0 beyond stock
+     - 2,487
+   * - 10
+     - 2bbae0c, before it was committed
+     - top, 390 x 260 um, new power grid
+     - GDS, whole sign-off: FAIL (DRC: M4.W.3, M7.W.3 on power vias; static drop 1.64% passes)
+     - +45.1
+     - 0
+     - +8.0
+     - 0
+     - 2 rules (M4 and M7 widths)
+     - 2,270
+   * - 11
+     - d8e22c3, clean checkout (release 1.0)
+     - lane, 160 x 55 um
+     - GDS, whole sign-off: SIGNOFF PASS (27 checks, record written)
+     - +8.7
+     - 0
+     - +5.5
+     - 0
+     - 0 beyond stock
+     - 3,131
+   * - 11
+     - d8e22c3, clean checkout (release 1.0)
+     - front end, 192 x 111 um
+     - GDS, whole sign-off: SIGNOFF PASS (27 checks, record written)
+     - +8.0
+     - 0
+     - +7.3
+     - 0
+     - 0 beyond stock
+     - 2,518
+   * - 11
+     - d8e22c3, clean checkout (release 1.0)
+     - top, 390 x 260 um
+     - GDS, whole sign-off: SIGNOFF PASS (29 checks, record written)
+     - +87.6
+     - 0
+     - +6.5
+     - 0
+     - 0 beyond stock
+     - 2,269
+
 Records of the runs that decided something:
 
 - First synthesis: cell counts, ``CLASSES`` and the partition sizes.
@@ -198,3 +259,9 @@ Records of the runs that decided something:
 - Top assembly: placement, H-tree, tap spread and the top's own tree.
 - Top to GDS: routing under the keep-out, the shared insertion target,
   the routed repair, flat timing and the whole sign-off of every level.
+- Top's static drop: where the drop accrued, the grid sized from it, the
+  partitions' rebuild and the margins of the routed repair.
+- Front-end floorplan, second look: two further arrangements of the front
+  end and why run 3's stays.
+- Release 1.0: the clean sign-off of every level, the own checks and the
+  release runs.
