@@ -29,6 +29,25 @@ $(STAMP_DIR)/$(1).sha: FORCE
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
 endef
 
+# ECO 1
+# The released RTL and bench stay as they are. The ECO's synthesis, layout and
+# sign-off read a copy with the patches of eco/ applied.
+ECO1_DIR := $(BUILD)/eco1
+ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO1_SOURCE_INPUTS := $(sort $(wildcard rtl/*/*.sv tb/*.sv tb/models/*.sv constraints/pcc_top_*.sdc)) $(ECO1_PATCHES)
+$(eval $(call content_stamp,eco1-source,$(ECO1_SOURCE_INPUTS),copy rtl tb constraints and patch -p1 -F0 $(ECO1_PATCHES)))
+$(ECO1_DIR)/src/applied: $(STAMP_DIR)/eco1-source.sha
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@cp -r rtl tb constraints $(@D)/
+	@for patch in $(ECO1_PATCHES); do \
+	  patch -s -p1 -F0 -N --no-backup-if-mismatch -d $(@D) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@touch $@
+	@echo "ECO 1 sources in $(@D): $(ECO1_PATCHES) applied"
+
+.PHONY: eco1-source
+eco1-source: $(ECO1_DIR)/src/applied
+
 include tools/tools.mk
 
 # Continuous integration, the README's test command
@@ -59,10 +78,10 @@ check-shares-bad: $(BUILD)/layout/pcc_lane/final.def
 # the project's own checks. It stops at the first failure, which is the next
 # work; make -k signoff SIGNOFF_KEEP_GOING=1 runs every step and fails at the
 # end.
-SIGNOFF_LEVELS := pcc_lane pcc_frontend pcc_top
+SIGNOFF_LEVELS := pcc_lane pcc_frontend pcc_top pcc_top_eco1
 SIGNOFF_OWN := unit xcheck xcheck-bad scan-sim scan-sim-bad check-shares-pcc_lane check-shares-pcc_frontend \
 	check-shares-pcc_top check-shares-bad check-floorplan check-tap-spread check-tap-spread-bad check-layout-bad \
-	flat-timing flat-timing-bad handoff handoff-bad
+	flat-timing flat-timing-bad own-eco1 handoff handoff-bad
 .PHONY: signoff signoff-own $(addprefix signoff-,$(SIGNOFF_LEVELS))
 signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS)) signoff-own
 
@@ -72,6 +91,10 @@ signoff-pcc_lane signoff-pcc_frontend: signoff-%: finish-%
 
 signoff-pcc_top: finish-pcc_top
 	signoff run signoff/pcc_top.toml -j 5 --out $(BUILD)/signoff/pcc_top $(SIGNOFF_FLAGS)
+
+# The ECO's except list must be the one that its stage gives
+signoff-pcc_top_eco1: finish-pcc_top_eco1 eco1-source eco1-except-check
+	signoff run signoff/pcc_top_eco1.toml -j 5 --out $(BUILD)/signoff/pcc_top_eco1 $(SIGNOFF_FLAGS)
 
 signoff-own:
 	$(MAKE) $(if $(SIGNOFF_KEEP_GOING),-k) $(SIGNOFF_OWN)

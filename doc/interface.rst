@@ -1,6 +1,12 @@
 Interface of the pixel color classification engine
 ===================================================
 
+This document specifies release 1.1, which is release 1.0 with one
+functional change, the confidence floor (register ``FLOOR`` and the section
+"Confidence floor" below). In release 1.0 the offset 0x018 is unlisted, so a
+transfer to it ends with ``apb_pslverr``, and results leave as the lanes give
+them; everything else is the same in both releases.
+
 The engine classifies four pixels per cycle on the core clock ``clk``. Pixels
 arrive on a 128-bit valid/ready stream, each result leaves on a 32-bit
 valid/ready stream, and software loads the lookup table and the ellipsoid
@@ -216,6 +222,8 @@ Offset   Name           Type  Function
 0x00C    SNAPSHOT       W     Command: copy all class counters; bit 0 set also clears them
 0x010    COMMIT         W     Command: write the staged word. Bits 3:0 target, bits 15:8 word
 0x014    READ_SEL       R/W   Readback target: bits 3:0 target, bits 15:8 word, bits 17:16 lane
+0x018    FLOOR          R/W   Command, both ways: bits 3:0 ``floor``, bits 11:8 ``code``; other
+                              bits are ignored on write and read 0 (release 1.1)
 0x020    SLICE0..7      W     Command: stage slice ``i`` (at 0x020 + 4i), bits ``32i+31:32i`` of the word
 0x040    READ0..7       R     Command: read slice ``i`` (at 0x040 + 4i) of the word chosen by READ_SEL
 0x100    COUNT_LO0..15  R     Command: bits 31:0 of counter snapshot ``k``, at 0x100 + 8k
@@ -248,6 +256,8 @@ command is ever outstanding.
   transfer's wait is therefore bounded.
 - COUNT reads return the last snapshot. After a core reset the snapshot reads
   0.
+- FLOOR writes and reads are acknowledged as soon as the core has acted; a
+  read returns the core's register.
 - A command ends at once with ``apb_pslverr``, and does nothing, while the
   core is in reset or while ``core_reset_seen`` is set. A command that is
   waiting for the core when the core is reset ends the same way.
@@ -276,6 +286,59 @@ or into the next, never both and never neither; with bit 0 set, the counters
 restart from zero at the same instant, so every result is in exactly one
 snapshot. Counters and snapshots are cleared by a core reset.
 
+Confidence floor
+~~~~~~~~~~~~~~~~
+
+The ejector controller must not act on weak decisions. ``FLOOR`` holds a
+confidence floor ``floor`` (0 to 15) and a replacement class ``code`` (0 to
+15), which the SoC treats as "no decision".
+
+Rule. Each of the four results of a beat with confidence ``c < floor`` leaves
+on ``res_data`` as class ``code`` with confidence 0; every other result leaves
+unchanged. With ``floor`` at 0 nothing is replaced, which is release 1.0's
+behaviour, and ``floor`` resets to 0. With ``floor`` of 1 or more, confidence 0
+on ``res_data`` marks exactly the replaced results, since a result whose own
+confidence is 0 is replaced too. The output buffer holds the lanes' results
+unchanged: the rule is applied as a beat moves from the buffer into the output
+register, so a beat waiting while ``res_ready`` is low is judged when it is
+first presented.
+
+Write and read. Both are core commands (see Commands). A write takes bits 3:0
+and 11:8 of ``apb_pwdata`` together; a read returns ``floor`` in bits 3:0 and
+``code`` in bits 11:8 from the core's register, and 0 in the other bits.
+
+Window of a write, in port events. Let a FLOOR write have its setup cycle
+(``apb_psel`` high, ``apb_penable`` low) at ``pclk`` edge ``S`` and end with
+``apb_pready`` high at ``pclk`` edge ``E``. A beat is presented at the first
+``clk`` edge at which it stands on ``res_data`` with ``res_valid`` high.
+
+- A beat presented before ``S`` is judged by the old value.
+- A beat presented after ``E`` is judged by the new value.
+- A beat presented between ``S`` and ``E`` is judged by either value.
+- Each beat is judged wholly by one value, and along the stream the value
+  changes once: once a beat is judged by the new value, every later beat is.
+
+Example: the floor is 0, the stream runs at one beat a cycle with
+``res_ready`` high, and software writes ``0x0000_0F05`` (floor 5, code 15).
+Beats presented up to ``S`` leave as the lanes gave them. From some beat
+presented between ``S`` and ``E`` on, every result with confidence 0 to 4
+leaves as class 15, confidence 0; a result of class 3 with confidence 5 leaves
+unchanged. If ``res_ready`` was low from before ``S`` to after ``E``, the beat
+standing on ``res_data`` during the write was presented before ``S`` and
+leaves judged by the old value; every beat behind it in the buffer is
+presented after ``E`` and is judged by the new value.
+
+Class counters. The counters count the classes as they leave on ``res_*``, so
+a replaced result counts under ``code``. A ``code`` that no slot or table
+cell uses makes its counter the count of replaced results; a ``code`` equal to
+a trained class makes that counter count both.
+
+Resets. ``rst_n`` clears ``FLOOR`` (``floor`` and ``code`` to 0). ``presetn``
+alone leaves it. A FLOOR write or read while the core is in reset, or while
+``core_reset_seen`` is set, ends with ``apb_pslverr`` and does nothing, as
+every command does. A write cut short by ``presetn`` has either taken effect
+or not; a read after the reset tells which.
+
 Resets
 ------
 
@@ -290,7 +353,7 @@ Core reset alone (``rst_n``):
 
 - Every core register returns to its reset value: input buffer, credits,
   front end and lanes, output buffer (``res_valid`` low), staged word,
-  counters and snapshots. The core leaves reset in load mode with
+  counters and snapshots, and ``FLOOR`` (release 1.1). The core leaves reset in load mode with
   ``pix_ready`` low. Beats in flight are lost.
 - The contents of the table and coefficient macros are undefined after a
   core reset. Software reloads them before leaving load mode.
@@ -305,7 +368,7 @@ APB reset alone (``presetn``):
   set (the APB side cannot know whether the core was reset meanwhile).
 - The core's command receiver is reset. A command that the core had not yet
   performed is dropped, and one that it had performed stays done. The stream,
-  load mode, the staged word and the counters are unaffected.
+  load mode, the staged word, the counters and ``FLOOR`` are unaffected.
 - While the APB domain is in reset, and for up to three ``pclk`` cycles after
   ``presetn`` rises, ``apb_pready`` stays low; an access waits and is then
   served.

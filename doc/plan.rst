@@ -310,3 +310,62 @@ lane         160 x 55 um         8,800
 The die is 3:2. Its height is what the front end under the monitor keep-out
 needs, and its width holds the front end, the 12 um channel and the lane
 column between the west and east strips.
+
+ECO 1: confidence floor
+-----------------------
+
+Release 1.0 stays as it is: its RTL, bench and scripts are unchanged, so
+``make`` rebuilds its databases exactly. Release 1.1 adds the ``FLOOR``
+register (see the interface specification, "Confidence floor") as a
+functional ECO on the release's routed top. The partitions are those of
+release 1.0.
+
+The RTL change is a patch in ``eco/`` (with the model and bench change
+beside it), which ``make eco1-source`` applies to a copy under
+``build/eco1/src``. It touches three top-level units:
+
+=============  ==============================================================
+Unit           Change
+=============  ==============================================================
+``u_apb``      Word 6 decodes as a command, op 6 on a write and 7 on a read
+``u_command``  Op 6 raises ``floor_write`` a cycle later; op 7 answers with
+               ``FLOOR`` through the response data, merged behind the
+               released response select
+``u_output``   ``FLOOR`` (8 scan flops behind their own clock gate, cleared
+               by the core reset), and per result a compare with the
+               confidence and a select, behind the released head
+               multiplexer
+=============  ==============================================================
+
+Two nets of the patched RTL are kept through synthesis on purpose. The
+head entry (``head_data``) and the response select (``response_base``) are
+written, reset included, exactly as the released netlist computes them at
+the inputs of ``res_data`` and ``response_data``. The patch then finds them
+in the routed design and adds only the floor behind them, instead of a
+second 32-entry multiplexer and a second read path from the lanes.
+
+The ECO stage works on the release's routed top as ``make
+finish-pcc_top`` builds it. ``scripts/eco_patch.py`` compares the released
+netlist with the new one, register by register: every register, clock-gate
+enable, block input and port whose function differs gets its new cone, and
+nets of the new netlist that already exist in the routed design are reused.
+Functions are compared on random patterns, then on every input value where
+a cone has at most 16 inputs, and by a SAT proof in the open synthesis tool
+for the rest; the sign-off's equivalence check proves the result again.
+``flow/eco1.tcl`` applies the edits, removes the logic that no longer
+drives anything, places each new cell beside the registers it serves with
+every old cell locked, repairs only the new logic and the nets that it
+loads anew, and routes the changed nets. The release's own routed repair,
+fill and GDS stages then run on that database.
+
+The new flops join the top's three core-clock chains, three to each, so
+the chains stay balanced at 1,055 flops.
+
+The floor adds about five gates behind the head multiplexer, whose decode
+takes the synchronized core reset. The path from the reset synchronizer
+through the select to ``res_data`` therefore misses a single cycle. In the
+cycle after the core reset is released the output buffer is empty, so the
+output register does not load, and the ECO's constraints give that path
+two cycles for setup (an assertion in the output buffer checks the
+condition in every simulation). Every other new path is timed in one cycle.
+Latency and throughput are unchanged: 21 cycles and one beat per cycle.

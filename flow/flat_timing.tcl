@@ -32,14 +32,14 @@ set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
 foreach lane $lanes {
   read_spef -path $lane $layout_dir/pcc_lane/eco.spef
 }
-read_spef $layout_dir/pcc_top/eco.spef
+read_spef [expr {[info exists ::env(TOP_SPEF)] ? $::env(TOP_SPEF) : "$layout_dir/pcc_top/eco.spef"}]
 
 # Constraints after the tree
 # The ports' input and output delays refer to the register nearest the mean
 # clock arrival, which here is taken over the whole flat design, so the
 # parasitics are read first.
 set ::clock_tree_built 1
-set sdc_file $root_dir/constraints/pcc_top_$mode.sdc
+set sdc_file [expr {[info exists ::env(SDC_$mode)] ? $::env(SDC_$mode) : "$root_dir/constraints/pcc_top_$mode.sdc"}]
 sta::redirect_string_begin
 read_sdc $sdc_file
 set sdc_warnings [sta::redirect_string_end]
@@ -244,6 +244,11 @@ interp delete $budget_reader
 set sdc_channel [open $sdc_file]
 set sdc_text [read $sdc_channel]
 close $sdc_channel
+foreach {line name} [regexp -all -inline {source \[file join \[file dirname \[info script\]\] (\S+)\]} $sdc_text] {
+  set sdc_channel [open [file join [file dirname $sdc_file] $name]]
+  append sdc_text \n [read $sdc_channel]
+  close $sdc_channel
+}
 if {![regexp {set_clock_uncertainty\s+-setup\s+(\S+)\s+\[get_clocks clk\]} $sdc_text -> uncertainty]} {
   error "no setup uncertainty of clk in $sdc_file"
 }

@@ -31,8 +31,24 @@ if {$mode eq ""} {
   # which is found on the extracted wires, so the SPEF is read first.
   read_spef $handoff/${design}_SS.spef
   set ::clock_tree_built 1
-  read_sdc $root_dir/constraints/${design}_$mode.sdc
+  read_sdc [expr {[info exists ::env(SDC_$mode)] ? $::env(SDC_$mode) : "$root_dir/constraints/${design}_$mode.sdc"}]
   set_propagated_clock [all_clocks]
   write_sdc -no_timestamp $handoff/${design}_$mode.sdc
-  puts "handoff: wrote ${design}_$mode.sdc"
+
+  # write_sdc leaves the units out, so they are put in after current_design.
+  # They are the session's own, which the first Liberty read has set.
+  set units [list -time [sta::unit_scaled_suffix time] \
+    -capacitance [sta::unit_scaled_suffix capacitance] \
+    -resistance [string map {ohm Ohm} [sta::unit_scaled_suffix resistance]]]
+  set sdc_file [open $handoff/${design}_$mode.sdc]
+  set lines [split [read -nonewline $sdc_file] \n]
+  close $sdc_file
+  set at [lsearch -regexp $lines {^current_design\M}]
+  if {$at < 0} {
+    error "no current_design in ${design}_$mode.sdc"
+  }
+  set sdc_file [open $handoff/${design}_$mode.sdc w]
+  puts $sdc_file [join [linsert $lines [expr {$at + 1}] "set_units $units"] \n]
+  close $sdc_file
+  puts "handoff: wrote ${design}_$mode.sdc with set_units $units"
 }

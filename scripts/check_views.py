@@ -4,6 +4,7 @@
 import argparse
 import fnmatch
 import hashlib
+import math
 import re
 import sys
 from pathlib import Path
@@ -15,6 +16,12 @@ DIRECTIONS = {"input": "input", "output": "output", "inout": "inout",
 SUPPLY_USES = {"POWER", "GROUND"}
 TOLERANCE_UM = 0.0005
 NUMBER = re.compile(r"-?\d+(?:\.\d+)?")
+
+# Units that the constraints and the timing models must share: the option of
+# set_units, the Liberty attribute and the base unit, whose case is free
+UNITS = (("time", "time_unit", "s"), ("capacitance", "capacitive_load_unit", "f"),
+         ("resistance", "pulling_resistance_unit", "ohm"))
+PREFIXES = {"f": 1e-15, "p": 1e-12, "n": 1e-9, "u": 1e-6, "m": 1e-3, "": 1.0, "k": 1e3, "K": 1e3, "M": 1e6}
 
 # DEF orientation as a map of a point relative to the placement
 ORIENTATIONS = {
@@ -207,6 +214,8 @@ def liberty_groups(path):
                     stack.append(group)
                     index = end + 2
                 else:
+                    # A complex attribute, such as capacitive_load_unit (1,ff)
+                    stack[-1][2][token] = ",".join(names)
                     index = end + 1
             else:
                 raise ViewError(f"can't parse {path} near '{' '.join(tokens[index:index + 6])}'")
@@ -217,12 +226,24 @@ def liberty_groups(path):
     return root
 
 
+def unit_scale(text, base):
+    """The size of a unit such as 1ps, fF or 1kohm in its base unit, or None if it is not one of base."""
+    match = re.fullmatch(r"(\d+(?:\.\d+)?)?([fpnumkKM]?)(?i:" + base + ")", text.strip())
+    if not match:
+        return None
+    return float(match.group(1) or 1) * PREFIXES[match.group(2)]
+
+
 def liberty_view(path, level):
     root = liberty_groups(path)
     libraries = [group for group in root[3] if group[0] == "library"]
     if len(libraries) != 1:
         raise ViewError(f"{path} holds {len(libraries)} libraries")
     library = libraries[0]
+    units = {}
+    for option, attribute, _ in UNITS:
+        value = library[2].get(attribute)
+        units[option] = value.replace(",", "") if value is not None else None
     types = {}
     for group in library[3]:
         if group[0] == "type" and group[1]:
@@ -258,7 +279,7 @@ def liberty_view(path, level):
     unknown = [name for name, direction in ports.items() if direction not in DIRECTIONS]
     if unknown:
         raise ViewError(f"pins without a direction in {path} ({shown(unknown)})")
-    return library[1][0] if library[1] else "", ports
+    return library[1][0] if library[1] else "", ports, units
 
 
 # SPEF
@@ -302,12 +323,49 @@ def sdc_references(path):
     text = read_text(path).replace("\\\n", " ")
     text = "\n".join(line for line in text.splitlines() if not line.lstrip().startswith("#"))
     designs = re.findall(r"^\s*current_design\s+(\S+)", text, flags=re.M)
+    units = {}
+    for line in re.findall(r"^\s*set_units\b([^\n;]*)", text, flags=re.M):
+        words = line.split()
+        for position, word in enumerate(words[:-1]):
+            option = word.lstrip("-")
+            if word.startswith("-") and option in [name for name, _, _ in UNITS]:
+                units.setdefault(option, []).append(words[position + 1].strip('{}"'))
     names = []
     for options, argument in re.findall(r"get_ports\s+((?:-\w+\s+)*)(\{[^}]*\}|\"[^\"]*\"|(?:\\.|[^\s\]\\])+)", text):
         if "-regexp" in options:
             raise ViewError(f"{path} names ports by regular expression, which this check does not follow")
         names.extend(name.replace("\\", "") for name in argument.strip('{}"').split())
-    return designs, names
+    return designs, names, units
+
+
+def compare_units(units, libraries):
+    """Differences between the units of set_units and those of each Liberty view, as text."""
+    if not units:
+        return ["no set_units"]
+    if not libraries:
+        return ["no readable Liberty view to compare its units with"]
+    problems = []
+    for option, attribute, base in UNITS:
+        given = units.get(option)
+        if not given:
+            problems.append(f"set_units gives no -{option}")
+            continue
+        if len(set(given)) > 1:
+            problems.append(f"set_units gives -{option} as {' and '.join(sorted(set(given)))}")
+            continue
+        scale = unit_scale(given[0], base)
+        if scale is None:
+            problems.append(f"-{option} {given[0]} is no {option} unit")
+            continue
+        for name, library_units in sorted(libraries.items()):
+            unit = library_units.get(option)
+            if unit is None:
+                problems.append(f"{name} has no {attribute}")
+            elif unit_scale(unit, base) is None:
+                problems.append(f"{name} has {attribute} {unit}, which is no {option} unit")
+            elif not math.isclose(scale, unit_scale(unit, base), rel_tol=1e-9):
+                problems.append(f"-{option} {given[0]} against {attribute} {unit} in {name}")
+    return problems
 
 
 def unknown_ports(names, reference):
@@ -553,14 +611,18 @@ def check_level(level, folder, placed, placed_error, inside, judge):
         judge.result(level, "gds", [str(error)], "")
 
     # Timing models
+    library_units = {}
     for corner in CORNERS:
         view = f"lib {corner}"
         try:
-            library, ports = guarded(liberty_view, folder / f"{level}_{corner}.lib", level)
+            library, ports, units = guarded(liberty_view, folder / f"{level}_{corner}.lib", level)
+            library_units[f"{level}_{corner}.lib"] = units
             problems = compare_ports(ports, reference) if reference else ["no netlist to compare with"]
             if library != f"{level}_{corner}":
                 problems.append(f"library {library}, not {level}_{corner}")
-            judge.result(level, view, problems, f"{len(ports)} ports in library {library}")
+            problems += [f"no {attribute}" for option, attribute, _ in UNITS if units[option] is None]
+            judge.result(level, view, problems, f"{len(ports)} ports in library {library}, units "
+                         + " ".join(str(units[option]) for option, _, _ in UNITS))
         except ViewError as error:
             judge.result(level, view, [str(error)], "")
 
@@ -580,8 +642,10 @@ def check_level(level, folder, placed, placed_error, inside, judge):
     for mode in MODES:
         view = f"sdc {mode}"
         try:
-            designs, names = guarded(sdc_references, folder / f"{level}_{mode}.sdc")
-            problems = []
+            designs, names, units = guarded(sdc_references, folder / f"{level}_{mode}.sdc")
+            problems = compare_units(units, library_units)
+            if 0 < len(library_units) < len(CORNERS):
+                problems.append(f"units compared with {len(library_units)} of {len(CORNERS)} Liberty views")
             if not names:
                 problems.append("names no port")
             if any(design != level for design in designs):
@@ -592,7 +656,9 @@ def check_level(level, folder, placed, placed_error, inside, judge):
                     problems.append(f"{len(unknown)} names that are no port ({shown(unknown)})")
             else:
                 problems.append("no netlist to compare with")
-            judge.result(level, view, problems, f"{len(set(names))} port names, all in the netlist")
+            shown_units = " ".join(units[option][0] for option, _, _ in UNITS) if not problems else ""
+            judge.result(level, view, problems,
+                         f"{len(set(names))} port names, all in the netlist, and units {shown_units} as in the Liberty views")
         except ViewError as error:
             judge.result(level, view, [str(error)], "")
 
