@@ -5,6 +5,9 @@
 # both directions, each bump one feed point on the M9 strap of its net
 # beneath it
 [power]
+# The workload run at floor 0; ECO 1 runs the workload at a nonzero floor
+# as well, under another name
+workload = "test=workload,seed=1"
 sources.VDD = [
   ["M9", 8.74, 25.0], ["M9", 8.74, 75.0], ["M9", 8.74, 125.0], ["M9", 8.74, 175.0], ["M9", 8.74, 225.0],
   ["M9", 58.74, 25.0], ["M9", 58.74, 75.0], ["M9", 58.74, 125.0], ["M9", 58.74, 175.0], ["M9", 58.74, 225.0],
