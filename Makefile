@@ -89,12 +89,16 @@ signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS)) signoff-own
 signoff-pcc_lane signoff-pcc_frontend: signoff-%: finish-%
 	signoff run signoff/$*.toml -j 5 --out $(BUILD)/signoff/$* $(SIGNOFF_FLAGS)
 
-signoff-pcc_top: finish-pcc_top
+# The tops' static drop takes each partition's power from the partition's
+# own sign-off run, so the tops wait for those runs, also under make -j.
+signoff-pcc_top: finish-pcc_top | signoff-pcc_lane signoff-pcc_frontend
 	signoff run signoff/pcc_top.toml -j 5 --out $(BUILD)/signoff/pcc_top $(SIGNOFF_FLAGS)
 
 # The ECO's except list must be the one that its stage gives
-signoff-pcc_top_eco1: finish-pcc_top_eco1 eco1-source eco1-except-check
+signoff-pcc_top_eco1: finish-pcc_top_eco1 eco1-source eco1-except-check | signoff-pcc_lane signoff-pcc_frontend
 	signoff run signoff/pcc_top_eco1.toml -j 5 --out $(BUILD)/signoff/pcc_top_eco1 $(SIGNOFF_FLAGS)
 
-signoff-own:
+# Under make -j the own checks run beside the sign-off runs, in a make of
+# their own, so the layouts that they share are finished first.
+signoff-own: finish-pcc_lane finish-pcc_frontend finish-pcc_top finish-pcc_top_eco1 abstract-pcc_top_eco1 eco1-source
 	$(MAKE) $(if $(SIGNOFF_KEEP_GOING),-k) $(SIGNOFF_OWN)

@@ -266,7 +266,11 @@ Hand-off views
 --------------
 
 ``make handoff`` gathers the views of every level into
-``build/handoff/LEVEL/`` and checks them. Nothing there is committed.
+``build/handoff/LEVEL/`` and checks them. Nothing there is committed. The
+top's views are those of release 1.1, from the database of ECO 1 and with
+its functional constraints, on the partitions of release 1.0; the ECO keeps
+every port and pin of the released top, which ``make handoff`` checks
+against the released top's pin table.
 
 =============  ==========================  ==================================================
 View           File                        Source
@@ -290,8 +294,17 @@ netlist, parasitics and constraints are written by ``flow/handoff.tcl``. The
 kit has one set of extraction rules for every corner, so the three SPEF
 files of a level hold the same values. In the constraints, each port delay
 names a fixed register as its reference pin, the one that stood nearest the
-mean clock arrival at SS. Times are in ps and loads in fF, the units of the
-kit's libraries, and the files hold no ``set_units``.
+mean clock arrival at SS. Each constraint file states its units with
+``set_units`` (ps, fF and kOhm), the units of the Liberty views.
+
+The partitions' timing models are written with their constraints read
+before the parasitics, so the reference register of their port delays is
+chosen on arrivals without wires. Written the other way, every table of
+both partitions' models comes out the same at SS and FF, but the reference
+register moves by up to 8.2 ps (front end at SS, record 12). The models
+time their arcs from the clock pin, so the shift reaches no view; the
+order stays open for a later release, since changing it would rebuild the
+released top.
 
 ``scripts/check_views.py`` then holds the views of each level against its
 netlist and its placed layout (the final DEF). The LEF, every Liberty model
@@ -302,8 +315,11 @@ on the same layers as in the layout, a signal pin also at the same place.
 The GDS must have the level as its only top cell and the same outline. At
 the top, the cell of each placed partition must hold exactly the instances
 and shapes of that partition's own GDS, so a top merged with an older
-partition fails. A view that is missing or can't be parsed fails. ``make handoff-bad`` gives the check a
-copy of the lane's LEF without one pin and 1 um taller, which must fail.
+partition fails. The units of every constraint file must equal those of each Liberty view of
+its level. A view that is missing or can't be parsed fails. ``make
+handoff-bad`` gives the check a copy of the lane's LEF without one pin and
+1 um taller, and a copy of its functional constraints without
+``set_units``, and each must fail for its own reason.
 
 Resets
 ------
