@@ -154,3 +154,14 @@ eco1-except: $(ECO1_LAYOUT)/route.odb
 	python3 scripts/eco_except.py --log $(ECO1_LAYOUT)/eco1.log --report $(ECO1_DIR)/patch/report.txt --config signoff/pcc_top_eco1.toml
 eco1-except-check: $(ECO1_LAYOUT)/route.odb
 	python3 scripts/eco_except.py --log $(ECO1_LAYOUT)/eco1.log --report $(ECO1_DIR)/patch/report.txt --config signoff/pcc_top_eco1.toml --check
+
+# Picture of the ECO's finished top
+.PHONY: picture-pcc_top_eco1
+picture-pcc_top_eco1: $(ECO1_LAYOUT)/final.png
+$(ECO1_LAYOUT)/final.png: $(ECO1_LAYOUT)/final.def
+	@DESIGN=pcc_top RESULTS=$(ECO1_LAYOUT) STAGE=final $(OPENROAD_PICTURE) flow/picture.tcl > $(ECO1_LAYOUT)/picture.log 2>&1 \
+		|| { tail -20 $(ECO1_LAYOUT)/picture.log; exit 1; }
+
+# The committed copy, at the size of the other layout pictures
+runs/pictures/pcc_top_eco1_final.png: $(ECO1_LAYOUT)/final.png
+	convert $< -resize 1400x $@
