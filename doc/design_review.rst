@@ -124,3 +124,81 @@ it stands in the commit named in the README's status table.
      - moderate
      - 48-bit counters, captured whole by the snapshot and read as two words.
      - Formal proof of the carry into the upper word. Outcome: the unit test of the carry passes, and fails on a copy without the carry.
+
+ECO 1
+-----
+
+The plan of ECO 1 (the confidence floor, in the plan's section "ECO 1:
+confidence floor") was reviewed the same way, against the requirements, the
+plan and the released specification and RTL, before its RTL was written.
+The outcomes come from the run named in the README's status table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, outcome
+   * - E1
+     - The released bench's register run writes random data to every
+       unlisted word and expects ``apb_pslverr``. Word 6 becomes ``FLOOR``,
+       so that write ends without error, the read returns data, and a random
+       floor then replaces results in the beats and snapshots that follow:
+       the bench, gate simulation and mutants of the ECO fail, and no run
+       exercises the floor.
+     - serious
+     - A model and bench patch in ``eco/``, applied to the copy with the RTL
+       patch, which the ECO's configuration names; directed runs for the
+       floor.
+     - Sign-off of ``pcc_top_eco1``: bench, gate simulation and mutants on
+       the patched copy; the released bench unchanged on ``pcc_top``.
+       Outcome: the ECO's sign-off passes its bench (12 runs),
+       gate simulation and mutants (30 of 30 caught; of the control mutants 19
+       of 20, the survivor a stuck bit of a released counter's high word) in
+       run 12, and the released bench passes unchanged on ``pcc_top``.
+   * - E2
+     - "Beats written before the core takes the command use the old value"
+       rests on an internal event. Streaming, about 50 beats can carry either
+       value during one write, and with ``res_ready`` low and the buffer full,
+       128 results leave unfiltered after software has seen the write end.
+     - moderate
+     - The floor is applied where a beat moves into the output register, and
+       the rule is stated in port events: presented after the write's
+       ``apb_pready``, the new value; before its setup cycle, the old; in
+       between, either, each beat wholly one value, one change.
+     - Directed runs: a write in mid-traffic with each beat checked against
+       the window, and a write with the buffer full and ``res_ready`` low.
+       Outcome: ``floor_window`` and ``floor_full`` pass in
+       run 12; the scoreboard fails a beat that matches neither value, mixes
+       the two, or takes the old value after the new one.
+   * - E3
+     - A command register "like ``SNAPSHOT``" is write-only and reads 0; an
+       APB-side copy reads wrong after ``presetn`` alone or ``rst_n`` alone,
+       and after an APB reset during the write only the core knows whether
+       it took effect.
+     - moderate
+     - The ``FLOOR`` read is a core command answered from the core register
+       through the response data (ops 6 and 7).
+     - Directed runs: readback after a write, after ``presetn`` alone, after
+       ``rst_n`` alone and after an APB reset during the write. Outcome:
+       ``floor_readback`` passes in run 12, with an
+       APB reset swept over the write so that both outcomes occur.
+   * - E4
+     - The change was confined to ``u_output`` and ``u_command`` in the east
+       strip, but the APB decode, op, ``apb_pslverr`` and read data cones sit
+       in ``u_apb``, and ``u_command`` is far from the east strip; the
+       87.6 ps figure is the write-enable path, not the new path from
+       ``FLOOR`` to the output.
+     - moderate
+     - ``u_apb`` and ``u_command`` are listed as touched; each new cell is
+       placed beside the registers of its own logic, ``FLOOR`` and the
+       select beside ``u_output``; the new paths are timed on their own.
+     - The ECO's placement report of the new cells by module, and the
+       sign-off timing of ``pcc_top_eco1`` with the new paths quoted in the
+       run record. Outcome: the 131 patch cells stand beside their own
+       registers (18 by ``u_apb``, 19 by ``u_command``, 90 and ``FLOOR`` by
+       ``u_output``, 4 between the last two that serve both); the new paths
+       meet timing, the head path with 21.4 ps at SS (record 13).

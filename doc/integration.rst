@@ -105,15 +105,18 @@ ejector controller so that their registers see ``clk`` at that arrival, and
 the APB master so that it sees ``pclk`` at the APB registers' arrival. Inside
 the block the insertion delay from the ``clk`` pin stays under 595 ps.
 
-The arrivals of the routed and extracted top (run 11, release 1.0), mean of
-early and late at the top's own registers, with the sign-off's 5% OCV:
+The arrivals of the routed and extracted top (run 12), mean of early and
+late at the top's own registers, with the sign-off's 5% OCV:
 
-======  ==========  ==========
-Clock   SS (ps)     FF (ps)
-======  ==========  ==========
-clk     508.2       318.6
-pclk    73.1        44.5
-======  ==========  ==========
+=======  ====================  ====================
+Clock    Release 1.0, SS / FF  Release 1.1, SS / FF
+=======  ====================  ====================
+clk      508.2 / 318.6 ps      509.5 / 319.4 ps
+pclk     73.1 / 44.5 ps        73.3 / 44.6 ps
+=======  ====================  ====================
+
+ECO 1 adds nine registers and a clock gate on the core clock's leaf nets,
+which moves the mean by about 1 ps.
 
 They move with every rebuild of the top's clock tree, so the SoC takes them
 from the release it integrates. The hand-off constraints below name the

@@ -244,6 +244,46 @@ typical-only views are estimates.
      - 0
      - 0 beyond stock
      - 2,269
+   * - 12
+     - 412b628, clean checkout (release 1.1)
+     - lane, 160 x 55 um
+     - GDS, whole sign-off: SIGNOFF PASS (27 checks, record written), as run 11
+     - +8.7
+     - 0
+     - +5.5
+     - 0
+     - 0 beyond stock
+     - 3,131
+   * - 12
+     - 412b628, clean checkout (release 1.1)
+     - front end, 192 x 111 um
+     - GDS, whole sign-off: SIGNOFF PASS (27 checks, record written), as run 11
+     - +8.0
+     - 0
+     - +7.3
+     - 0
+     - 0 beyond stock
+     - 2,518
+   * - 12
+     - 412b628, clean checkout (release 1.1)
+     - top, 390 x 260 um
+     - GDS, whole sign-off: SIGNOFF PASS (29 checks, record written), as run 11
+     - +87.6
+     - 0
+     - +6.5
+     - 0
+     - 0 beyond stock
+     - 2,269
+   * - 12
+     - 412b628, clean checkout (release 1.1)
+     - top after ECO 1, 390 x 260 um
+     - GDS, whole sign-off: 29 checks pass, the goal on cells added missed (277 against 250, pending)
+     - +21.4
+     - 0
+     - +7.0
+     - 0
+     - 0 beyond stock
+     - 2,299
 
 Records of the runs that decided something:
 
@@ -265,3 +305,8 @@ Records of the runs that decided something:
   end and why run 3's stays.
 - Release 1.0: the clean sign-off of every level, the own checks and the
   release runs.
+- Timing models in both read orders: what the partitions' views lose by
+  reading their constraints before the parasitics (nothing in the tables,
+  up to 8.2 ps of reference arrival).
+- ECO 1: the confidence floor on the routed top, its patch, the reset
+  path, the new paths and the frozen check (run 12).
