@@ -94,7 +94,8 @@ abstract-pcc_top_eco1: $(ECO1_LAYOUT)/pcc_top.lef
 # its synthesis, cell shares, floorplan, tap spread and flat timing.
 .PHONY: scan-sim-eco1 xcheck-eco1 check-shares-pcc_top_eco1 check-floorplan-pcc_top_eco1 check-tap-spread-eco1 \
 	flat-timing-eco1 own-eco1
-own-eco1: scan-sim-eco1 xcheck-eco1 check-shares-pcc_top_eco1 check-floorplan-pcc_top_eco1 check-tap-spread-eco1 flat-timing-eco1
+own-eco1: scan-sim-eco1 xcheck-eco1 check-shares-pcc_top_eco1 check-floorplan-pcc_top_eco1 check-tap-spread-eco1 flat-timing-eco1 \
+	eco1-except-bad
 
 SCAN_NETLISTS_eco1 := $(ECO1_LAYOUT)/final.v $(SCAN_NETLISTS_lane) $(SCAN_NETLISTS_frontend)
 $(CHECKS_DIR)/scan/eco1.args: tests/scan/scan_chains.py $(SCAN_NETLISTS_eco1)
@@ -154,6 +155,19 @@ eco1-except: $(ECO1_LAYOUT)/route.odb
 	python3 scripts/eco_except.py --log $(ECO1_LAYOUT)/eco1.log --report $(ECO1_DIR)/patch/report.txt --config signoff/pcc_top_eco1.toml
 eco1-except-check: $(ECO1_LAYOUT)/route.odb
 	python3 scripts/eco_except.py --log $(ECO1_LAYOUT)/eco1.log --report $(ECO1_DIR)/patch/report.txt --config signoff/pcc_top_eco1.toml --check
+
+# A configuration whose except list lacks one removed cell must fail
+.PHONY: eco1-except-bad
+eco1-except-bad: $(ECO1_LAYOUT)/route.odb
+	@mkdir -p $(ECO1_DIR)/except_bad
+	@awk '/^except = \[/ { inside = 1 } inside && /"_[0-9]+_",/ && !dropped { dropped = 1; next } { print }' \
+		signoff/pcc_top_eco1.toml > $(ECO1_DIR)/except_bad/pcc_top_eco1.toml
+	@! cmp -s signoff/pcc_top_eco1.toml $(ECO1_DIR)/except_bad/pcc_top_eco1.toml \
+		|| { echo "eco1-except-bad: no cell was dropped"; exit 1; }
+	@if python3 scripts/eco_except.py --log $(ECO1_LAYOUT)/eco1.log --report $(ECO1_DIR)/patch/report.txt \
+		--config $(ECO1_DIR)/except_bad/pcc_top_eco1.toml --check > $(ECO1_DIR)/except_bad/check.txt 2>&1; then \
+		echo "eco1-except-bad: the check passed a list without a removed cell"; exit 1; fi
+	@grep -q 'differs from the ECO stage' $(ECO1_DIR)/except_bad/check.txt && echo "eco1-except-bad: failed as it must"
 
 # Picture of the ECO's finished top
 .PHONY: picture-pcc_top_eco1
