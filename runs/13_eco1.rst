@@ -75,8 +75,11 @@ routed repair. In the cycle after the reset is released the output buffer
 is empty and the output register does not load, so ``constraints/
 pcc_top_eco1_func.sdc`` gives that path two cycles for setup, and an
 assertion in the output buffer (``$rose(rst_n) |-> !load``) checks the
-condition in every simulation of the bench. Swapping 25 cells of the old
-multiplexer to SLVT had recovered 26 ps of the 69 before the exception
+condition in every simulation of the bench. In a scratch copy of the
+patched RTL whose write pointer resets to 1, so that the buffer is not
+empty after a reset, the ``core_reset`` run stops on that assertion at the
+first release (Verilator, outside the repository). Swapping 25 cells of the
+old multiplexer to SLVT had recovered 26 ps of the 69 before the exception
 was written.
 
 The new paths
