@@ -44,7 +44,8 @@ when a column has no strap of its net.
 The 3% static drop per rail is shared out as 2.5% in the top's grid and
 0.5% inside each partition, with 3 mW assumed for each SRAM macro. The
 drops and power below come from the sign-off runs of release 1.0 (run 11).
-They rest on the SRAMs' typical-only views, so they are estimates.
+They rest on the SRAMs' typical-only views, so they are estimates. Release
+1.1's top draws 107.69 mW, and its worse rail drops 1.82% (run 12).
 
 ================  ================  ==========  ==========
 Level             Power (mW)        VDD drop    VSS drop
@@ -250,16 +251,19 @@ mean arrival at the top's registers while a flat run takes its mean over
 the partitions' registers too. Slew, capacitance and the partitions' port
 budgets also stay with each level's own run.
 
-Run 11 (release 1.0) gave, between registers:
+Run 12 gave, between registers (release 1.0 as in run 11):
 
-==========================  ==========  ==========
-Figure                      SS          FF
-==========================  ==========  ==========
-Setup slack                 +12.2 ps    +406.8 ps
-Hold slack                  +17.9 ps    +7.9 ps
-Insertion from ``clk``      520.8 ps    323.5 ps
-Skew across both levels     58.3 ps     49.2 ps
-==========================  ==========  ==========
+==========================  ====================  ====================
+Figure                      Release 1.0, SS / FF  Release 1.1, SS / FF
+==========================  ====================  ====================
+Setup slack                 +12.2 / +406.8 ps     +6.1 / +406.8 ps
+Hold slack                  +17.9 / +7.9 ps       +17.9 / +7.9 ps
+Insertion from ``clk``      520.8 / 323.5 ps      520.9 / 323.5 ps
+Skew across both levels     58.3 / 49.2 ps        58.2 / 49.2 ps
+==========================  ====================  ====================
+
+Release 1.1's worst path is ECO 1's, from the output buffer's read pointer
+through the head multiplexer and the floor's select to ``res_data``.
 
 The partition budgets came to 943 ps, the whole period. With port paths
 included, hold at FF read +0.2 ps. The top's own sign-off judges those

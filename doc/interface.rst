@@ -353,8 +353,8 @@ Core reset alone (``rst_n``):
 
 - Every core register returns to its reset value: input buffer, credits,
   front end and lanes, output buffer (``res_valid`` low), staged word,
-  counters and snapshots, and ``FLOOR`` (release 1.1). The core leaves reset in load mode with
-  ``pix_ready`` low. Beats in flight are lost.
+  counters and snapshots, and ``FLOOR`` (release 1.1). The core leaves
+  reset in load mode with ``pix_ready`` low. Beats in flight are lost.
 - The contents of the table and coefficient macros are undefined after a
   core reset. Software reloads them before leaving load mode.
 - The APB side sees the reset through a synchronizer: ``core_in_reset`` reads

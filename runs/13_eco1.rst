@@ -21,8 +21,19 @@ Verdicts
             fail cells_added: 277 (at most 250)
 
 The ECO's only failure is its own goal on the cells it adds. The row now
-stands in the pending list with its cause (below), so the configuration
-reads SIGNOFF OPEN and release 1.1 is not signed off.
+stands in the pending list with its cause (below), and release 1.1 is not
+signed off.
+
+``signoff run --release`` then ran on that build, with the pending list of
+commit f26118b, each configuration in its own folder::
+
+    SIGNOFF PASS pcc_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS pcc_frontend: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS pcc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF FAIL pcc_top_eco1 (not signed off): 30 passed; failed: goals; not applicable: antenna, rebuilt, faults
+
+The record check passed on all four; the release bars count the open goal
+as a failure.
 
 How the patch was found
 -----------------------
@@ -146,10 +157,15 @@ Four-state after reset            patched RTL and its synthesis: no control outp
 Shares                            SLVT 7.62 %, hold buffers 4.26 % of cell area
 Floorplan and scan                passes
 Tap spread                        11.1 ps at SS, 10.1 ps at FF
-Flat timing                       passes in both modes
+Flat timing                       passes in both modes: +6.1 ps setup (SS) and
+                                  +7.9 ps hold (FF) between registers, insertion
+                                  520.9 ps, skew 58.2 ps at SS
 Hand-off views                    33 views agree; the ECO's pins equal the
                                   released top's (282)
 ================================  ================================================
+
+Flat timing reads the head path 15 ps worse than the top's own sign-off
+(+6.1 against +21.4 ps); we did not trace the difference.
 
 Power on the workload is 107.69 mW (107.68 mW released) and the top's drop
 1.82 %. Throughput and latency are 3.809 pixels per cycle and 21 cycles, at
