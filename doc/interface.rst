@@ -337,7 +337,8 @@ Resets. ``rst_n`` clears ``FLOOR`` (``floor`` and ``code`` to 0). ``presetn``
 alone leaves it. A FLOOR write or read while the core is in reset, or while
 ``core_reset_seen`` is set, ends with ``apb_pslverr`` and does nothing, as
 every command does. A write cut short by ``presetn`` has either taken effect
-or not; a read after the reset tells which.
+or not; a read after the reset, once software has cleared
+``core_reset_seen``, tells which.
 
 Resets
 ------
