@@ -198,7 +198,15 @@ The outcomes come from the run named in the README's status table.
        select beside ``u_output``; the new paths are timed on their own.
      - The ECO's placement report of the new cells by module, and the
        sign-off timing of ``pcc_top_eco1`` with the new paths quoted in the
-       run record. Outcome: the 131 patch cells stand beside their own
-       registers (18 by ``u_apb``, 19 by ``u_command``, 90 and ``FLOOR`` by
-       ``u_output``, 4 between the last two that serve both); the new paths
-       meet timing, the head path with 21.4 ps at SS (record 13).
+       run record. Outcome: the 135 patch cells stand beside their own
+       registers, 59 by ``u_apb`` and ``u_command`` (the decode, the ops,
+       the response select, ``FLOOR`` with its clock gate and input logic)
+       and 76 by the output register (the compares and selects); four are
+       copies of inverters, one in each group of their loads. ``FLOOR``
+       departs from this mitigation: it stands by ``u_command``, beside the registers that
+       write it, because by ``u_output`` its payload, strobe, readback and
+       scan crossed the die and the ECO added 277 cells against its goal
+       of 250 (run 12). Its eight outputs now cross to the compares, and
+       the path from ``FLOOR`` through the select to ``res_data`` is timed
+       on its own, as are the head path and ``u_command`` to ``FLOOR``
+       (record "ECO 1").

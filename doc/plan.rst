@@ -353,13 +353,29 @@ Functions are compared on random patterns, then on every input value where
 a cone has at most 16 inputs, and by a SAT proof in the open synthesis tool
 for the rest; the sign-off's equivalence check proves the result again.
 ``flow/eco1.tcl`` applies the edits, removes the logic that no longer
-drives anything, places each new cell beside the registers it serves with
-every old cell locked, repairs only the new logic and the nets that it
-loads anew, and routes the changed nets. The release's own routed repair,
-fill and GDS stages then run on that database.
+drives anything, places the new cells with every old cell locked, repairs
+only the new logic and the nets that it loads anew, and routes the changed
+nets. The release's own routed repair, fill and GDS stages then run on that
+database.
 
-The new flops join the top's three core-clock chains, three to each, so
-the chains stay balanced at 1,055 flops.
+Each new cell stands beside the registers of its own logic: the decode by
+``u_apb``, the two ops and the response select by ``u_command``, the
+compares and selects by the output register. A new register stands beside
+the registers that write it, so ``FLOOR`` (and ``floor_write``) stand by
+``u_command``, whose payload, write strobe and response select they talk
+to, and not by ``u_output`` as this plan first had it. ``FLOOR`` changes
+only by command, and its eight outputs are the only nets of the patch that
+cross the die, to the compares, with a whole cycle to do it. Placed by
+``u_output``, ``FLOOR`` had its payload, strobe, readback and scan cross
+the die: 24 nets of the patch ran over 100 um, and the ECO added 277 cells
+against the goal of 250 (run 12, record "ECO 1"). An inverter or buffer of the patch whose loads
+lie in groups more than 50 um apart gets a copy in each group: four
+inverted floor bits feed both the compares and the readback.
+
+The new flops join the top's core-clock chain that passes nearest to them,
+within the spread of two flops that the floorplan check allows: four join
+chain 12 and three chain 13 by ``u_command``, and two, in a row, join chain
+14, which runs only through ``u_output`` (1,056, 1,055 and 1,054 flops).
 
 The floor adds about five gates behind the head multiplexer, whose decode
 takes the synchronized core reset. The path from the reset synchronizer

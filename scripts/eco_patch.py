@@ -508,6 +508,12 @@ def complement(first, first_net, second, second_net):
 
 
 EXHAUSTIVE_LIMIT = 16
+# Largest difference of scan chain lengths on one clock, as the floorplan
+# check allows
+CHAIN_SPREAD = 2
+# Distance (um) between groups of loads beyond which a copied inverter or
+# buffer is copied again for each group
+CLONE_DISTANCE = 50
 exhaustive_checks = {'exhaustive': 0, 'proof': 0}
 
 
@@ -880,12 +886,22 @@ def main():
 
     added_registers = [name for name in added_sequential if new.kind(new.netlist.instances[name][0]) == 'register']
     added_gates = [name for name in added_sequential if new.kind(new.netlist.instances[name][0]) == 'gate']
+    # A new register stands beside the registers of the routed design that
+    # write it, the leaves of its data input: its data and enable then stay
+    # short, and only its output runs to what it serves. Without such a
+    # leaf it stands beside the registers of its module that it serves.
     for name in added_registers:
         cell, pins = new.netlist.instances[name]
         module = module_of(name)
+        writers = []
+        for leaf in sorted(new.support(pins['D'])):
+            driver = new.driver.get(leaf)
+            if driver and driver[0] != 'port' and driver[0] in old_sequential and driver[0] in places:
+                writers.append(places[driver[0]])
         served = [key for key in changed if key[0] != 'port' and module_of(key[1]) == module
                   and key[1] not in added_sequential and serves(new, pins['QN'], new_endpoints[key])]
-        targets[name] = centroid([place_of_endpoint(key) for key in served]) or centroid(module_places[module])
+        targets[name] = (centroid(writers) or centroid([place_of_endpoint(key) for key in served])
+                         or centroid(module_places[module]))
     for name in added_gates:
         cell, pins = new.netlist.instances[name]
         fed = [instance for instance, _ in new.sinks[pins['GCLK']]]
@@ -898,6 +914,48 @@ def main():
 
     for name in order:
         targets[name] = centroid([place_of(key) for key in copies[name]])
+
+    # A copied inverter or buffer whose loads lie in groups more than
+    # CLONE_DISTANCE apart gets a copy in each group, so that only its input
+    # runs between them: an inverted floor bit feeds the compares beside the
+    # output register and the readback beside the response register.
+    def sink_places(net):
+        result = []
+        for instance, _ in new.sinks.get(net, []):
+            if instance in targets:
+                result.append(targets[instance])
+            elif instance in old_sequential and instance in places:
+                result.append(places[instance])
+        return [point for point in result if point is not None]
+
+    def groups_of(points, reach):
+        groups = []
+        for point in sorted(points):
+            joined = [group for group in groups
+                      if any(abs(point[0] - other[0]) + abs(point[1] - other[1]) <= reach for other in group)]
+            merged = [point] + [other for group in joined for other in group]
+            groups = [group for group in groups if group not in joined] + [merged]
+        return sorted(groups, key=lambda group: (-len(group), sorted(group)))
+
+    clones = {}          # new net -> [(place, database net name)] of the cell and its copies
+    clone_cells = {}     # new instance -> [(copy name, place)]
+    for name in order:
+        cell, pins = new.netlist.instances[name]
+        inputs = [pin for pin in cells[cell]['inputs'] if pin in pins]
+        outputs = [pin for pin in cells[cell]['outputs'] if pin in pins]
+        if len(inputs) != 1 or len(outputs) != 1:
+            continue
+        groups = groups_of(sink_places(pins[outputs[0]]), CLONE_DISTANCE * units)
+        if len(groups) < 2:
+            continue
+        targets[name] = centroid(groups[0])
+        net = pins[outputs[0]]
+        clones[net] = [(targets[name], None)]
+        clone_cells[name] = []
+        for index, group in enumerate(groups[1:], start=1):
+            copy_name = f'{args.prefix}{name.strip("_")}_c{index}'
+            clone_cells[name].append((copy_name, centroid(group)))
+            clones[net].append((centroid(group), f'{copy_name}_y'))
 
     # Edits
     lines = []
@@ -961,6 +1019,11 @@ def main():
         if kind == 'old':
             return nearest_old_net(data, near)
         if kind == 'new':
+            if net in clones and near is not None:
+                place, copy_net = min(clones[net], key=lambda entry: (abs(entry[0][0] - near[0]) + abs(entry[0][1] - near[1]),
+                                                                      entry[1] or ''))
+                if copy_net is not None:
+                    return copy_net
             return new_net_name(net)
         if kind == 'inverted':
             source = nearest_old_net(data, near)
@@ -1018,6 +1081,16 @@ def main():
         for pin in cells[cell]['outputs']:
             if pin in pins:
                 emit(f'[$inst findITerm {pin}] connect [eco_net {new_net_name(pins[pin])}]')
+        for copy_name, place in clone_cells.get(name, []):
+            x, y = location(place)
+            inputs = [(pin, net_for(pins[pin], place)) for pin in cells[cell]['inputs'] if pin in pins]
+            emit(f'set inst [eco_inst {cell} {copy_name} {x} {y}]')
+            added_cells.append((copy_name, cell, place))
+            for pin, net in inputs:
+                emit(f'[$inst findITerm {pin}] connect [eco_net {tcl_name(net)}]')
+            for pin in cells[cell]['outputs']:
+                if pin in pins:
+                    emit(f'[$inst findITerm {pin}] connect [eco_net {copy_name}_y]')
 
     # Endpoints onto their new logic
     for key in changed:
@@ -1139,33 +1212,55 @@ def main():
             if chain is not None:
                 chain_members[chain].append(instance)
 
-    # Each new register joins the shortest chain of its clock, ahead of that
-    # chain's register nearest to it, so the chains stay balanced
+    # Each new register joins the chain of its clock that passes nearest to
+    # it, ahead of that chain's nearest register, among the chains that keep
+    # the lengths within CHAIN_SPREAD of each other (the floorplan check's
+    # bound). New registers that stand together and join one chain go ahead
+    # of the same register, in a row, so that a chain that must take them
+    # from afar gains only two long nets.
     lengths = {chain: len(members) for chain, members in chain_members.items()}
     roots = {chain: clock_root(new, members[0]) for chain, members in chain_members.items()
              if members[0] in new.netlist.instances}
     insertions = defaultdict(list)
+
+    def distance(member, near):
+        return abs(places[member][0] - near[0]) + abs(places[member][1] - near[1])
+
     for name in sorted(added_registers, key=lambda name: (targets[name][0], targets[name][1], name)):
         root = clock_root(new, name)
         eligible = [chain for chain in lengths if roots.get(chain) == root]
         if not eligible:
             sys.exit(f'eco patch: no scan chain on {root} for {name}')
         near = targets[name]
-        chain = min(eligible, key=lambda chain: (lengths[chain], chain))
-        peer = min((member for member in chain_members[chain] if member in places),
-                   key=lambda member: (abs(places[member][0] - near[0]) + abs(places[member][1] - near[1]), member))
+
+        def balanced(chain):
+            after = [lengths[other] + (other == chain) for other in eligible]
+            return max(after) - min(after) <= CHAIN_SPREAD
+
+        nearest = {chain: min((member for member in chain_members[chain] if member in places),
+                              key=lambda member: (distance(member, near), member))
+                   for chain in eligible}
+        chain = min((chain for chain in eligible if balanced(chain)),
+                    key=lambda chain: (distance(nearest[chain], near), lengths[chain], chain))
+        peer = nearest[chain]
         insertions[(chain, peer)].append(name)
         lengths[chain] += 1
 
+    # Scan enable: that of the nearest old register, whichever its chain
+    # (every register's enable is scan_en through the same buffers' tree)
+    enable_peers = [instance for instance, (peer_cell, pins) in old.netlist.instances.items()
+                    if old.kind(peer_cell) == 'register' and 'SE' in pins and instance in places]
+
     stitched = []
     for (chain, peer), names in sorted(insertions.items()):
-        peer_pins = old.netlist.instances[peer][1]
         emit(f'set iterm [eco_iterm {tcl_name(peer)} SI]')
         emit('set chain_net [$iterm getNet]')
         emit('$iterm disconnect')
         for name in names:
             emit(f'[eco_iterm {tcl_name(name)} SI] connect $chain_net')
-            emit(f'[eco_iterm {tcl_name(name)} SE] connect [eco_old_net {tcl_name(peer_pins["SE"])}]')
+            enable_peer = min(enable_peers, key=lambda member: (distance(member, targets[name]), member))
+            enable_net = old.netlist.instances[enable_peer][1]['SE']
+            emit(f'[eco_iterm {tcl_name(name)} SE] connect [eco_old_net {tcl_name(enable_net)}]')
             emit(f'set chain_net [[eco_iterm {tcl_name(name)} QN] getNet]')
         emit('$iterm connect $chain_net')
         stitched.append((chain, peer, names, lengths[chain]))
@@ -1219,7 +1314,7 @@ def main():
         if name in new_sequential:
             module = module_of(name)
         else:
-            source = name[len(args.prefix):]
+            source = re.sub(r'_c\d+$', '', name[len(args.prefix):])
             served = copies.get('_' + source + '_', copies.get(source, set()))
             modules = sorted({module_of(key[1]) if key[0] != 'port' else 'port' for key in served})
             module = ','.join(modules) if modules else 'shared'
