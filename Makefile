@@ -48,6 +48,31 @@ $(ECO1_DIR)/src/applied: $(STAMP_DIR)/eco1-source.sha
 .PHONY: eco1-source
 eco1-source: $(ECO1_DIR)/src/applied
 
+# Proof of the condition behind ECO 1's multicycle path: the output register
+# does not load in the cycle after the core reset is released. Only a proof
+# passes; a counterexample or an undecided run fails. The bad case is the
+# patched output buffer with its write pointer reset to 1, so that it is not
+# empty after a reset, which the proof must fail.
+ECO1_PROOF_DIR := $(ECO1_DIR)/proof
+ECO1_OUTPUT_RTL := $(ECO1_DIR)/src/rtl/top/pcc_top_output.sv
+eco1_proof = mkdir -p $(ECO1_PROOF_DIR)/$(1) && sed -e 's|@OUTPUT@|$(abspath $(2))|' \
+	-e 's|@SOURCE@|$(abspath $(ECO1_DIR)/src)|' -e 's|@TESTS@|$(CURDIR)/tests/formal|' \
+	tests/formal/eco1_reset_release.sby > $(ECO1_PROOF_DIR)/$(1)/proof.sby \
+	&& (cd $(ECO1_PROOF_DIR)/$(1) && sby -f proof.sby > sby.log 2>&1)
+.PHONY: eco1-reset-proof eco1-reset-proof-bad
+eco1-reset-proof: $(ECO1_DIR)/src/applied
+	@rm -rf $(ECO1_PROOF_DIR)/good
+	@if $(call eco1_proof,good,$(ECO1_OUTPUT_RTL)) && grep -q 'DONE (PASS, rc=0)' $(ECO1_PROOF_DIR)/good/sby.log; then \
+	  echo "eco1-reset-proof PASS: $$(grep -o 'successful proof by k-induction' $(ECO1_PROOF_DIR)/good/sby.log)"; \
+	else tail -8 $(ECO1_PROOF_DIR)/good/sby.log; echo "eco1-reset-proof FAIL (log in $(ECO1_PROOF_DIR)/good/sby.log)"; exit 1; fi
+eco1-reset-proof-bad: $(ECO1_DIR)/src/applied
+	@rm -rf $(ECO1_PROOF_DIR)/bad && mkdir -p $(ECO1_PROOF_DIR)/bad
+	@sed "s/write_pointer <= '0;/write_pointer <= 1;/" $(ECO1_OUTPUT_RTL) > $(ECO1_PROOF_DIR)/bad/pcc_top_output.sv
+	@grep -q 'write_pointer <= 1;' $(ECO1_PROOF_DIR)/bad/pcc_top_output.sv || { echo "eco1-reset-proof-bad: fault not planted"; exit 1; }
+	@$(call eco1_proof,bad,$(ECO1_PROOF_DIR)/bad/pcc_top_output.sv); \
+	if grep -q 'DONE (FAIL' $(ECO1_PROOF_DIR)/bad/sby.log; then echo "eco1-reset-proof-bad: failed as it must"; \
+	else tail -8 $(ECO1_PROOF_DIR)/bad/sby.log; echo "eco1-reset-proof-bad: the proof did not fail on the planted fault"; exit 1; fi
+
 include tools/tools.mk
 
 # Continuous integration, the README's test command
@@ -81,7 +106,7 @@ check-shares-bad: $(BUILD)/layout/pcc_lane/final.def
 SIGNOFF_LEVELS := pcc_lane pcc_frontend pcc_top pcc_top_eco1
 SIGNOFF_OWN := unit xcheck xcheck-bad scan-sim scan-sim-bad check-shares-pcc_lane check-shares-pcc_frontend \
 	check-shares-pcc_top check-shares-bad check-floorplan check-tap-spread check-tap-spread-bad check-layout-bad \
-	flat-timing flat-timing-bad own-eco1 handoff handoff-bad
+	flat-timing flat-timing-bad own-eco1 eco1-reset-proof eco1-reset-proof-bad handoff handoff-bad
 .PHONY: signoff signoff-own $(addprefix signoff-,$(SIGNOFF_LEVELS))
 signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS)) signoff-own
 

@@ -58,5 +58,8 @@ record bench $? $((SECONDS - bench_start))
 wait $eco_pid
 record bench_eco1 $? $((SECONDS - eco_start))
 
+# After the ECO's bench, which makes its patched copy
+step eco1-reset-proof make eco1-reset-proof eco1-reset-proof-bad
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
