@@ -158,7 +158,8 @@ The outcomes come from the run named in the README's status table.
        Outcome: the ECO's sign-off passes its bench (12 runs),
        gate simulation and mutants (30 of 30 caught; of the control mutants 19
        of 20, the survivor a stuck bit of a released counter's high word) in
-       run 12, and the released bench passes unchanged on ``pcc_top``.
+       runs 12 and 14, and the released bench passes unchanged on
+       ``pcc_top``.
    * - E2
      - "Beats written before the core takes the command use the old value"
        rests on an internal event. Streaming, about 50 beats can carry either
@@ -172,7 +173,7 @@ The outcomes come from the run named in the README's status table.
      - Directed runs: a write in mid-traffic with each beat checked against
        the window, and a write with the buffer full and ``res_ready`` low.
        Outcome: ``floor_window`` and ``floor_full`` pass in
-       run 12; the scoreboard fails a beat that matches neither value, mixes
+       runs 12 and 14; the scoreboard fails a beat that matches neither value, mixes
        the two, or takes the old value after the new one.
    * - E3
      - A command register "like ``SNAPSHOT``" is write-only and reads 0; an
@@ -184,7 +185,7 @@ The outcomes come from the run named in the README's status table.
        through the response data (ops 6 and 7).
      - Directed runs: readback after a write, after ``presetn`` alone, after
        ``rst_n`` alone and after an APB reset during the write. Outcome:
-       ``floor_readback`` passes in run 12, with an
+       ``floor_readback`` passes in runs 12 and 14, with an
        APB reset swept over the write so that both outcomes occur.
    * - E4
      - The change was confined to ``u_output`` and ``u_command`` in the east

@@ -45,7 +45,7 @@ The 3% static drop per rail is shared out as 2.5% in the top's grid and
 0.5% inside each partition, with 3 mW assumed for each SRAM macro. The
 drops and power below come from the sign-off runs of release 1.0 (run 11).
 They rest on the SRAMs' typical-only views, so they are estimates. Release
-1.1's top draws 107.69 mW, and its worse rail drops 1.82% (run 12).
+1.1's top draws 107.69 mW, and its worse rail drops 1.82% (run 14).
 
 ================  ================  ==========  ==========
 Level             Power (mW)        VDD drop    VSS drop
@@ -106,13 +106,13 @@ ejector controller so that their registers see ``clk`` at that arrival, and
 the APB master so that it sees ``pclk`` at the APB registers' arrival. Inside
 the block the insertion delay from the ``clk`` pin stays under 595 ps.
 
-The arrivals of the routed and extracted top (run 12), mean of early and
+The arrivals of the routed and extracted top (run 14), mean of early and
 late at the top's own registers, with the sign-off's 5% OCV:
 
 =======  ====================  ====================
 Clock    Release 1.0, SS / FF  Release 1.1, SS / FF
 =======  ====================  ====================
-clk      508.2 / 318.6 ps      509.5 / 319.4 ps
+clk      508.2 / 318.6 ps      509.0 / 319.1 ps
 pclk     73.1 / 44.5 ps        73.3 / 44.6 ps
 =======  ====================  ====================
 
@@ -251,12 +251,12 @@ mean arrival at the top's registers while a flat run takes its mean over
 the partitions' registers too. Slew, capacitance and the partitions' port
 budgets also stay with each level's own run.
 
-Run 12 gave, between registers (release 1.0 as in run 11):
+Run 14 gave, between registers (release 1.0 as in run 11):
 
 ==========================  ====================  ====================
 Figure                      Release 1.0, SS / FF  Release 1.1, SS / FF
 ==========================  ====================  ====================
-Setup slack                 +12.2 / +406.8 ps     +6.1 / +406.8 ps
+Setup slack                 +12.2 / +406.8 ps     +6.9 / +406.8 ps
 Hold slack                  +17.9 / +7.9 ps       +17.9 / +7.9 ps
 Insertion from ``clk``      520.8 / 323.5 ps      520.9 / 323.5 ps
 Skew across both levels     58.3 / 49.2 ps        58.2 / 49.2 ps
@@ -266,8 +266,11 @@ Release 1.1's worst path is ECO 1's, from the output buffer's read pointer
 through the head multiplexer and the floor's select to ``res_data``.
 
 The partition budgets came to 943 ps, the whole period. With port paths
-included, hold at FF read +0.2 ps. The top's own sign-off judges those
-paths against its port budgets and passed them with +6.5 ps of hold.
+included, hold at FF read +0.2 ps in release 1.0 and -0.7 ps in release 1.1
+(``res_ready`` to ``u_output.read_pointer[4]``, counted from a partition's
+register, since the flat run's mean arrival takes in the partitions). The
+tops' own sign-off runs judge those paths against their port budgets and
+passed them with +6.5 ps (release 1.0) and +7.4 ps (release 1.1) of hold.
 
 Hand-off views
 --------------

@@ -364,13 +364,14 @@ compares and selects by the output register. A new register stands beside
 the registers that write it, so ``FLOOR`` (and ``floor_write``) stand by
 ``u_command``, whose payload, write strobe and response select they talk
 to, and not by ``u_output`` as this plan first had it. ``FLOOR`` changes
-only by command, and its eight outputs are the only nets of the patch that
-cross the die, to the compares, with a whole cycle to do it. Placed by
-``u_output``, ``FLOOR`` had its payload, strobe, readback and scan cross
-the die: 24 nets of the patch ran over 100 um, and the ECO added 277 cells
-against the goal of 250 (run 12, record "ECO 1"). An inverter or buffer of the patch whose loads
-lie in groups more than 50 um apart gets a copy in each group: four
-inverted floor bits feed both the compares and the readback.
+only by command; its eight outputs run across the die to the compares with
+a whole cycle to do it, and besides them only two scan nets of the patch
+cross. Placed by ``u_output``, ``FLOOR`` had its payload, strobe, readback
+and scan cross the die: 24 nets of the patch ran over 100 um, and the ECO
+added 277 cells against the goal of 250 (run 12, record "ECO 1"). An
+inverter or buffer of the patch whose loads lie in groups more than 50 um
+apart gets a copy in each group: four inverted floor bits feed both the
+compares and the readback.
 
 The new flops join the top's core-clock chain that passes nearest to them,
 within the spread of two flops that the floorplan check allows: four join

@@ -284,6 +284,56 @@ typical-only views are estimates.
      - 0
      - 0 beyond stock
      - 2,299
+   * - 13
+     - ef5d5f8, clean checkout
+     - top after ECO 1, 390 x 260 um
+     - GDS, whole sign-off: 29 checks pass; goals fail only on the pending row of the goal now met (210 cells added against 250)
+     - +21.0
+     - 0
+     - +7.4
+     - 0
+     - 0 beyond stock
+     - 2,291
+   * - 14
+     - 47246f3, clean checkout (release 1.1)
+     - lane, 160 x 55 um
+     - GDS, whole sign-off: SIGNOFF PASS (27 checks, record written), as run 11
+     - +8.7
+     - 0
+     - +5.5
+     - 0
+     - 0 beyond stock
+     - 3,131
+   * - 14
+     - 47246f3, clean checkout (release 1.1)
+     - front end, 192 x 111 um
+     - GDS, whole sign-off: SIGNOFF PASS (27 checks, record written), as run 11
+     - +8.0
+     - 0
+     - +7.3
+     - 0
+     - 0 beyond stock
+     - 2,518
+   * - 14
+     - 47246f3, clean checkout (release 1.1)
+     - top, 390 x 260 um
+     - GDS, whole sign-off: SIGNOFF PASS (29 checks, record written), as run 11
+     - +87.6
+     - 0
+     - +6.5
+     - 0
+     - 0 beyond stock
+     - 2,269
+   * - 14
+     - 47246f3, clean checkout (release 1.1)
+     - top after ECO 1, 390 x 260 um
+     - GDS, whole sign-off: SIGNOFF PASS (30 checks, record written)
+     - +21.0
+     - 0
+     - +7.4
+     - 0
+     - 0 beyond stock
+     - 2,291
 
 Records of the runs that decided something:
 
@@ -308,5 +358,6 @@ Records of the runs that decided something:
 - Timing models in both read orders: what the partitions' views lose by
   reading their constraints before the parasitics (nothing in the tables,
   up to 8.2 ps of reference arrival).
-- ECO 1: the confidence floor on the routed top, its patch, the reset
-  path, the new paths and the frozen check (run 12).
+- ECO 1: the confidence floor on the routed top, its patch, the placement
+  of the new cells and the trials behind it, the reset path and its proof,
+  the new paths and the frozen check (runs 12 to 14).

@@ -11,23 +11,23 @@ identical lane partitions (two coefficient macros and the distance pipelines
 each), with an APB slave for loading tables and coefficients and for reading
 per-class pixel counters.
 
-![The routed top after ECO 1: front end bottom left under the monitor keep-out, four lanes on the right (run 12)](runs/pictures/pcc_top_eco1_final.png)
+![The routed top after ECO 1: front end bottom left under the monitor keep-out, four lanes on the right (run 14)](runs/pictures/pcc_top_eco1_final.png)
 
 Release 1.0 is signed off by the sign-off command at every level. Release
 1.1 adds one functional change as an ECO on the routed top, a confidence
-floor below which results leave as a replacement class, and is **not signed
-off**: in run 12, `make signoff` from a clean checkout of commit 412b628,
-the lane, the front end and the released top give SIGNOFF PASS (27, 27 and
-29 checks) and the ECO's top passes 29 checks but misses its own goal on
-the cells it adds (277 against 250), which stands in the pending list.
-Every own check passes on both tops. One target of the project's own
-floorplan check is missed in both releases: the front end's starting
-utilization is 22.0% against 50%, pending after three attempts.
+floor below which results leave as a replacement class. In run 14, `make
+signoff` from a clean checkout of commit 47246f3, the lane, the front end,
+the released top and the ECO's top give SIGNOFF PASS (27, 27, 29 and 30
+checks), and every own check passes on both tops; `signoff run --release`
+passes on all four. The ECO adds 210 cells against its goal of 250. One
+target of the project's own floorplan check is missed in both releases:
+the front end's starting utilization is 22.0% against 50%, pending after
+three attempts.
 
 ## Status
 
-Figures come from run 12, the build that `make -j3 signoff` made in a clean
-checkout of commit 412b628, with the figures recorded (see
+Figures come from run 14, the build that `make -j3 signoff` made in a clean
+checkout of commit 47246f3, with the figures recorded (see
 [Runs](runs/runs.rst) and the records "Release 1.0" and "ECO 1"). The
 released levels came out as in run 11 to the digit. Figures marked ECO 1
 are those of release 1.1's top, after the released ones. Flat timing, tap spread, the shares and the hand-off views
@@ -38,17 +38,17 @@ sign-off command's bench runs.
 | --- | --- | --- | --- |
 | Throughput on the product-image workload | at least 3.8 pixels per cycle | 3.809 (3.726 at twice the object density); ECO 1: 3.809 at floor 0 and at floor 9 | bench, workload runs |
 | Latency, pixel to result, no conflicts | at most 26 cycles | 21; ECO 1: 21 at floor 0 and at floor 9 | bench, latency runs |
-| Setup and hold at SS and FF, routed, extracted, 5% OCV | no negative slack | lane +8.7 / +5.5 ps, front end +8.0 / +7.3 ps, top +87.6 / +6.5 ps, ECO 1 top +21.4 / +7.0 ps | sign-off, each level |
-| ECO 1's new paths | no negative slack | head entry through the select to `res_data` +21.4 ps (SS), `u_command` to `FLOOR` +374.6 ps, response select +116.9 ps | sign-off timing of the ECO |
-| ECO 1: cells added, cells moved, nets rerouted | at most 250, 0, 500 (goals from the plan) | 277 (pending), 0, 421 | sign-off, frozen check |
-| Flat timing of all levels, register to register | no negative slack | setup +12.2 ps (SS), hold +7.9 ps (FF); ECO 1 +6.1 / +7.9 ps | flat timing |
+| Setup and hold at SS and FF, routed, extracted, 5% OCV | no negative slack | lane +8.7 / +5.5 ps, front end +8.0 / +7.3 ps, top +87.6 / +6.5 ps, ECO 1 top +21.0 / +7.4 ps | sign-off, each level |
+| ECO 1's new paths | no negative slack | head entry through the select to `res_data` +21.0 ps (SS), `u_command` to `FLOOR` +618.3 ps, response select +119.2 ps; `FLOOR` through the select to `res_data` +229.1 ps (router's timing) | sign-off timing of the ECO |
+| ECO 1: cells added, cells moved, nets rerouted | at most 250, 0, 500 (goals from the plan) | 210, 0, 351 | sign-off, frozen check |
+| Flat timing of all levels, register to register | no negative slack | setup +12.2 ps (SS), hold +7.9 ps (FF); ECO 1 +6.9 / +7.9 ps | flat timing |
 | Partition budgets (review finding R9) | add up to the 943 ps period | 180 + 370 + 180 + 30 + 40 + 143 = 943 ps | flat timing |
 | Clock insertion | 595 ps | 520.8 ps at SS, 323.5 ps at FF, from the `clk` pin; ECO 1 520.9 / 323.5 ps | flat timing |
 | Skew across both levels | 100 ps | 58.3 ps at SS, 49.2 ps at FF; ECO 1 58.2 / 49.2 ps | flat timing |
 | H-tree tap spread at SS | 15 ps | 11.1 ps (10.1 ps at FF), routed and extracted, on both tops | tap-spread check |
 | Lane size (sets `CLASSES`) | nearest 24,000 cells | 17,770 cells with `CLASSES` = 4 | synthesis |
-| SLVT share of cells | at most 25% | lane 10.93%, front end 9.88%, top 7.60%, ECO 1 top 7.62% | share check |
-| Hold buffers, share of cell area | 8% lanes and top, 10% front end | lane 2.57%, front end 4.62%, top 4.31%, ECO 1 top 4.26% | share check |
+| SLVT share of cells | at most 25% | lane 10.93%, front end 9.88%, top 7.60%, ECO 1 top 7.60% | share check |
+| Hold buffers, share of cell area | 8% lanes and top, 10% front end | lane 2.57%, front end 4.62%, top 4.31%, ECO 1 top 4.27% | share check |
 | Starting utilization | lanes 54%, front end 50% | lane 54.0%, front end 22.0% (pending: the banks' pin fields set its area; best attempt 28.1%) | floorplan check |
 | Top outline | 3:2, frozen at RTL freeze, at most 101,400 um2 | 390 x 260 um, 101,400 um2 | floorplan check, sign-off goal |
 | Monitor keep-out | 6% of the outline at 30% and 60%, no cells or signal routing on M1 to M7 | 78 x 78 um at (78, 117), free of cells, blocked on M1 to M7 | floorplan check, routing |
@@ -56,7 +56,7 @@ sign-off command's bench runs.
 | Static IR drop | 0.5% in each partition, 2.5% at the top, 3 mW per SRAM | lane 0.19%, front end 0.36%; top 1.82% on VDD and 1.73% on VSS; ECO 1 top 1.82% | sign-off, each level |
 | DRC, LVS | no marker beyond a stock block's | every level passes, the top with the partitions' GDS merged | sign-off, each level |
 | RTL coverage by the bench | 90% of lines and branches | 99.3% of lines, 98.4% of branches (top); 99.7% and 99.0% (ECO 1's patched RTL); 100% and 100% (lane) | sign-off coverage, CI |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | lane 27 checks, front end 27, top 29: SIGNOFF PASS; ECO 1 top 29 checks pass, goals open (run 12); with `--release` lane 28, front end 28, top 30: SIGNOFF PASS; ECO 1 top 30 pass and FAIL on its open goal | sign-off, each level |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | lane 27 checks, front end 27, top 29, ECO 1 top 30: SIGNOFF PASS (run 14); with `--release` lane 28, front end 28, top 30, ECO 1 top 31: SIGNOFF PASS | sign-off, each level |
 
 The project's own checks run in `make signoff`, and each is also run on a
 planted bad input that it must fail: floorplan and scan (utilization,
@@ -67,7 +67,8 @@ shares of every level, the H-tree tap spread, the layout stop-checks, flat
 timing at SS and FF, and the agreement of every level's hand-off views,
 their units included. Scan shift, the four-state check, the shares, the
 floorplan check, the tap spread and flat timing also run on the ECO's top,
-and the ECO's except list is checked against its stage's log. The
+and the ECO's except list is checked against its stage's log, and the
+condition behind its multicycle path is proved (`eco1-reset-proof`). The
 static drop and the SRAMs' power are measured by the sign-off command at
 each level, so no own script repeats them. No constraint limits the slew of
 a clock path, so there is no clock-slew check of our own.
@@ -111,11 +112,19 @@ Known weaknesses:
   arrival (record 12); it stays open, since changing the abstract stage
   would rebuild the released top.
 - ECO 1's select sits behind the released head multiplexer and leaves that
-  path 21.4 ps of setup, where the released top had 150.9 ps. The path from
+  path 21.0 ps of setup, where the released top had 150.9 ps. The path from
   the core reset synchronizer through the select takes two cycles, which
   rests on the output register not loading in the cycle after the reset is
-  released; an assertion checks it in simulation, and no formal proof was
-  run.
+  released: an assertion checks it in every simulation, and a k-induction
+  proof on the patched output buffer's RTL (not on the netlist) shows it.
+  The same exception also relaxes the reset's assertion, when every bit of
+  the register's input is forced to zero by an input that arrives within
+  the cycle (at least 27.0 ps, read with the router's timing at SS in a
+  scratch script, record "ECO 1"); no sign-off check covers that case.
+- ECO 1 places `FLOOR` beside `u_command`, whose registers write it, and
+  not beside `u_output` as the design plan first had it, so that only its
+  eight outputs cross the die; with it beside `u_output` the ECO missed its
+  goal on cells added (277 in run 12, 271 in a trial).
 - ECO 1's patch finds changed logic by simulation, exhaustive evaluation of
   small cones and SAT in the open synthesis tool; the sign-off's
   equivalence check of the final netlist is what proves it.
@@ -127,7 +136,10 @@ Known weaknesses:
 - Flat timing judges the paths between registers only. The top's port
   delays count from the mean clock arrival at the top's own registers, and
   in a flat run that mean takes in the partitions' registers too, so port
-  paths there are shown but left to the top's own sign-off run.
+  paths there are shown but left to the top's own sign-off run. On the
+  ECO's top the flat run reads one such path, `res_ready` to
+  `u_output.read_pointer[4]`, at -0.7 ps of hold at FF (+0.2 ps on the
+  released top); the ECO's own sign-off passes hold with +7.4 ps.
 
 ## Releases
 
@@ -144,14 +156,16 @@ the replacement class with confidence 0 (interface specification,
 Its RTL, model and bench changes are patches in `eco/` that make applies to
 a copy; the released RTL and bench and the scripts that build its
 databases are unchanged, so `make` rebuilds release 1.0's databases
-exactly. The ECO is a scripted stage on the
-released top's routed database (record "ECO 1"); the partitions are release
-1.0's. Run 12, from a clean checkout of 412b628, built both releases and ran
-every check. `signoff run --release` on that build gives SIGNOFF PASS for
-the lane, the front end and the released top (28, 28 and 30 checks), and
-SIGNOFF FAIL for the ECO's top on its open goal, its 30 other checks
-passing. Release 1.1 is not signed off: the ECO adds 277
-cells against its goal of 250 (pending list). The hand-off views of the top
+exactly. The ECO is a scripted stage on the released top's routed
+database (record "ECO 1"); the partitions are release 1.0's. Run 14, from a
+clean checkout of 47246f3, built both releases and ran every check; the
+ECO adds 210 cells (goal 250), moves none and reroutes 351 nets (goal
+500). `signoff run --release` on that build gives SIGNOFF PASS for the
+lane, the front end, the released top and the ECO's top (28, 28, 30 and
+31 checks). Release 1.1 is commit 47246f3, whose clean `make signoff` is run
+14 and whose figures are recorded in commit ce61002. Run 12, the ECO's
+first version, missed the goal on cells added (277). The hand-off views of
+the top
 come from the ECO's database, with the partitions of release 1.0, and their
 constraints now state their units.
 
@@ -168,14 +182,15 @@ is frozen with it: the die is 390 x 260 um (101,400 um2, 3:2), the front end
 
 Required tools: the `signoff` command (the project's sign-off), the team's
 synthesis, layout, simulation and equivalence tools, OpenROAD (pictures),
-Verilator, Yosys (the proofs of ECO 1's patch), ImageMagick (the committed
-picture of the ECO's top), Python 3, GNU make and patch. The [tool notes](tools/README.rst)
+Verilator, Yosys (the proofs of ECO 1's patch), SymbiYosys with Yices (the
+proof of its reset release), ImageMagick (the committed picture of the
+ECO's top), Python 3, GNU make and patch. The [tool notes](tools/README.rst)
 name the tools, their versions and which one runs each step; everything
 that is specific to them lives in `tools/`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: the bench with mutants and coverage through sign-off, on the released RTL and on ECO 1's patched copy, the four-state check after reset, the counter unit test, synthesis of every level, floorplan and placement of the front end with its checks, equivalence of the placed front end with its RTL, early sign-off of every level, and the floorplan checks. It prints `N passed, N failed`. |
+| `make ci` | The test command: the bench with mutants and coverage through sign-off, on the released RTL and on ECO 1's patched copy, the four-state check after reset, the counter unit test, synthesis of every level, floorplan and placement of the front end with its checks, equivalence of the placed front end with its RTL, early sign-off of every level, the floorplan checks, and the proof behind ECO 1's multicycle path with its bad case. It prints `N passed, N failed`. |
 | `make sim` | Every bench run in the simulator |
 | `make synth` | Synthesis of every level |
 | `make signoff` | Every level rebuilt to GDS, the sign-off command on each, and every own check below; `make -k signoff SIGNOFF_KEEP_GOING=1` runs all of them before it fails |
@@ -191,6 +206,7 @@ that is specific to them lives in `tools/`.
 | `make eco1-source`, `eco1-synth` | ECO 1's patched copy of the RTL and bench under `build/eco1/src`, and its synthesis |
 | `make finish-pcc_top_eco1`, `abstract-pcc_top_eco1` | ECO 1 on the released top's routed database (patch, placement of the new cells, repair of the new logic, routing), then the routed repair, fill, GDS and abstract |
 | `make own-eco1`, `eco1-except` | The own checks on the ECO's top, and the except list of its frozen table from the ECO stage |
+| `make eco1-reset-proof`, `eco1-reset-proof-bad` | The proof that the output register does not load in the cycle after the core reset is released (the ground of ECO 1's multicycle path), and its planted fault |
 
 A stage is redone when the content of its inputs changes. `build/` holds
 every result and is never committed.
