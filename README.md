@@ -165,9 +165,8 @@ lane, the front end, the released top and the ECO's top (28, 28, 30 and
 31 checks). Release 1.1 is commit 47246f3, whose clean `make signoff` is run
 14 and whose figures are recorded in commit ce61002. Run 12, the ECO's
 first version, missed the goal on cells added (277). The hand-off views of
-the top
-come from the ECO's database, with the partitions of release 1.0, and their
-constraints now state their units.
+the top come from the ECO's database, with the partitions of release 1.0,
+and their constraints state their units.
 
 ## RTL freeze
 
