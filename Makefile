@@ -29,50 +29,6 @@ $(STAMP_DIR)/$(1).sha: FORCE
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
 endef
 
-# ECO 1
-# The released RTL and bench stay as they are. The ECO's synthesis, layout and
-# sign-off read a copy with the patches of eco/ applied.
-ECO1_DIR := $(BUILD)/eco1
-ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO1_SOURCE_INPUTS := $(sort $(wildcard rtl/*/*.sv tb/*.sv tb/models/*.sv constraints/pcc_top_*.sdc)) $(ECO1_PATCHES)
-$(eval $(call content_stamp,eco1-source,$(ECO1_SOURCE_INPUTS),copy rtl tb constraints and patch -p1 -F0 $(ECO1_PATCHES)))
-$(ECO1_DIR)/src/applied: $(STAMP_DIR)/eco1-source.sha
-	@rm -rf $(@D) && mkdir -p $(@D)
-	@cp -r rtl tb constraints $(@D)/
-	@for patch in $(ECO1_PATCHES); do \
-	  patch -s -p1 -F0 -N --no-backup-if-mismatch -d $(@D) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
-	done
-	@touch $@
-	@echo "ECO 1 sources in $(@D): $(ECO1_PATCHES) applied"
-
-.PHONY: eco1-source
-eco1-source: $(ECO1_DIR)/src/applied
-
-# Proof of the condition behind ECO 1's multicycle path: the output register
-# does not load in the cycle after the core reset is released. Only a proof
-# passes; a counterexample or an undecided run fails. The bad case is the
-# patched output buffer with its write pointer reset to 1, so that it is not
-# empty after a reset, which the proof must fail.
-ECO1_PROOF_DIR := $(ECO1_DIR)/proof
-ECO1_OUTPUT_RTL := $(ECO1_DIR)/src/rtl/top/pcc_top_output.sv
-eco1_proof = mkdir -p $(ECO1_PROOF_DIR)/$(1) && sed -e 's|@OUTPUT@|$(abspath $(2))|' \
-	-e 's|@SOURCE@|$(abspath $(ECO1_DIR)/src)|' -e 's|@TESTS@|$(CURDIR)/tests/formal|' \
-	tests/formal/eco1_reset_release.sby > $(ECO1_PROOF_DIR)/$(1)/proof.sby \
-	&& (cd $(ECO1_PROOF_DIR)/$(1) && sby -f proof.sby > sby.log 2>&1)
-.PHONY: eco1-reset-proof eco1-reset-proof-bad
-eco1-reset-proof: $(ECO1_DIR)/src/applied
-	@rm -rf $(ECO1_PROOF_DIR)/good
-	@if $(call eco1_proof,good,$(ECO1_OUTPUT_RTL)) && grep -q 'DONE (PASS, rc=0)' $(ECO1_PROOF_DIR)/good/sby.log; then \
-	  echo "eco1-reset-proof PASS: $$(grep -o 'successful proof by k-induction' $(ECO1_PROOF_DIR)/good/sby.log)"; \
-	else tail -8 $(ECO1_PROOF_DIR)/good/sby.log; echo "eco1-reset-proof FAIL (log in $(ECO1_PROOF_DIR)/good/sby.log)"; exit 1; fi
-eco1-reset-proof-bad: $(ECO1_DIR)/src/applied
-	@rm -rf $(ECO1_PROOF_DIR)/bad && mkdir -p $(ECO1_PROOF_DIR)/bad
-	@sed "s/write_pointer <= '0;/write_pointer <= 1;/" $(ECO1_OUTPUT_RTL) > $(ECO1_PROOF_DIR)/bad/pcc_top_output.sv
-	@grep -q 'write_pointer <= 1;' $(ECO1_PROOF_DIR)/bad/pcc_top_output.sv || { echo "eco1-reset-proof-bad: fault not planted"; exit 1; }
-	@$(call eco1_proof,bad,$(ECO1_PROOF_DIR)/bad/pcc_top_output.sv); \
-	if grep -q 'DONE (FAIL' $(ECO1_PROOF_DIR)/bad/sby.log; then echo "eco1-reset-proof-bad: failed as it must"; \
-	else tail -8 $(ECO1_PROOF_DIR)/bad/sby.log; echo "eco1-reset-proof-bad: the proof did not fail on the planted fault"; exit 1; fi
-
 include tools/tools.mk
 
 # Continuous integration, the README's test command
@@ -103,10 +59,10 @@ check-shares-bad: $(BUILD)/layout/pcc_lane/final.def
 # the project's own checks. It stops at the first failure, which is the next
 # work; make -k signoff SIGNOFF_KEEP_GOING=1 runs every step and fails at the
 # end.
-SIGNOFF_LEVELS := pcc_lane pcc_frontend pcc_top pcc_top_eco1
+SIGNOFF_LEVELS := pcc_lane pcc_frontend pcc_top
 SIGNOFF_OWN := unit xcheck xcheck-bad scan-sim scan-sim-bad check-shares-pcc_lane check-shares-pcc_frontend \
 	check-shares-pcc_top check-shares-bad check-floorplan check-tap-spread check-tap-spread-bad check-layout-bad \
-	flat-timing flat-timing-bad own-eco1 eco1-reset-proof eco1-reset-proof-bad handoff handoff-bad
+	flat-timing flat-timing-bad handoff handoff-bad
 .PHONY: signoff signoff-own $(addprefix signoff-,$(SIGNOFF_LEVELS))
 signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS)) signoff-own
 
@@ -119,11 +75,8 @@ signoff-pcc_lane signoff-pcc_frontend: signoff-%: finish-%
 signoff-pcc_top: finish-pcc_top | signoff-pcc_lane signoff-pcc_frontend
 	signoff run signoff/pcc_top.toml -j 5 --out $(BUILD)/signoff/pcc_top $(SIGNOFF_FLAGS)
 
-# The ECO's except list must be the one that its stage gives
-signoff-pcc_top_eco1: finish-pcc_top_eco1 eco1-source eco1-except-check | signoff-pcc_lane signoff-pcc_frontend
-	signoff run signoff/pcc_top_eco1.toml -j 5 --out $(BUILD)/signoff/pcc_top_eco1 $(SIGNOFF_FLAGS)
-
 # Under make -j the own checks run beside the sign-off runs, in a make of
 # their own, so the layouts that they share are finished first.
-signoff-own: finish-pcc_lane finish-pcc_frontend finish-pcc_top finish-pcc_top_eco1 abstract-pcc_top_eco1 eco1-source
+signoff-own: finish-pcc_lane finish-pcc_frontend finish-pcc_top
 	$(MAKE) $(if $(SIGNOFF_KEEP_GOING),-k) $(SIGNOFF_OWN)
+

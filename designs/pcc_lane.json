@@ -55,7 +55,9 @@
       "+test=load_drain +seed=5",
       "+test=core_reset +seed=6",
       "+test=apb_reset +seed=7",
-      "+test=both_resets +seed=8"
+      "+test=both_resets +seed=8",
+      "+test=floor_window,floor_levels,floor_readback,floor_reject,floor_full +seed=9",
+      "+test=workload,latency +seed=1 +floor=9 +code=15"
     ]
   },
   "spec": "doc/interface.rst",

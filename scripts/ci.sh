@@ -35,12 +35,6 @@ signoff run signoff/pcc_top.toml -j 6 --only lock,design,bench,mutants,coverage 
   > build/ci/bench.log 2>&1 &
 bench_pid=$!
 
-# The same for ECO 1, on the patched copy of the RTL and bench
-eco_start=$SECONDS
-{ make eco1-source && signoff run signoff/pcc_top_eco1.toml -j 6 --only lock,design,bench,mutants,coverage \
-  --out build/ci/signoff_top_eco1; } > build/ci/bench_eco1.log 2>&1 &
-eco_pid=$!
-
 step unit make unit
 step synthesis make synth
 step xcheck make xcheck xcheck-bad
@@ -55,11 +49,6 @@ step early-top signoff run signoff/pcc_top.toml --early build/synth/top/pcc_top.
 
 wait $bench_pid
 record bench $? $((SECONDS - bench_start))
-wait $eco_pid
-record bench_eco1 $? $((SECONDS - eco_start))
-
-# After the ECO's bench, which makes its patched copy
-step eco1-reset-proof make eco1-reset-proof eco1-reset-proof-bad
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

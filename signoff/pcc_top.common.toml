@@ -1,12 +1,11 @@
-# The top's supplies, blocks and crossings, shared by the released top and
-# its ECO configurations
+# The top's supplies, blocks and crossings
 
 # The SoC's bumps: VDD and VSS each on a 50 um grid, VSS offset by 25 um in
 # both directions, each bump one feed point on the M9 strap of its net
 # beneath it
 [power]
-# The workload run at floor 0; ECO 1 runs the workload at a nonzero floor
-# as well, under another name
+# The workload run at floor 0, since the bench runs the workload at a
+# nonzero floor as well, under another name
 workload = "test=workload,seed=1"
 sources.VDD = [
   ["M9", 8.74, 25.0], ["M9", 8.74, 75.0], ["M9", 8.74, 125.0], ["M9", 8.74, 175.0], ["M9", 8.74, 225.0],

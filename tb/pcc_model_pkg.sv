@@ -13,11 +13,13 @@ package pcc_model_pkg;
   localparam logic [11:0] ADDR_SNAPSHOT = 12'h00C;
   localparam logic [11:0] ADDR_COMMIT   = 12'h010;
   localparam logic [11:0] ADDR_READ_SEL = 12'h014;
+  localparam logic [11:0] ADDR_FLOOR    = 12'h018;
   localparam logic [11:0] ADDR_SLICE    = 12'h020;
   localparam logic [11:0] ADDR_READ     = 12'h040;
   localparam logic [11:0] ADDR_COUNT    = 12'h100;
 
   localparam logic [31:0] READ_SEL_MASK = 32'h0003_FF0F;
+  localparam logic [31:0] FLOOR_MASK    = 32'h0000_0F0F;
   localparam longint unsigned COUNT_MASK = (64'd1 << 48) - 1;
 
   // register kinds
@@ -29,6 +31,7 @@ package pcc_model_pkg;
     REG_SNAPSHOT,
     REG_COMMIT,
     REG_READ_SEL,
+    REG_FLOOR,
     REG_SLICE,
     REG_READ,
     REG_COUNT_LO,
@@ -224,6 +227,17 @@ package pcc_model_pkg;
     return {4'(confidence), 4'(best_code)};
   endfunction
 
+  // Confidence floor on the four results of a beat. The FLOOR word holds the
+  // floor in bits 3:0 and the replacement class in bits 11:8.
+  function automatic logic [31:0] apply_floor(logic [31:0] results, logic [31:0] floor_word);
+    /* verilator no_inline_task */
+    logic [31:0] judged = results;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (results[8*slot+4 +: 4] < floor_word[3:0]) judged[8*slot +: 8] = {4'b0, floor_word[11:8]};
+    end
+    return judged;
+  endfunction
+
   // Address decode of the register map
   function automatic reg_decode_t decode(logic [11:0] addr);
     /* verilator no_inline_task */
@@ -237,6 +251,7 @@ package pcc_model_pkg;
     else if (word == 3) result.kind = REG_SNAPSHOT;
     else if (word == 4) result.kind = REG_COMMIT;
     else if (word == 5) result.kind = REG_READ_SEL;
+    else if (word == 6) result.kind = REG_FLOOR;
     else if (word >= 8 && word < 16) begin
       result.kind = REG_SLICE;
       result.index = word - 8;
@@ -262,6 +277,7 @@ package pcc_model_pkg;
     bit load_mode;
     bit core_reset_seen;
     logic [31:0] read_sel;
+    logic [31:0] floor_word;
 
     longint unsigned counts [16];
     longint unsigned snapshot [16];
@@ -292,6 +308,7 @@ package pcc_model_pkg;
         end
       end
       staged = '0;
+      floor_word = '0;
       load_mode = 1;
       core_reset_seen = 1;
       for (int k = 0; k < 16; k++) begin
@@ -389,6 +406,11 @@ package pcc_model_pkg;
             if (!load_mode || int'(wdata[3:0]) >= 10) result.error = 1;
           end
         end
+        REG_FLOOR: begin
+          result.command = 1;
+          result.rdata = floor_word & FLOOR_MASK;
+          if (core_reset_seen) result.error = 1;
+        end
         REG_READ, REG_COUNT_LO, REG_COUNT_HI: begin
           if (write) begin
             result.error = 1;
@@ -435,6 +457,7 @@ package pcc_model_pkg;
         REG_STATUS: if (wdata[2]) core_reset_seen = 0;
         REG_MODE: load_mode = wdata[0];
         REG_READ_SEL: read_sel = wdata;
+        REG_FLOOR: floor_word = wdata & FLOOR_MASK;
         REG_SLICE: staged[32*reg_info.index +: 32] = wdata;
         REG_COMMIT: begin
           target = int'(wdata[3:0]);
@@ -521,6 +544,12 @@ package pcc_model_pkg;
                  limit: 16777215, code: 4, valid: 1, spare: 0};
     if (slot_d2(slots[0], 255, 255, 255) != 16777215) errors++;
     if (ellipsoid_confidence(16777215, 16777215) != 0) errors++;
+
+    // confidence floor: the example of floor 5 and code 15, then the extremes
+    if (apply_floor(32'h0453_5300, 32'h0000_0F05) !== 32'h0F53_530F) errors++;
+    if (apply_floor(32'h0453_5300, 32'hFFFF_F0F0) !== 32'h0453_5300) errors++;
+    if (apply_floor(32'hF1E2_0F10, 32'h0000_0C0F) !== 32'hF10C_0C0C) errors++;
+    if (apply_floor(32'h10F3_0F01, 32'h0000_0201) !== 32'h10F3_0202) errors++;
 
     return errors;
   endfunction

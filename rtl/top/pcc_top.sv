@@ -217,7 +217,10 @@ module pcc_top (
   assign scan_out[15:12] = '0;
 
   // output side
-  logic result_write;
+  logic       result_write;
+  logic       floor_write;
+  logic [7:0] floor_data;
+  logic [7:0] floor_value;
 
   assign result_write = result_valid[0];
 
@@ -230,7 +233,10 @@ module pcc_top (
     .res_valid     (res_valid),
     .res_data      (res_data),
     .res_ready     (res_ready),
-    .credit_return (credit_return)
+    .credit_return (credit_return),
+    .floor_write   (floor_write),
+    .floor_data    (floor_data),
+    .floor_value   (floor_value)
   );
 
   // class counters
@@ -284,6 +290,9 @@ module pcc_top (
     .snapshot_clear  (snapshot_clear),
     .count_index     (count_index),
     .count_word      (count_word),
+    .floor_write     (floor_write),
+    .floor_data      (floor_data),
+    .floor_value     (floor_value),
     .ld_valid        (ld_valid),
     .ld_op           (ld_op),
     .ld_sel          (ld_sel),

@@ -46,6 +46,8 @@ module pcc_top_apb #(
   localparam logic [2:0] COMMAND_COMMIT = 3'd3;
   localparam logic [2:0] COMMAND_READ = 3'd4;
   localparam logic [2:0] COMMAND_COUNT = 3'd5;
+  localparam logic [2:0] COMMAND_FLOOR_WRITE = 3'd6;
+  localparam logic [2:0] COMMAND_FLOOR_READ = 3'd7;
 
   localparam logic [27:0] ID_CODE = 28'h5043431;
   localparam logic [3:0] TARGETS = 4'd10;
@@ -134,6 +136,9 @@ module pcc_top_apb #(
     end else if (word_address == 10'h005) begin
       select_write = apb_pwrite;
       local_data = read_select;
+    end else if (word_address == 10'h006) begin
+      command = 1'b1;
+      command_op = apb_pwrite ? COMMAND_FLOOR_WRITE : COMMAND_FLOOR_READ;
     end else if (word_address[9:3] == 7'h01) begin
       command = apb_pwrite;
       command_op = COMMAND_SLICE;

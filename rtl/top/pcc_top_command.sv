@@ -31,6 +31,11 @@ module pcc_top_command (
   output logic [3:0]       count_index,
   input  logic [47:0]      count_word,
 
+  // confidence floor
+  output logic             floor_write,
+  output logic [7:0]       floor_data,
+  input  logic [7:0]       floor_value,
+
   // load port
   output logic             ld_valid,
   output logic [1:0]       ld_op,
@@ -50,6 +55,8 @@ module pcc_top_command (
   localparam logic [2:0] COMMAND_COMMIT = 3'd3;
   localparam logic [2:0] COMMAND_READ = 3'd4;
   localparam logic [2:0] COMMAND_COUNT = 3'd5;
+  localparam logic [2:0] COMMAND_FLOOR_WRITE = 3'd6;
+  localparam logic [2:0] COMMAND_FLOOR_READ = 3'd7;
 
   localparam logic [1:0] LOAD_STAGE = 2'd0;
   localparam logic [1:0] LOAD_COMMIT = 2'd1;
@@ -125,6 +132,7 @@ module pcc_top_command (
   assign read_valid = target[3] ? lane_rvalid[lane] : frontend_rvalid;
   assign read_data = target[3] ? lane_rdata[lane] : frontend_rdata;
   assign count_index = command_index;
+  assign floor_data = {command_data[11:8], command_data[3:0]};
 
   // execution
   logic        finish;
@@ -134,6 +142,7 @@ module pcc_top_command (
   logic [1:0]  issue_op;
   logic        mode_write;
   logic        snapshot_next;
+  logic        floor_write_next;
 
   always_comb begin
     state_next = state;
@@ -144,6 +153,7 @@ module pcc_top_command (
     issue_op = LOAD_NONE;
     mode_write = 1'b0;
     snapshot_next = 1'b0;
+    floor_write_next = 1'b0;
 
     case (state)
       IDLE: begin
@@ -190,9 +200,13 @@ module pcc_top_command (
           COMMAND_COUNT: begin
             state_next = COUNTING;
           end
-          default: begin
+          COMMAND_FLOOR_WRITE: begin
+            floor_write_next = 1'b1;
             finish = 1'b1;
-            finish_error = 1'b1;
+          end
+          COMMAND_FLOOR_READ: begin
+            finish = 1'b1;
+            finish_data = {20'b0, floor_value[7:4], 4'b0, floor_value[3:0]};
           end
         endcase
       end
@@ -255,18 +269,20 @@ module pcc_top_command (
     end
   end
 
-  // mode and snapshot strobe
+  // mode, snapshot and floor write strobes
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       load_mode <= 1'b1;
       snapshot <= 1'b0;
       snapshot_clear <= 1'b0;
+      floor_write <= 1'b0;
     end else begin
       if (mode_write) begin
         load_mode <= command_data[0];
       end
       snapshot <= snapshot_next;
       snapshot_clear <= snapshot_next & command_data[0];
+      floor_write <= floor_write_next;
     end
   end
 

@@ -1,7 +1,10 @@
 // Output FIFO of result beats with the registered res_valid and res_data. The
 // four lanes' results of one beat are written as one entry, and the head entry
 // moves into the output register whenever it is empty or being taken. Every
-// beat that leaves returns one credit to the input side, a cycle later.
+// beat that leaves returns one credit to the input side, a cycle later. The
+// FLOOR register is applied as the head entry moves into the output register:
+// each result whose confidence lies below the floor leaves as the replacement
+// class with confidence 0, so that every beat is judged by one FLOOR value.
 module pcc_top_output #(
   parameter int DEPTH = 32
 ) (
@@ -13,7 +16,12 @@ module pcc_top_output #(
   output logic        res_valid,
   output logic [31:0] res_data,
   input  logic        res_ready,
-  output logic        credit_return
+  output logic        credit_return,
+
+  // FLOOR register: bits 3:0 floor, bits 7:4 replacement class
+  input  logic        floor_write,
+  input  logic [7:0]  floor_data,
+  output logic [7:0]  floor_value
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
@@ -65,6 +73,43 @@ module pcc_top_output #(
     assign entries[entry] = entry_data;
   end
 
+  // FLOOR register
+  logic       floor_clk;
+  logic [3:0] floor_level;
+  logic [3:0] floor_code;
+
+  pcc_clock_gate u_floor_gate (
+    .clk         (clk),
+    .enable      (floor_write | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (floor_clk)
+  );
+
+  always_ff @(posedge floor_clk) begin
+    if (!rst_n) begin
+      floor_level <= '0;
+      floor_code <= '0;
+    end else begin
+      floor_level <= floor_data[3:0];
+      floor_code <= floor_data[7:4];
+    end
+  end
+
+  assign floor_value = {floor_code, floor_level};
+
+  // confidence floor on the head entry
+  logic [31:0] head_data;
+  logic [31:0] head_judged;
+
+  assign head_data = entries[read_pointer[POINTER_BITS-1:0]];
+
+  for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+    logic below;
+
+    assign below = head_data[8*slot+4 +: 4] < floor_level;
+    assign head_judged[8*slot +: 8] = below ? {4'b0, floor_code} : head_data[8*slot +: 8];
+  end
+
   // output register
   logic output_clk;
 
@@ -79,7 +124,7 @@ module pcc_top_output #(
     if (!rst_n) begin
       res_data <= '0;
     end else begin
-      res_data <= entries[read_pointer[POINTER_BITS-1:0]];
+      res_data <= head_judged;
     end
   end
 
