@@ -59,7 +59,7 @@ place-$(1): $(LAYOUT_DIR)/$(1)/place.odb
 picture-$(1): $(LAYOUT_DIR)/$(1)/place.png
 check-floorplan-$(1): $(LAYOUT_DIR)/$(1)/place.odb
 	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/$(1)/place.def --settings flow/$(1).tcl \
-		--pending signoff/pending --lef $(LAYOUT_LEFS) $$(filter %.lef,$$(LAYOUT_BLOCKS_$(1)))
+		--pending tb/pending --lef $(LAYOUT_LEFS) $$(filter %.lef,$$(LAYOUT_BLOCKS_$(1)))
 endef
 
 # Abstracts of a routed partition: its LEF, and a timing model per corner,

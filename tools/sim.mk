@@ -11,9 +11,8 @@ SIM_MODELS = $(wildcard tb/models/*.sv)
 SIM_BENCH = tb/pcc_model_pkg.sv tb/pcc_scene_pkg.sv tb/pcc_tb.sv
 SIM_FILES = $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH)
 
-# run:seed, the same runs as the design's bench
-SIM_RUNS = selftest:1 workload:1 latency:1 conflict:2 backpressure:3 registers:4 \
-           load_drain:5 core_reset:6 apb_reset:7 both_resets:8
+# The design's bench runs, one plusargs line each
+SIM_RUNS = python3 -c 'import json; print("\n".join(json.load(open("designs/pcc_top.json"))["bench"]["plusargs"]))'
 
 # A run passes when its last line, ahead of Verilator's own closing report
 # (lines that start with "- "), is BENCH PASS and no error was reported.
@@ -30,19 +29,25 @@ $(SIM_BUILD)/verilator/Vpcc_tb: $(SIM_FILES)
 	  $(SIM_FILES) > $(SIM_BUILD)/verilator/build.log 2>&1
 
 sim-verilator: $(SIM_BUILD)/verilator/Vpcc_tb
-	@status=0; for entry in $(SIM_RUNS); do \
-	  run=$${entry%%:*}; seed=$${entry##*:}; log=$(SIM_BUILD)/verilator/$$run.log; \
-	  $(SIM_BUILD)/verilator/Vpcc_tb +test=$$run +seed=$$seed +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
-	  if $(call sim_judge,$$log); then echo "PASS $$run"; else echo "FAIL $$run ($$log)"; status=1; fi; \
-	done; exit $$status
+	@$(SIM_RUNS) > $(SIM_BUILD)/verilator/runs.txt
+	@status=0; index=0; \
+	while read -r args; do \
+	  index=$$((index + 1)); log=$(SIM_BUILD)/verilator/run$$index.log; \
+	  $(SIM_BUILD)/verilator/Vpcc_tb $$args +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	  if $(call sim_judge,$$log); then echo "PASS $$args"; else echo "FAIL $$args ($$log)"; status=1; fi; \
+	done < $(SIM_BUILD)/verilator/runs.txt; \
+	test $$index -gt 0 || { echo "no runs"; status=1; }; exit $$status
 
 # Four-state simulator
 sim:
 	@mkdir -p $(SIM_BUILD)/sim
-	@status=0; for entry in $(SIM_RUNS); do \
-	  run=$${entry%%:*}; seed=$${entry##*:}; log=$(SIM_BUILD)/sim/$$run.log; \
+	@$(SIM_RUNS) > $(SIM_BUILD)/sim/runs.txt
+	@status=0; index=0; \
+	while read -r args; do \
+	  index=$$((index + 1)); log=$(SIM_BUILD)/sim/run$$index.log; \
 	  TMPDIR=/tmp poppy sim --threads $(SIM_THREADS) --cache $(SIM_BUILD)/sim/cache --timescale 1ns/1ps \
 	    --top pcc_tb $(SIM_FILES) \
-	    +test=$$run +seed=$$seed +period_ns=$(SIM_PERIOD) > $$log 2>&1 \
-	    && $(call sim_judge,$$log) && echo "PASS $$run" || { echo "FAIL $$run ($$log)"; status=1; }; \
-	done; exit $$status
+	    $$args +period_ns=$(SIM_PERIOD) > $$log 2>&1 \
+	    && $(call sim_judge,$$log) && echo "PASS $$args" || { echo "FAIL $$args ($$log)"; status=1; }; \
+	done < $(SIM_BUILD)/sim/runs.txt; \
+	test $$index -gt 0 || { echo "no runs"; status=1; }; exit $$status
