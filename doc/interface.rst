@@ -1,11 +1,13 @@
 Interface of the pixel color classification engine
 ===================================================
 
-This document specifies release 1.1, which is release 1.0 with one
-functional change, the confidence floor (register ``FLOOR`` and the section
-"Confidence floor" below). In release 1.0 the offset 0x018 is unlisted, so a
-transfer to it ends with ``apb_pslverr``, and results leave as the lanes give
-them; everything else is the same in both releases.
+This document specifies release 1.2. Its function at the ports is release
+1.1's, which is release 1.0 with one functional change, the confidence floor
+(register ``FLOOR`` and the section "Confidence floor" below). In release 1.0
+the offset 0x018 is unlisted, so a transfer to it ends with ``apb_pslverr``,
+and results leave as the lanes give them. Release 1.2 changes only what the
+partitions do inside to save power (see "Macro clocks and coefficient reuse"
+at the end), and nothing that the top's ports show.
 
 The engine classifies four pixels per cycle on the core clock ``clk``. Pixels
 arrive on a 128-bit valid/ready stream, each result leaves on a 32-bit
@@ -447,3 +449,34 @@ slices at any time (the front end keeps slices 0 to 3). A read answers with
 ``ld_rvalid`` exactly once, four cycles after the operation at the pin. The
 top issues a commit or read only in load mode after the partitions have
 drained, so a load operation never meets a lookup.
+
+Macro clocks and coefficient reuse
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every macro sits behind a clock gate in its wrapper, and the gate's enable is
+the macro's chip enable. A macro therefore sees a clock edge only at the end
+of a cycle that uses it, and every edge in scan shift:
+
+===================  =======================================================
+Macro                Edge at the end of a cycle with
+===================  =======================================================
+table bank ``N``     a lane's request queue head asking for bank ``N``, or
+                     a commit or read of bank ``N`` on the load port
+coefficient macro    a pixel read of a new zone (below), or a commit or
+                     read of that macro on the load port
+===================  =======================================================
+
+A lane reuses the coefficient word of an unchanged zone. It keeps the zone of
+its last pixel and a reuse bit. A pixel whose zone equals the kept zone, with
+the bit set, reads neither coefficient macro and is scored with the word that
+the distance stages' coefficient registers still hold. Those registers load
+only in the cycle after a macro read, when the word stands at the macros' read
+ports, so a word is never taken from a macro whose clock was stopped and the
+macros need not hold their read data. The reuse bit is cleared by the lane's
+reset and by every transfer on its load port (``ld_valid`` high, any op and
+any target), in the cycle after the transfer reaches the pin. The top sends a
+transfer with op 3 (none) to every partition on each MODE command, so every
+change of load mode clears the bit as well as every commit and read. A
+pixel's result is the same with or without reuse, and the 12-cycle latency of
+a lane is unchanged.
+

@@ -1,6 +1,10 @@
-// One 256 x 128 table bank
+// One 256 x 128 table bank, behind its own clock gate. The gate passes
+// the clock edge that ends a cycle with the chip enable set, and every edge in
+// scan shift, so the macro sees no edge in a cycle that does not use it. The
+// gate's enable is the chip enable.
 module pcc_table_bank (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -8,8 +12,17 @@ module pcc_table_bank (
   output logic [127:0] rdata
 );
 
+  logic macro_clk;
+
+  pcc_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x128 u_ram (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

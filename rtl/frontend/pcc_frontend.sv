@@ -275,75 +275,83 @@ module pcc_frontend (
   end
 
   pcc_table_bank u_bank0 (
-    .clk   (clk),
-    .ce    (macro_enable[0]),
-    .we    (load_write[0]),
-    .addr  (macro_address[0]),
-    .wdata (staged_word),
-    .rdata (read_word[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (macro_enable[0]),
+    .we      (load_write[0]),
+    .addr    (macro_address[0]),
+    .wdata   (staged_word),
+    .rdata   (read_word[0])
   );
 
   pcc_table_bank u_bank1 (
-    .clk   (clk),
-    .ce    (macro_enable[1]),
-    .we    (load_write[1]),
-    .addr  (macro_address[1]),
-    .wdata (staged_word),
-    .rdata (read_word[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (macro_enable[1]),
+    .we      (load_write[1]),
+    .addr    (macro_address[1]),
+    .wdata   (staged_word),
+    .rdata   (read_word[1])
   );
 
   pcc_table_bank u_bank2 (
-    .clk   (clk),
-    .ce    (macro_enable[2]),
-    .we    (load_write[2]),
-    .addr  (macro_address[2]),
-    .wdata (staged_word),
-    .rdata (read_word[2])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (macro_enable[2]),
+    .we      (load_write[2]),
+    .addr    (macro_address[2]),
+    .wdata   (staged_word),
+    .rdata   (read_word[2])
   );
 
   pcc_table_bank u_bank3 (
-    .clk   (clk),
-    .ce    (macro_enable[3]),
-    .we    (load_write[3]),
-    .addr  (macro_address[3]),
-    .wdata (staged_word),
-    .rdata (read_word[3])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (macro_enable[3]),
+    .we      (load_write[3]),
+    .addr    (macro_address[3]),
+    .wdata   (staged_word),
+    .rdata   (read_word[3])
   );
 
   pcc_table_bank u_bank4 (
-    .clk   (clk),
-    .ce    (macro_enable[4]),
-    .we    (load_write[4]),
-    .addr  (macro_address[4]),
-    .wdata (staged_word),
-    .rdata (read_word[4])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (macro_enable[4]),
+    .we      (load_write[4]),
+    .addr    (macro_address[4]),
+    .wdata   (staged_word),
+    .rdata   (read_word[4])
   );
 
   pcc_table_bank u_bank5 (
-    .clk   (clk),
-    .ce    (macro_enable[5]),
-    .we    (load_write[5]),
-    .addr  (macro_address[5]),
-    .wdata (staged_word),
-    .rdata (read_word[5])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (macro_enable[5]),
+    .we      (load_write[5]),
+    .addr    (macro_address[5]),
+    .wdata   (staged_word),
+    .rdata   (read_word[5])
   );
 
   pcc_table_bank u_bank6 (
-    .clk   (clk),
-    .ce    (macro_enable[6]),
-    .we    (load_write[6]),
-    .addr  (macro_address[6]),
-    .wdata (staged_word),
-    .rdata (read_word[6])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (macro_enable[6]),
+    .we      (load_write[6]),
+    .addr    (macro_address[6]),
+    .wdata   (staged_word),
+    .rdata   (read_word[6])
   );
 
   pcc_table_bank u_bank7 (
-    .clk   (clk),
-    .ce    (macro_enable[7]),
-    .we    (load_write[7]),
-    .addr  (macro_address[7]),
-    .wdata (staged_word),
-    .rdata (read_word[7])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (macro_enable[7]),
+    .we      (load_write[7]),
+    .addr    (macro_address[7]),
+    .wdata   (staged_word),
+    .rdata   (read_word[7])
   );
 
   // byte select beside each bank

@@ -121,6 +121,7 @@ module pcc_lane #(
   end
 
   // load port
+  logic         load_transfer;
   logic         load_access;
   logic [1:0]   load_enable;
   logic [1:0]   load_write;
@@ -140,6 +141,7 @@ module pcc_lane #(
     .ld_data      (ld_data),
     .ld_rvalid    (ld_rvalid),
     .ld_rdata     (ld_rdata),
+    .transfer     (load_transfer),
     .access       (load_access),
     .macro_enable (load_enable),
     .macro_write  (load_write),
@@ -149,32 +151,79 @@ module pcc_lane #(
     .rdata1       (coef_rdata[1])
   );
 
+  // coefficient reuse
+  // The lane keeps the zone of its last coefficient read and a valid bit. A
+  // pixel of that zone, with the bit set, reads no macro: the distance units'
+  // coefficient registers still hold the word, because they load only in the
+  // cycle after a read, when its word stands at the macros' read ports. The
+  // bit clears on the lane's reset and on every transfer of the load port
+  // (stage, commit, read or none, to any target), in the cycle after the
+  // transfer's input register, which is the cycle of its macro access. The
+  // top sends a transfer with op "none" on every mode change.
+  logic       reuse_valid;
+  logic [5:0] reuse_zone;
+  logic       pixel_fetch;
+  logic       fetched;
+
+  assign pixel_fetch = valid[1] && !(reuse_valid && zone_q == reuse_zone);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || load_transfer) begin
+      reuse_valid <= 1'b0;
+    end else if (valid[1]) begin
+      reuse_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      fetched <= 1'b0;
+    end else begin
+      fetched <= pixel_fetch;
+    end
+  end
+
+  logic reuse_clk;
+
+  pcc_clock_gate u_reuse_gate (
+    .clk         (clk),
+    .enable      (valid[1]),
+    .test_enable (scan_en),
+    .gated_clk   (reuse_clk)
+  );
+
+  always_ff @(posedge reuse_clk) begin
+    reuse_zone <= zone_q;
+  end
+
   // coefficient macros
   // Macro 1 holds slots 2 and 3, so with two classes it is read by loads only.
   logic       pixel_read0;
   logic       pixel_read1;
   logic [5:0] coef_address;
 
-  assign pixel_read0 = valid[1];
-  assign pixel_read1 = valid[1] && CLASSES > 2;
+  assign pixel_read0 = pixel_fetch;
+  assign pixel_read1 = pixel_fetch && CLASSES > 2;
   assign coef_address = load_access ? load_address : zone_q;
 
   pcc_coef_ram u_coef0 (
-    .clk   (clk),
-    .ce    (pixel_read0 || load_enable[0]),
-    .we    (load_write[0]),
-    .addr  (coef_address),
-    .wdata (load_word),
-    .rdata (coef_rdata[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (pixel_read0 || load_enable[0]),
+    .we      (load_write[0]),
+    .addr    (coef_address),
+    .wdata   (load_word),
+    .rdata   (coef_rdata[0])
   );
 
   pcc_coef_ram u_coef1 (
-    .clk   (clk),
-    .ce    (pixel_read1 || load_enable[1]),
-    .we    (load_write[1]),
-    .addr  (coef_address),
-    .wdata (load_word),
-    .rdata (coef_rdata[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (pixel_read1 || load_enable[1]),
+    .we      (load_write[1]),
+    .addr    (coef_address),
+    .wdata   (load_word),
+    .rdata   (coef_rdata[1])
   );
 
   // distance per class slot
@@ -188,6 +237,7 @@ module pcc_lane #(
       .clk         (clk),
       .scan_en     (scan_en),
       .valid       (valid[9:2]),
+      .fetched     (fetched),
       .coefficient (coef_rdata[slot/2][128*(slot%2) +: 125]),
       .red         (pixel_stage[3][7:0]),
       .green       (pixel_stage[3][15:8]),

@@ -7,6 +7,7 @@ module pcc_lane_distance (
   input  logic         clk,
   input  logic         scan_en,
   input  logic [9:2]   valid,
+  input  logic         fetched,
   input  logic [124:0] coefficient,
   input  logic [7:0]   red,
   input  logic [7:0]   green,
@@ -20,10 +21,13 @@ module pcc_lane_distance (
   // one clock gate per stage
   logic [10:3] stage_clk;
 
+  // The coefficient register (stage 3) loads only in the cycle after a
+  // macro read, flagged by fetched; a pixel whose zone reuses the word is
+  // scored with the word the register holds.
   for (genvar stage = 3; stage <= 10; stage++) begin : g_gate
     pcc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (valid[stage-1]),
+      .enable      (stage == 3 ? valid[2] && fetched : valid[stage-1]),
       .test_enable (scan_en),
       .gated_clk   (stage_clk[stage])
     );

@@ -17,6 +17,7 @@ module pcc_lane_load (
   input  logic [31:0]  ld_data,
   output logic         ld_rvalid,
   output logic [31:0]  ld_rdata,
+  output logic         transfer,
   output logic         access,
   output logic [1:0]   macro_enable,
   output logic [1:0]   macro_write,
@@ -99,6 +100,7 @@ module pcc_lane_load (
   end
 
   // macro access
+  assign transfer = valid_q;
   assign access = commit || read;
   assign address = address_q;
   assign macro_enable[0] = access && !sel_q[0];

@@ -164,8 +164,12 @@ module pcc_top_command (
 
       EXECUTE: begin
         case (command_op)
+          // A mode change also sends a transfer with op "none" over the
+          // load port, which clears every lane's coefficient reuse.
           COMMAND_MODE: begin
             mode_write = 1'b1;
+            issue = 1'b1;
+            issue_op = LOAD_NONE;
             finish = 1'b1;
           end
           COMMAND_SNAPSHOT: begin
