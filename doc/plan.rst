@@ -311,78 +311,91 @@ The die is 3:2. Its height is what the front end under the monitor keep-out
 needs, and its width holds the front end, the 12 um channel and the lane
 column between the west and east strips.
 
-ECO 1: confidence floor
------------------------
+Release 1.1: confidence floor
+-----------------------------
 
-Release 1.0 stays as it is: its RTL, bench and scripts are unchanged, so
-``make`` rebuilds its databases exactly. Release 1.1 adds the ``FLOOR``
-register (see the interface specification, "Confidence floor") as a
-functional ECO on the release's routed top. The partitions are those of
-release 1.0.
-
-The RTL change is a patch in ``eco/`` (with the model and bench change
-beside it), which ``make eco1-source`` applies to a copy under
-``build/eco1/src``. It touches three top-level units:
+Release 1.1 added the ``FLOOR`` register (see the interface specification,
+"Confidence floor") as a functional ECO on release 1.0's routed top, with
+the partitions of release 1.0. Its patch, ECO stage and own checks live in
+that release's commit. In release 1.2 the floor is part of the RTL of three
+top-level units and the flow places it like any other logic:
 
 =============  ==============================================================
-Unit           Change
+Unit           Floor logic
 =============  ==============================================================
 ``u_apb``      Word 6 decodes as a command, op 6 on a write and 7 on a read
-``u_command``  Op 6 raises ``floor_write`` a cycle later; op 7 answers with
-               ``FLOOR`` through the response data, merged behind the
-               released response select
+``u_command``  Op 6 raises ``floor_write`` a cycle later, and op 7 answers
+               with ``FLOOR`` through the response data
 ``u_output``   ``FLOOR`` (8 scan flops behind their own clock gate, cleared
                by the core reset), and per result a compare with the
-               confidence and a select, behind the released head
-               multiplexer
+               confidence and a select, between the head multiplexer and
+               the output register
 =============  ==============================================================
 
-Two nets of the patched RTL are kept through synthesis on purpose. The
-head entry (``head_data``) and the response select (``response_base``) are
-written, reset included, exactly as the released netlist computes them at
-the inputs of ``res_data`` and ``response_data``. The patch then finds them
-in the routed design and adds only the floor behind them, instead of a
-second 32-entry multiplexer and a second read path from the lanes.
+The ECO had to keep the released head multiplexer, whose decode took the
+synchronized core reset, so its reset ran through the floor's select and
+needed a two-cycle path with a proof. The folded RTL resets the output
+register in the usual way, after the select, and every path is timed in one
+cycle.
 
-The ECO stage works on the release's routed top as ``make
-finish-pcc_top`` builds it. ``scripts/eco_patch.py`` compares the released
-netlist with the new one, register by register: every register, clock-gate
-enable, block input and port whose function differs gets its new cone, and
-nets of the new netlist that already exist in the routed design are reused.
-Functions are compared on random patterns, then on every input value where
-a cone has at most 16 inputs, and by a SAT proof in the open synthesis tool
-for the rest; the sign-off's equivalence check proves the result again.
-``flow/eco1.tcl`` applies the edits, removes the logic that no longer
-drives anything, places the new cells with every old cell locked, repairs
-only the new logic and the nets that it loads anew, and routes the changed
-nets. The release's own routed repair, fill and GDS stages then run on that
-database.
+Release 1.2: power
+------------------
 
-Each new cell stands beside the registers of its own logic: the decode by
-``u_apb``, the two ops and the response select by ``u_command``, the
-compares and selects by the output register. A new register stands beside
-the registers that write it, so ``FLOOR`` (and ``floor_write``) stand by
-``u_command``, whose payload, write strobe and response select they talk
-to, and not by ``u_output`` as this plan first had it. ``FLOOR`` changes
-only by command; its eight outputs run across the die to the compares with
-a whole cycle to do it, and besides them only two scan nets of the patch
-cross. Placed by ``u_output``, ``FLOOR`` had its payload, strobe, readback
-and scan cross the die: 24 nets of the patch ran over 100 um, and the ECO
-added 277 cells against the goal of 250 (run 12, record "ECO 1"). An
-inverter or buffer of the patch whose loads lie in groups more than 50 um
-apart gets a copy in each group: four inverted floor bits feed both the
-compares and the readback.
+Release 1.1's sign-off power report (run 14, workload at TT) shows where the
+power goes. A lane draws 14.04 mW, of which its two macros draw 11.97 mW, and
+the front end draws 50.07 mW, of which its eight banks draw 47.88 mW. Each
+macro draws 5.985 mW whether it is read in every cycle or in 44% of them,
+because its timing view charges 1.345 pJ for every clock edge, with or
+without ``ce_in`` (2.851 mW at 1.06 GHz), on top of the 3 mW that the
+specification adds per macro and 0.13 mW of leakage. The standard cells leak
+under 0.05 mW per level at TT, so a Vt swap would gain nothing.
 
-The new flops join the top's core-clock chain that passes nearest to them,
-within the spread of two flops that the floorplan check allows: four join
-chain 12 and three chain 13 by ``u_command``, and two, in a row, join chain
-14, which runs only through ``u_output`` (1,056, 1,055 and 1,054 flops).
+Release 1.2 therefore stops the macros' clocks in cycles that do not use
+them, and lets a lane skip the coefficient read of an unchanged zone. The
+function at the ports stays that of release 1.1 (interface specification,
+"Macro clocks and coefficient reuse").
 
-The floor adds about five gates behind the head multiplexer, whose decode
-takes the synchronized core reset. The path from the reset synchronizer
-through the select to ``res_data`` therefore misses a single cycle. In the
-cycle after the core reset is released the output buffer is empty, so the
-output register does not load, and the ECO's constraints give that path
-two cycles for setup (an assertion in the output buffer checks the
-condition in every simulation). Every other new path is timed in one cycle.
-Latency and throughput are unchanged: 21 cycles and one beat per cycle.
+Each macro wrapper (``pcc_table_bank``, ``pcc_coef_ram``) holds a clock gate
+in front of the macro's clock pin, enabled by the macro's chip enable and
+opened by ``scan_en`` in shift. A bank's enable is the OR of the four queue
+heads' 3-bit bank compares and the load port's access to it. It needs no
+arbitration and is ready early in the grant stage, and the macro samples
+its grant on the same edge, so the gate needs no registered copy of the
+grant.
+
+A lane keeps the zone of its last pixel and a reuse bit. Only a pixel of
+another zone, or one after the bit was cleared, reads the two coefficient
+macros. We hold the word in the distance stages' coefficient registers
+rather than at the macros' read ports, for two reasons. The kit's view of a
+macro promises nothing about its read data once its clock stops, so holding
+it there would be a requirement on the memory. And the 500 coefficient flops
+of a lane then load only in the cycle after a read (the read flag delayed by
+one stage, since the word appears a cycle after its edge), which saves
+their clock power too. Loading them with the read itself would take the
+previous zone's word and score seven pixels of every eight wrongly.
+
+The reuse bit clears on the lane's reset and on every transfer on the load
+port. A commit or readback of the lane's macros is such a transfer, and the
+top sends a transfer with op 3 (none) on every MODE command, so a change of
+load mode clears the bit too. On the workload (lines of 2,048 pixels in 64
+zones of 32) a lane reads its macros once in eight beats.
+
+=============  ===============  ==========================  =============
+Level          Release 1.1      Estimate                    Goal
+=============  ===============  ==========================  =============
+lane           14.04 mW         9.05 (2 x 2.851 x 7/8 off)  9.5 mW
+front end      50.07 mW         37.3 (8 x 2.851 x 0.56 off) 40.0 mW
+top            107.68 mW        75.0                        80.0 mW
+=============  ===============  ==========================  =============
+
+The top's figure includes the partitions, so four lanes at 9.5 mW, the
+front end at 40.0 mW and the top's own 1.45 mW add up to 79.45 mW. These
+goals stand in each level's sign-off configuration. The figures rest on
+the macros' typical-only views and are estimates.
+
+Each gate is placed beside its macro's clock pin, and the clock tree treats
+it as the macro's leaf: the gate hangs on the nearest register leaf, and
+buffers go ahead of it until the macro's clock arrives within half a
+padding step of the registers' mean. The gate adds its delay to the macro's
+clock, so hold between a macro and the registers next to it at FF is
+where a fault would show first.

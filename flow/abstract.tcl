@@ -23,14 +23,17 @@ foreach line [split $text \n] {
 }
 close $trimmed
 
-# Behind the tree the ports count from its mean arrival
-set ::clock_tree_built 1
-read_sdc $results/abstract_$corner.sdc
+# Parasitics first, then the constraints, so that the reference register
+# of the port delays is chosen from the clock arrivals on extracted wires,
+# as the hand-off reads them. Behind the tree the ports count from its mean
+# arrival.
 source $platform_dir/setRC.tcl
-set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results/abstract_$corner.spef
 read_spef $results/abstract_$corner.spef
+set ::clock_tree_built 1
+read_sdc $results/abstract_$corner.sdc
+set_propagated_clock [all_clocks]
 
 write_timing_model -library_name ${design}_$corner $results/${design}_$corner.lib
 if {$corner eq "SS"} {

@@ -22,16 +22,18 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICGx*DC*}
 
-# Macros off the tree
-# The builder would give the macros a tree of their own with its own
-# latency. Their clock pins are taken off now and hung on the register
-# tree next to them once it stands.
+# Macro gates off the tree
+# The builder would give each macro's gate and macro a branch of their own
+# with its own latency. The gates' clock pins are taken off now and hung on
+# the register tree next to them once it stands.
+set gate_clock_pin CLK
 set macro_clock_pin clk
 set macro_clocks {}
 foreach master $macro_masters {
   foreach inst [find_macros_of $master] {
-    set iterm [$inst findITerm $macro_clock_pin]
-    lappend macro_clocks [list $inst [[$iterm getNet] getName]]
+    set gate [macro_clock_gate $inst]
+    set iterm [$gate findITerm $gate_clock_pin]
+    lappend macro_clocks [list $inst $gate [[$iterm getNet] getName]]
     $iterm disconnect
   }
 }
@@ -60,18 +62,17 @@ if {[info exists clock_tap_pin]} {
 }
 set_propagated_clock [all_clocks]
 
-# Macros onto the register tree
-foreach pair $macro_clocks {
-  lassign $pair inst root
-  set iterm [$inst findITerm $macro_clock_pin]
-  set box [$iterm getBBox]
+# Macro gates onto the register tree
+# The RTL's gate is the smallest, which gave the 25 fF of a macro's clock pin
+# 160 ps of slew at FF and put the macro 100 ps behind the registers.
+foreach entry $macro_clocks {
+  lassign $entry inst gate root
+  set iterm [$gate findITerm $gate_clock_pin]
+  set box [$gate getBBox]
   set leaf [nearest_clock_leaf [[ord::get_db_block] findNet $root] [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
   $iterm connect $leaf
-  set driver [[$leaf getFirstOutput] getInst]
-  if {[[$driver getMaster] getName] ne $clock_root_buffer} {
-    replace_cell [$driver getName] $clock_root_buffer
-  }
-  puts "macro clock: [$inst getName] on [$leaf getName], driven by [[$driver getMaster] getName]"
+  replace_cell [$gate getName] $macro_gate_cell
+  puts "macro clock: [$gate getName] ahead of [$inst getName] on [$leaf getName]"
 }
 
 detailed_placement
@@ -85,9 +86,9 @@ estimate_parasitics -placement
 # Macros level with the registers
 # On the nearest leaf the front end's banks came out 184 to 291 ps behind
 # its pin, against 249 to 285 ps for its flops (run 7). An early macro gets
-# buffers ahead of its clock pin. A late one stays, because on a net higher
-# up the tree its pin and wire delayed every register below that net, and
-# the front end's port registers for lanes 2 and 3 came 55 ps late (run 8).
+# buffers ahead of its gate. A late one stays, because on a net higher up
+# the tree its pin and wire delayed every register below that net, and the
+# front end's port registers for lanes 2 and 3 came 55 ps late (run 8).
 proc macro_clock_arrival {pin_name} {
   dict for {pin arrival} [dict get [::clock_arrival::sinks clk] SS] {
     if {[get_full_name $pin] eq $pin_name} {
@@ -98,21 +99,23 @@ proc macro_clock_arrival {pin_name} {
 }
 
 set register_mean [mean_clock_arrival clk SS]
-foreach pair $macro_clocks {
-  set inst [lindex $pair 0]
+set macro_gates {}
+foreach entry $macro_clocks {
+  lassign $entry inst gate
+  lappend macro_gates [$gate getName]
   set pin_name [$inst getName]/$macro_clock_pin
   set arrival [macro_clock_arrival $pin_name]
   set before $arrival
   set pads 0
   while {$arrival < $register_mean - $clock_padding_step / 2.0 && $pads < 6} {
-    set buffer [insert_buffer -buffer_cell $clock_padding_cell -load_pins [list $pin_name] \
+    set buffer [insert_buffer -buffer_cell $clock_padding_cell -load_pins [list [$gate getName]/$gate_clock_pin] \
       -buffer_name macro_clock_pad -net_name macro_clock_pad_net]
     set_dont_touch $buffer
     incr pads
     estimate_parasitics -placement
     set arrival [macro_clock_arrival $pin_name]
   }
-  puts [format "macro clock %s: %.1f ps, was %.1f ps, registers %.1f ps, %d buffers ahead" \
+  puts [format "macro clock %s: %.1f ps, was %.1f ps, registers %.1f ps, %d buffers ahead of its gate" \
     [$inst getName] $arrival $before $register_mean $pads]
 }
 
@@ -151,6 +154,7 @@ proc gate_tree_arrival {gate corner} {
 }
 
 # Clock gates fed from a port
+# The macros' own gates are left out, since their macros are levelled above.
 # The builder puts a gate about 100 ps ahead of the registers behind it, so
 # an enable that comes from a port on the port budget misses the gate's
 # setup. Buffers ahead of such a gate's clock pin move the gate and its
@@ -158,7 +162,8 @@ proc gate_tree_arrival {gate corner} {
 # clock_gate_late of the mean arrival, since they are port registers.
 set late_gates {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && [get_property [get_pins [$inst getName]/ENA] slack_max] < 0} {
+  if {[string match ICG* [[$inst getMaster] getName]] && [$inst getName] ni $macro_gates
+      && [get_property [get_pins [$inst getName]/ENA] slack_max] < 0} {
     lappend late_gates [$inst getName]
   }
 }

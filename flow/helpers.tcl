@@ -50,6 +50,42 @@ proc place_snapped {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
+# The clock gate in front of a macro's clock pin
+proc macro_clock_gate {inst} {
+  set net [[$inst findITerm clk] getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    error "[$inst getName]: clock pin not driven"
+  }
+  set gate [[$net getFirstOutput] getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    error "[$inst getName]: clock pin driven by [[$gate getMaster] getName], not a clock gate"
+  }
+  return $gate
+}
+
+# Each macro's clock gate beside its clock pin, just outside the halo, for
+# detailed placement to legalize
+proc place_macro_gates {masters halo} {
+  foreach master $masters {
+    foreach inst [find_macros_of $master] {
+      set gate [macro_clock_gate $inst]
+      set pin [[$inst findITerm clk] getBBox]
+      set box [$inst getBBox]
+      set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      set gate_width [[$gate getMaster] getWidth]
+      set gap [expr {round(($halo + 0.2) * 1000)}]
+      if {[$pin xMin] - [$box xMin] < [$box xMax] - [$pin xMax]} {
+        set x [expr {[$box xMin] - $gap - $gate_width}]
+      } else {
+        set x [expr {[$box xMax] + $gap}]
+      }
+      $gate setLocation $x $pin_y
+      $gate setPlacementStatus PLACED
+      puts [format "clock gate %s beside %s/clk at (%.2f, %.2f)" [$gate getName] [$inst getName] [expr {$x / 1000.0}] [expr {$pin_y / 1000.0}]]
+    }
+  }
+}
+
 # Cells from a synchronizer's first stage to its second: the inverters and
 # buffers between them, then the second stage, or nothing if none is found
 proc synchronizer_path {flop} {

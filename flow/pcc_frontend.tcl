@@ -155,6 +155,7 @@ set clock_insertion_target 310
 set clock_padding_cell BUFx4_ASAP7_75t_L
 set clock_padding_step 22
 set clock_gate_cell ICGx8DC_ASAP7_75t_L
+set macro_gate_cell ICGx4_ASAP7_75t_L
 
 # The pixel gate's registers are port registers, which sign-off holds
 # within 30 ps of the mean arrival, so its clock pin may be padded by at

@@ -125,6 +125,7 @@ set clock_padding_cell BUFx4_ASAP7_75t_L
 set clock_padding_step 22
 set clock_gate_late 22
 set clock_gate_cell ICGx8DC_ASAP7_75t_L
+set macro_gate_cell ICGx4_ASAP7_75t_L
 
 # Repair
 set port_buffer BUFx2_ASAP7_75t_R

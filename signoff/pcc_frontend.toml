@@ -58,3 +58,10 @@ reason = "scan flops are swapped in and their chains stitched in layout, and sca
 what = "unread_input"
 names = ["pix_data[30]", "pix_data[31]", "pix_data[62]", "pix_data[63]", "pix_data[94]", "pix_data[95]", "pix_data[126]", "pix_data[127]"]
 reason = "bits 31:30 of each pixel slot are ignored by the specification's pixel format"
+
+# Power on the workload at TT. Release 1.1's front end draws 50.07 mW (run
+# 14), 22.8 mW of it its eight banks' clock edges; with the banks gated, a
+# bank stays idle in about 56% of cycles, which gives about 37.3 mW.
+[[goal]]
+figure = "power_mw"
+max = 40.0

@@ -58,3 +58,11 @@ reason = "scan flops are swapped in and their chains stitched in layout, and sca
 what = "unread_input"
 names = ["ld_addr[6]", "ld_addr[7]"]
 reason = "the load port is the same on both partitions; a coefficient macro has 64 words, so the lane reads only the six low address bits"
+
+# Power on the workload at TT. Release 1.1's lane draws 14.04 mW (run 14),
+# 5.70 mW of it its two macros' clock edges; with the macros gated and the
+# coefficient word reused, a lane sees a new zone once in eight beats, which
+# gives about 9.05 mW.
+[[goal]]
+figure = "power_mw"
+max = 9.5

@@ -13,3 +13,9 @@ sdc = ["constraints/pcc_top_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/pcc_top_shift.sdc"]
+
+# Power on the workload at TT, the partitions included: four lanes at 9.5,
+# the front end at 40.0 and the top's own 1.45 mW (run 14) add up to 79.45 mW.
+[[goal]]
+figure = "power_mw"
+max = 80.0
