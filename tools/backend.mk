@@ -80,3 +80,11 @@ abstract-$(1): $(BACKEND_DIR)/$(1)/$(1)_TT.lib
 endef
 
 $(foreach level,$(BACKEND_PARTITIONS) pcc_top,$(eval $(call backend_abstract,$(level))))
+
+# Clock arrival, hold at FF and setup at SS between each macro and the
+# registers around it, on the repaired, routed database
+.PHONY: $(addprefix macro-neighbours-,$(BACKEND_PARTITIONS))
+$(addprefix macro-neighbours-,$(BACKEND_PARTITIONS)): macro-neighbours-%: $(BACKEND_DIR)/%/eco.odb
+	@DESIGN=$* RESULTS=$(BACKEND_DIR)/$* SDC=constraints/$*_func.sdc $(BACKEND_LAYPNR) flow/macro_neighbours.tcl \
+		> $(BACKEND_DIR)/$*/macro_neighbours.log 2>&1 || { tail -20 $(BACKEND_DIR)/$*/macro_neighbours.log; exit 1; }
+	@sed -n '/^registers/,$$p' $(BACKEND_DIR)/$*/macro_neighbours.log
