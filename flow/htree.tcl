@@ -225,6 +225,130 @@ foreach net $held_nets {
   $net clearSpecial
 }
 
+# Room beside the tree
+# The top's own nets route on M6 and M7 too. In run 15 they ran along the
+# 120 um M7 branch down the channel to the top's own tree, which came to
+# 25 fF against 20 fF in run 14 and put that tap 15.4 ps behind lane 3's.
+# Obstructions over the two tracks on each side of every M6 and M7 segment
+# of the tree keep them off.
+proc tree_segments {net} {
+  set segments {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $segments
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set previous {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set previous {}
+    } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      set layer [[$decoder getLayer] getName]
+      if {$previous ne {} && [lindex $previous 0] eq $layer && [lrange $previous 1 2] ne $point} {
+        lappend segments [list $layer {*}[lrange $previous 1 2] {*}$point]
+      }
+      set previous [list $layer {*}$point]
+    }
+  }
+  return $segments
+}
+
+# Each obstruction is a strip of the layer's width on a track, so that the
+# tree wire keeps the plain spacing to it: a strip as wide as two tracks
+# needs the wide-metal spacing. Strips keep the plain spacing from every
+# other tree wire, which may run beside this one from the same cluster, and
+# stay 0.5 um clear of every line end, since closer to one they broke the
+# end-of-line rules.
+proc remove_interval {intervals low high} {
+  set kept {}
+  foreach interval $intervals {
+    lassign $interval start end
+    if {$high <= $start || $low >= $end} {
+      lappend kept $interval
+      continue
+    }
+    if {$low > $start} {
+      lappend kept [list $start $low]
+    }
+    if {$high < $end} {
+      lappend kept [list $high $end]
+    }
+  }
+  return $kept
+}
+
+set tree_segments {}
+foreach net $tree_nets {
+  foreach segment [tree_segments $net] {
+    if {[lindex $segment 0] in {M6 M7}} {
+      lappend tree_segments $segment
+    }
+  }
+}
+
+# Areas that no strip may touch, per layer
+set line_end_room [ord::microns_to_dbu 0.5]
+set keep_clear {}
+foreach segment $tree_segments {
+  lassign $segment name x0 y0 x1 y1
+  set layer [$tech findLayer $name]
+  set margin [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
+  dict lappend keep_clear $name [list [expr {min($x0, $x1) - $margin}] [expr {min($y0, $y1) - $margin}] \
+    [expr {max($x0, $x1) + $margin}] [expr {max($y0, $y1) + $margin}]]
+  foreach {x y} [list $x0 $y0 $x1 $y1] {
+    dict lappend keep_clear $name [list [expr {$x - $line_end_room}] [expr {$y - $line_end_room}] \
+      [expr {$x + $line_end_room}] [expr {$y + $line_end_room}]]
+  }
+}
+
+set kept_tracks 2
+set obstructions 0
+foreach segment $tree_segments {
+  lassign $segment name x0 y0 x1 y1
+  set layer [$tech findLayer $name]
+  set width [$layer getWidth]
+  set pitch [$layer getPitch]
+  set horizontal [expr {$y0 == $y1}]
+  set start [expr {$horizontal ? min($x0, $x1) : min($y0, $y1)}]
+  set end [expr {$horizontal ? max($x0, $x1) : max($y0, $y1)}]
+  set center [expr {$horizontal ? $y0 : $x0}]
+  foreach side {1 -1} {
+    for {set track 1} {$track <= $kept_tracks} {incr track} {
+      set offset [expr {$center + $side * $track * $pitch}]
+      set low_side [expr {$offset - $width / 2}]
+      set high_side [expr {$offset + $width / 2}]
+      set intervals [list [list $start $end]]
+      foreach box [dict get $keep_clear $name] {
+        lassign $box box_x0 box_y0 box_x1 box_y1
+        if {$horizontal && $box_y0 < $high_side && $box_y1 > $low_side} {
+          set intervals [remove_interval $intervals $box_x0 $box_x1]
+        } elseif {!$horizontal && $box_x0 < $high_side && $box_x1 > $low_side} {
+          set intervals [remove_interval $intervals $box_y0 $box_y1]
+        }
+      }
+      foreach interval $intervals {
+        lassign $interval low high
+        if {$high - $low < 4 * $pitch} {
+          continue
+        }
+        if {$horizontal} {
+          odb::dbObstruction_create $block $layer $low $low_side $high $high_side
+        } else {
+          odb::dbObstruction_create $block $layer $low_side $low $high_side $high
+        }
+        incr obstructions
+      }
+    }
+  }
+}
+puts "htree: $obstructions obstructions beside the tree on M6 and M7"
+
 # Wire per net and layer
 report_wire_length -net [lmap net $tree_nets {$net getName}] -global_route -detailed_route -verbose
 
