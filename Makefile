@@ -62,7 +62,7 @@ check-shares-bad: $(BUILD)/layout/pcc_lane/final.def
 SIGNOFF_LEVELS := pcc_lane pcc_frontend pcc_top
 SIGNOFF_OWN := unit xcheck xcheck-bad scan-sim scan-sim-bad check-shares-pcc_lane check-shares-pcc_frontend \
 	check-shares-pcc_top check-shares-bad check-floorplan check-tap-spread check-tap-spread-bad check-layout-bad \
-	flat-timing flat-timing-bad handoff handoff-bad
+	flat-timing flat-timing-bad gating-strict gating-strict-bad gating-mutants handoff handoff-bad
 .PHONY: signoff signoff-own $(addprefix signoff-,$(SIGNOFF_LEVELS))
 signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS)) signoff-own
 
@@ -80,3 +80,16 @@ signoff-pcc_top: finish-pcc_top | signoff-pcc_lane signoff-pcc_frontend
 signoff-own: finish-pcc_lane finish-pcc_frontend finish-pcc_top
 	$(MAKE) $(if $(SIGNOFF_KEEP_GOING),-k) $(SIGNOFF_OWN)
 
+# Directed tests of the macro clock gates and coefficient reuse
+# The directed bench also runs with strict macro models, whose read data
+# turns to noise once a clock period has passed without an edge, so that a
+# word taken from a stopped macro fails; its bad case takes the coefficient
+# registers' load flag stuck at 1. Every mutant of that logic must be caught
+# by the released bench or by the directed one.
+.PHONY: gating-strict gating-strict-bad gating-mutants
+gating-strict:
+	tests/gating/run_strict.sh $(BUILD)/gating/strict
+gating-strict-bad:
+	tests/gating/run_strict.sh $(BUILD)/gating/strict_bad --bad
+gating-mutants:
+	tests/gating/run_mutants.sh $(BUILD)/gating/mutants

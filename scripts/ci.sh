@@ -29,7 +29,8 @@ step() {
   record "$name" $? $((SECONDS - start))
 }
 
-# The bench, its mutants and the lock run beside the flow
+# The bench (the released one and the directed tests of the macro gates and
+# coefficient reuse), its mutants and the lock run beside the flow
 bench_start=$SECONDS
 signoff run signoff/pcc_top.toml -j 6 --only lock,design,bench,mutants,coverage --out build/ci/signoff_top \
   > build/ci/bench.log 2>&1 &
@@ -49,6 +50,9 @@ step early-top signoff run signoff/pcc_top.toml --early build/synth/top/pcc_top.
 
 wait $bench_pid
 record bench $? $((SECONDS - bench_start))
+
+# The directed bench with the strict macro models, and its bad case
+step gating-strict make gating-strict gating-strict-bad
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

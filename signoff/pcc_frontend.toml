@@ -59,6 +59,21 @@ what = "unread_input"
 names = ["pix_data[30]", "pix_data[31]", "pix_data[62]", "pix_data[63]", "pix_data[94]", "pix_data[95]", "pix_data[126]", "pix_data[127]"]
 reason = "bits 31:30 of each pixel slot are ignored by the specification's pixel format"
 
+# Directed tests of the macro clock gates and coefficient reuse
+[[extra_bench]]
+top = "pcc_gating_tb"
+files = ["tb/pcc_model_pkg.sv", "tb/pcc_scene_pkg.sv", "tests/gating/pcc_gating_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=first,zones +seed=1",
+  "+test=write +seed=2",
+  "+test=readback +seed=3",
+  "+test=commit,mode +seed=4",
+  "+test=core_reset +seed=5",
+  "+test=apb_reset +seed=6",
+  "+test=banks +seed=7",
+]
+
 # Power on the workload at TT. Release 1.1's front end draws 50.07 mW (run
 # 14), 22.8 mW of it its eight banks' clock edges; with the banks gated, a
 # bank stays idle in about 56% of cycles, which gives about 37.3 mW.

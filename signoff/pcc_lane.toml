@@ -59,6 +59,21 @@ what = "unread_input"
 names = ["ld_addr[6]", "ld_addr[7]"]
 reason = "the load port is the same on both partitions; a coefficient macro has 64 words, so the lane reads only the six low address bits"
 
+# Directed tests of the macro clock gates and coefficient reuse
+[[extra_bench]]
+top = "pcc_gating_tb"
+files = ["tb/pcc_model_pkg.sv", "tb/pcc_scene_pkg.sv", "tests/gating/pcc_gating_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=first,zones +seed=1",
+  "+test=write +seed=2",
+  "+test=readback +seed=3",
+  "+test=commit,mode +seed=4",
+  "+test=core_reset +seed=5",
+  "+test=apb_reset +seed=6",
+  "+test=banks +seed=7",
+]
+
 # Power on the workload at TT. Release 1.1's lane draws 14.04 mW (run 14),
 # 5.70 mW of it its two macros' clock edges; with the macros gated and the
 # coefficient word reused, a lane sees a new zone once in eight beats, which
