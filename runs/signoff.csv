@@ -42,19 +42,3 @@ pcc_top,setup_slack_ns,0.08762
 pcc_top,synth_cells,8830
 pcc_top,timed_endpoints,14446
 pcc_top,wire_length_um,118302
-pcc_top_eco1,bench_latency_cycles,21
-pcc_top_eco1,bench_pixels_per_cycle,3.809
-pcc_top_eco1,cell_area_um2,2290.87
-pcc_top_eco1,core_area_um2,100595
-pcc_top_eco1,die_area_um2,101400
-pcc_top_eco1,excepted_endpoints,388
-pcc_top_eco1,exceptions,24
-pcc_top_eco1,hold_slack_ns,0.007392
-pcc_top_eco1,max_delays_ns,10.943
-pcc_top_eco1,multicycles,3
-pcc_top_eco1,period_ns,0.943
-pcc_top_eco1,power_mw,107.685
-pcc_top_eco1,setup_slack_ns,0.021035
-pcc_top_eco1,synth_cells,8852
-pcc_top_eco1,timed_endpoints,14484
-pcc_top_eco1,wire_length_um,121886
