@@ -84,11 +84,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Macros level with the registers
-# On the nearest leaf the front end's banks came out 184 to 291 ps behind
-# its pin, against 249 to 285 ps for its flops (run 7). An early macro gets
-# buffers ahead of its gate. A late one stays, because on a net higher up
-# the tree its pin and wire delayed every register below that net, and the
-# front end's port registers for lanes 2 and 3 came 55 ps late (run 8).
+# An early macro gets buffers ahead of its gate. A late one has its gate
+# moved up the register tree, a buffer at a time, and is then padded like
+# an early one. Before the gates, a late macro stayed where it was, because
+# on a net higher up the tree its pin and wire delayed every register below
+# that net, and the front end's port registers for lanes 2 and 3 came 55 ps
+# late (run 8); a gate's clock pin is a small load. On the nearest leaf,
+# banks 3, 4 and 7 of the front end stood 60 ps behind the registers, and
+# the skew across both levels came to 93.9 ps against 100.
 proc macro_clock_arrival {pin_name} {
   dict for {pin arrival} [dict get [::clock_arrival::sinks clk] SS] {
     if {[get_full_name $pin] eq $pin_name} {
@@ -106,6 +109,20 @@ foreach entry $macro_clocks {
   set pin_name [$inst getName]/$macro_clock_pin
   set arrival [macro_clock_arrival $pin_name]
   set before $arrival
+  set raised 0
+  while {$arrival > $register_mean + $clock_padding_step / 2.0 && $raised < 4} {
+    set iterm [$gate findITerm $gate_clock_pin]
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    if {![regexp {^(BUF|CLKBUF)} [[$driver getMaster] getName]]} {
+      break
+    }
+    set parent [[$driver findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $parent
+    incr raised
+    estimate_parasitics -placement
+    set arrival [macro_clock_arrival $pin_name]
+  }
   set pads 0
   while {$arrival < $register_mean - $clock_padding_step / 2.0 && $pads < 6} {
     set buffer [insert_buffer -buffer_cell $clock_padding_cell -load_pins [list [$gate getName]/$gate_clock_pin] \
@@ -115,8 +132,8 @@ foreach entry $macro_clocks {
     estimate_parasitics -placement
     set arrival [macro_clock_arrival $pin_name]
   }
-  puts [format "macro clock %s: %.1f ps, was %.1f ps, registers %.1f ps, %d buffers ahead of its gate" \
-    [$inst getName] $arrival $before $register_mean $pads]
+  puts [format "macro clock %s: %.1f ps, was %.1f ps, registers %.1f ps, gate %d buffers up the tree, %d buffers ahead of it" \
+    [$inst getName] $arrival $before $register_mean $raised $pads]
 }
 
 # Port buffers
