@@ -62,7 +62,24 @@ reason = "bits 31:30 of each pixel slot are ignored by the specification's pixel
 # Directed tests of the macro clock gates and coefficient reuse
 [[extra_bench]]
 top = "pcc_gating_tb"
-files = ["tb/pcc_model_pkg.sv", "tb/pcc_scene_pkg.sv", "tests/gating/pcc_gating_tb.sv"]
+# The rest of the RTL, then the bench, as for the design's own bench
+files = [
+  "rtl/common/pcc_sync.sv",
+  "rtl/common/pcc_coef_ram.sv",
+  "rtl/lane/pcc_lane_distance.sv",
+  "rtl/lane/pcc_lane_load.sv",
+  "rtl/lane/pcc_lane_select.sv",
+  "rtl/lane/pcc_lane.sv",
+  "rtl/top/pcc_top_apb.sv",
+  "rtl/top/pcc_top_command.sv",
+  "rtl/top/pcc_top_counters.sv",
+  "rtl/top/pcc_top_input.sv",
+  "rtl/top/pcc_top_output.sv",
+  "rtl/top/pcc_top.sv",
+  "tb/pcc_model_pkg.sv",
+  "tb/pcc_scene_pkg.sv",
+  "tests/gating/pcc_gating_tb.sv",
+]
 timescale = "1ns/1ps"
 plusargs = [
   "+test=first,zones +seed=1",

@@ -62,7 +62,24 @@ reason = "the load port is the same on both partitions; a coefficient macro has 
 # Directed tests of the macro clock gates and coefficient reuse
 [[extra_bench]]
 top = "pcc_gating_tb"
-files = ["tb/pcc_model_pkg.sv", "tb/pcc_scene_pkg.sv", "tests/gating/pcc_gating_tb.sv"]
+# The rest of the RTL, then the bench, as for the design's own bench
+files = [
+  "rtl/common/pcc_sync.sv",
+  "rtl/common/pcc_table_bank.sv",
+  "rtl/frontend/pcc_fe_arbiter.sv",
+  "rtl/frontend/pcc_fe_byte_select.sv",
+  "rtl/frontend/pcc_fe_lane_buffer.sv",
+  "rtl/frontend/pcc_frontend.sv",
+  "rtl/top/pcc_top_apb.sv",
+  "rtl/top/pcc_top_command.sv",
+  "rtl/top/pcc_top_counters.sv",
+  "rtl/top/pcc_top_input.sv",
+  "rtl/top/pcc_top_output.sv",
+  "rtl/top/pcc_top.sv",
+  "tb/pcc_model_pkg.sv",
+  "tb/pcc_scene_pkg.sv",
+  "tests/gating/pcc_gating_tb.sv",
+]
 timescale = "1ns/1ps"
 plusargs = [
   "+test=first,zones +seed=1",
