@@ -17,7 +17,8 @@ BACKEND_ENV_$(1) = DESIGN=$(1) RESULTS=$(BACKEND_DIR)/$(1) SDC=constraints/$(1)_
 	CLOCK_TREE_OPTIONS=tools/clock_tree_options.tcl
 BACKEND_SETTINGS_$(1) := flow/$(1).tcl $(BACKEND_SCRIPTS) constraints/$(1)_func.sdc $(wildcard constraints/pcc_partition_budget.sdc)
 
-CTS_INPUTS_$(1) = $$(BACKEND_SETTINGS_$(1)) flow/cts.tcl tools/clock_tree_options.tcl $(BACKEND_DIR)/$(1)/place.odb $$(CTS_START_$(1))
+CTS_INPUTS_$(1) = $$(BACKEND_SETTINGS_$(1)) flow/cts.tcl tools/clock_tree_options.tcl $(BACKEND_DIR)/$(1)/place.odb $$(CTS_START_$(1)) \
+	$$(LAYOUT_BLOCKS_$(1))
 CTS_COMMAND_$(1) = $$(BACKEND_ENV_$(1)) $(BACKEND_LAYPNR) flow/cts.tcl
 $$(eval $$(call content_stamp,cts-$(1),$$(CTS_INPUTS_$(1)),$$(CTS_COMMAND_$(1))))
 $(STAMP_DIR)/cts-$(1).sha: $(BACKEND_DIR)/$(1)/place.odb $$(CTS_START_$(1))
@@ -26,7 +27,7 @@ $(BACKEND_DIR)/$(1)/cts.odb: $(STAMP_DIR)/cts-$(1).sha
 	@$$(CTS_COMMAND_$(1)) > $$(@D)/cts.log 2>&1 || { tail -20 $$(@D)/cts.log; exit 1; }
 	@grep -E '^(clock insertion|worst slack|tns|hold buffers|slvt)' $$(@D)/cts.log
 
-ROUTE_INPUTS_$(1) = $$(BACKEND_SETTINGS_$(1)) flow/route.tcl $(BACKEND_DIR)/$(1)/cts.odb
+ROUTE_INPUTS_$(1) = $$(BACKEND_SETTINGS_$(1)) flow/route.tcl $(BACKEND_DIR)/$(1)/cts.odb $$(LAYOUT_BLOCKS_$(1))
 ROUTE_COMMAND_$(1) = $$(BACKEND_ENV_$(1)) $(BACKEND_LAYPNR) flow/route.tcl
 $$(eval $$(call content_stamp,route-$(1),$$(ROUTE_INPUTS_$(1)),$$(ROUTE_COMMAND_$(1))))
 $(STAMP_DIR)/route-$(1).sha: $(BACKEND_DIR)/$(1)/cts.odb
@@ -35,7 +36,7 @@ $(BACKEND_DIR)/$(1)/route.odb: $(STAMP_DIR)/route-$(1).sha
 	@$$(ROUTE_COMMAND_$(1)) > $$(@D)/route.log 2>&1 || { tail -20 $$(@D)/route.log; exit 1; }
 	@grep -E '^(clock insertion|worst slack|tns|hold buffers|slvt|router markers)' $$(@D)/route.log
 
-ECO_INPUTS_$(1) = $$(BACKEND_SETTINGS_$(1)) flow/eco.tcl $(BACKEND_DIR)/$(1)/route.odb
+ECO_INPUTS_$(1) = $$(BACKEND_SETTINGS_$(1)) flow/eco.tcl $(BACKEND_DIR)/$(1)/route.odb $$(LAYOUT_BLOCKS_$(1))
 ECO_COMMAND_$(1) = $$(BACKEND_ENV_$(1)) $(BACKEND_LAYPNR) flow/eco.tcl
 $$(eval $$(call content_stamp,eco-$(1),$$(ECO_INPUTS_$(1)),$$(ECO_COMMAND_$(1))))
 $(STAMP_DIR)/eco-$(1).sha: $(BACKEND_DIR)/$(1)/route.odb

@@ -37,10 +37,11 @@ $(LAYOUT_DIR)/$(1)/floorplan.odb: $(STAMP_DIR)/floorplan-$(1).sha
 	@$$(FLOORPLAN_COMMAND_$(1)) > $$(@D)/floorplan.log 2>&1 || { tail -20 $$(@D)/floorplan.log; exit 1; }
 	@grep '^floorplan:' $$(@D)/floorplan.log
 
-PLACE_INPUTS_$(1) = $$(LAYOUT_SETTINGS_$(1)) flow/place.tcl flow/scripts/sync_pairs.tcl flow/scripts/scan_stitch.tcl $(LAYOUT_DIR)/$(1)/floorplan.odb
+PLACE_INPUTS_$(1) = $$(LAYOUT_SETTINGS_$(1)) flow/place.tcl flow/scripts/sync_pairs.tcl flow/scripts/scan_stitch.tcl $(LAYOUT_DIR)/$(1)/floorplan.odb \
+	$$(LAYOUT_BLOCKS_$(1))
 PLACE_COMMAND_$(1) = $$(LAYOUT_ENV_$(1)) $(LAYPNR) flow/place.tcl
 $$(eval $$(call content_stamp,place-$(1),$$(PLACE_INPUTS_$(1)),$$(PLACE_COMMAND_$(1))))
-$(STAMP_DIR)/place-$(1).sha: $(LAYOUT_DIR)/$(1)/floorplan.odb
+$(STAMP_DIR)/place-$(1).sha: $(LAYOUT_DIR)/$(1)/floorplan.odb $$(LAYOUT_BLOCKS_$(1))
 $(LAYOUT_DIR)/$(1)/place.odb: $(STAMP_DIR)/place-$(1).sha
 	@echo "placement of $(1), log in $$(@D)/place.log"
 	@$$(PLACE_COMMAND_$(1)) > $$(@D)/place.log 2>&1 || { tail -20 $$(@D)/place.log; exit 1; }
