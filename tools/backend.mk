@@ -89,3 +89,10 @@ $(addprefix macro-neighbours-,$(BACKEND_PARTITIONS)): macro-neighbours-%: $(BACK
 	@DESIGN=$* RESULTS=$(BACKEND_DIR)/$* SDC=constraints/$*_func.sdc $(BACKEND_LAYPNR) flow/macro_neighbours.tcl \
 		> $(BACKEND_DIR)/$*/macro_neighbours.log 2>&1 || { tail -20 $(BACKEND_DIR)/$*/macro_neighbours.log; exit 1; }
 	@sed -n '/^registers/,$$p' $(BACKEND_DIR)/$*/macro_neighbours.log
+
+# Mean clock arrival at a level's own registers, per clock and corner
+.PHONY: $(addprefix clock-arrivals-,$(BACKEND_LEVELS))
+$(addprefix clock-arrivals-,$(BACKEND_LEVELS)): clock-arrivals-%: $(BACKEND_DIR)/%/eco.odb
+	@DESIGN=$* RESULTS=$(BACKEND_DIR)/$* SDC=constraints/$*_func.sdc $(BACKEND_LAYPNR) flow/clock_arrivals.tcl \
+		> $(BACKEND_DIR)/$*/clock_arrivals.log 2>&1 || { tail -20 $(BACKEND_DIR)/$*/clock_arrivals.log; exit 1; }
+	@grep '^clock arrival' $(BACKEND_DIR)/$*/clock_arrivals.log
