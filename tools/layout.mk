@@ -114,3 +114,17 @@ check-layout-bad: $(LAYOUT_DIR)/pcc_frontend/place.odb
 	@RESULTS=$(LAYOUT_DIR)/pcc_frontend $(LAYPNR) tests/cases/layout_checks/damage.tcl \
 		> $(LAYOUT_DIR)/pcc_frontend/check_layout_bad.log 2>&1 || { tail -20 $(LAYOUT_DIR)/pcc_frontend/check_layout_bad.log; exit 1; }
 	@tail -1 $(LAYOUT_DIR)/pcc_frontend/check_layout_bad.log
+
+# Pictures of every level's placed, routed and finished layout, and of the
+# top's H-tree, at the width of the records, committed under runs/pictures
+RECORD_PICTURES := $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,place route final,runs/pictures/$(level)_$(stage).png)) \
+	runs/pictures/pcc_top_htree.png
+.PHONY: record-pictures
+record-pictures: $(foreach level,$(LAYOUT_LEVELS),$(LAYOUT_DIR)/$(level)/final.gds)
+	@for picture in $(RECORD_PICTURES); do \
+	  name=$$(basename $$picture .png); level=$${name%_*}; stage=$${name##*_}; \
+	  DESIGN=$$level RESULTS=$(LAYOUT_DIR)/$$level STAGE=$$stage $(OPENROAD_PICTURE) flow/picture.tcl \
+	    > $(LAYOUT_DIR)/$$level/picture_$$stage.log 2>&1 || { tail -5 $(LAYOUT_DIR)/$$level/picture_$$stage.log; exit 1; }; \
+	  convert $(LAYOUT_DIR)/$$level/$$stage.png -resize 1400x $$picture || exit 1; \
+	  echo "picture: $$picture"; \
+	done
