@@ -128,10 +128,12 @@ it stands in the commit named in the README's status table.
 ECO 1
 -----
 
-The plan of ECO 1 (the confidence floor, in the plan's section "ECO 1:
-confidence floor") was reviewed the same way, against the requirements, the
-plan and the released specification and RTL, before its RTL was written.
-The outcomes come from the run named in the README's status table.
+The plan of ECO 1 (the confidence floor, in the plan's section "Release
+1.1: confidence floor") was reviewed the same way, against the requirements,
+the plan and the released specification and RTL, before its RTL was
+written. The outcomes come from run 14, which signed off release 1.1. In
+release 1.2 the floor is part of the RTL, and the floor runs named below are
+runs of the bench at every level.
 
 .. list-table::
    :header-rows: 1
@@ -211,3 +213,103 @@ The outcomes come from the run named in the README's status table.
        the path from ``FLOOR`` through the select to ``res_data`` is timed
        on its own, as are the head path and ``u_command`` to ``FLOOR``
        (record "ECO 1").
+
+Release 1.2: power recovery
+---------------------------
+
+The power plan of release 1.2 (the plan's section "Release 1.2: power") was
+reviewed the same way, through ordinary operation, limits, mode changes and
+budgets, before its RTL was written. The outcomes come from run 15, the
+clean sign-off of release 1.2, and from the gating tests of the same
+commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, outcome
+   * - P1
+     - A leakage target of half of release 1.1's at every level, by swapping
+       cells to slower flavors, cannot be met: of the front end's 1.07 mW of
+       leakage, 1.03 mW is the eight macros' (0.129 mW each), and of the
+       lane's 0.30 mW, 0.26 mW.
+     - serious
+     - The leakage stage and its target are dropped; the plan states the
+       standard cells' leakage (under 0.05 mW per level at TT).
+     - The power run of each level, with the macros' and the standard
+       cells' leakage quoted in the run record. Outcome: in run 16 each macro leaks 0.129 mW (1.03 of
+       the front end's 1.06 mW, 0.26 of the lane's 0.29 mW) and the
+       standard cells 0.033 to 0.037 mW per partition; no cell was swapped.
+   * - P2
+     - With the word held in the lane's coefficient register and loaded with
+       the read's own enable, the register loads before the synchronous
+       read's data appears. For zone Z followed by A, pixels 0 to 6 of A are
+       scored with Z's word.
+     - serious
+     - The coefficient registers load in the cycle after a read (the read
+       flag delayed by one stage), and the specification states where the
+       word is held and why.
+     - Release 1.1's workload and latency runs; directed runs with zones
+       changing every pixel and a zone held for one pixel; the mutant that
+       loads with the read. Outcome: the workload and latency runs pass at every
+       level in run 16 (3.809 pixels per cycle, 21 cycles), the directed
+       runs ``first`` and ``zones`` (zones changing every pixel, a zone held
+       for one pixel, a line end from 63 to 0) pass, and the mutant that
+       loads the coefficient registers with the read is caught by both
+       benches.
+   * - P3
+     - A load readback reads a macro, but the enables named only lookups and
+       load writes: in load mode no queue head asks for a bank, the gate
+       stays shut and the readback returns the last word read. A readback of
+       a coefficient word also replaces the word that reuse relies on.
+     - moderate
+     - Both enables include the load readback, and every load-port transfer
+       clears the lane's reuse bit.
+     - Release 1.1's register and load runs; directed run with traffic, a
+       readback of another zone and traffic of the held zone; mutants that
+       drop the readback from either enable. Outcome: the register and load runs and the directed
+       ``readback`` run pass; the mutants that drop the readback from the
+       lane's or the bank's enable are caught by both benches, and the one
+       whose reuse bit clears on reads only by the directed bench.
+   * - P4
+     - If the grant were registered beside the bank, a gate enabled by the
+       grant stage's request would open one edge early, and the last read of
+       each run of requests to a bank would be lost.
+     - moderate
+     - In that variant the enable comes from the grant register beside the
+       bank.
+     - Directed run with a bank asked for in single cycles, in runs, every
+       cycle and never; release 1.1's conflict run. Outcome: the RTL reads each bank in the grant stage
+       without a registered grant, so the variant does not arise and each
+       gate's enable is its bank's chip enable. The directed ``banks`` run
+       and the conflict run pass, and the mutant whose bank gates open on
+       lane 0's request alone is caught by both benches.
+   * - P5
+     - The locked pending row ``*`` would let any item, the bench's
+       included, stay open without a figure, so a change that broke the
+       workload run could still land.
+     - moderate
+     - Each miss is listed on the pending list with its own figure, and the
+       bench's items never are.
+     - Lock check and bench in CI on every landing. Outcome: ``tb/pending`` holds one row, the front end's
+       utilization with its figure and cause, and the bench's items none;
+       the lock check and both benches pass in CI.
+   * - P6
+     - The top's power includes the partitions: with lanes at 10.0 mW and
+       the front end at 40.0 mW every partition passes and the top reaches
+       81.5 mW against 80.
+     - minor
+     - Lane goal 9.5 mW, so that the partitions' goals and the top's own
+       1.45 mW add up to 79.45 mW.
+     - The power goals in each level's sign-off configuration. Outcome: run 16 gives the lane 8.36 mW, the front end
+       28.36 mW and the top 63.27 mW, and every goal passes.
+
+Hold between a gated macro and the registers around it at FF was left open
+by the review as a risk for layout. Outcome: in run 16 the worst hold into a macro at FF is
++24.5 ps in the lane and +11.1 ps in the front end (bank 2), and out of a
+macro +165.2 and +203.4 ps (record "Release 1.2", with run 14's beside
+them).

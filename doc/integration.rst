@@ -43,27 +43,43 @@ when a column has no strap of its net.
 
 The 3% static drop per rail is shared out as 2.5% in the top's grid and
 0.5% inside each partition, with 3 mW assumed for each SRAM macro. The
-drops and power below come from the sign-off runs of release 1.0 (run 11).
-They rest on the SRAMs' typical-only views, so they are estimates. Release
-1.1's top draws 107.69 mW, and its worse rail drops 1.82% (run 14).
+power and drops below come from the sign-off runs of release 1.2 (run 16),
+on the workload at TT, with release 1.1's power (run 14) beside them. They
+rest on the SRAMs' typical-only views, so they are estimates.
 
-================  ================  ==========  ==========
-Level             Power (mW)        VDD drop    VSS drop
-================  ================  ==========  ==========
-``pcc_lane``      14.04 each        0.19 %      0.19 %
-``pcc_frontend``  50.07             0.35 %      0.36 %
-``pcc_top``       107.68 in all     1.82 %      1.73 %
-================  ================  ==========  ==========
+================  ==================  ==================  ==========  ==========
+Level             Release 1.1         Release 1.2         VDD drop    VSS drop
+================  ==================  ==================  ==========  ==========
+``pcc_lane``      14.04 mW each       8.36 mW each        0.15 %      0.18 %
+``pcc_frontend``  50.07 mW            28.36 mW            0.34 %      0.44 %
+``pcc_top``       107.68 mW in all    63.27 mW in all     1.04 %      0.99 %
+================  ==================  ==================  ==========  ==========
 
 The top's figure is its own grid's drop, with each partition's power drawn
-at its M5 straps, so a partition's worst point adds its own drop to it:
-about 2.2% in all on the front end's VDD, within the 3%.
+at its M5 straps, so a partition's worst point adds its own drop to it,
+within the 3% in all.
+
+Memories
+--------
+
+Each SRAM macro's clock comes through a clock gate in the block, and a
+macro sees a clock edge only at the end of a cycle that reads or writes it,
+always with its chip enable set, and on every edge in scan shift. Between
+such edges its clock may stand still for many thousands of cycles. The
+block takes a macro's read data only in the cycle after the edge that read
+it, so a memory that replaces the kit's macros need not hold its read data
+while its clock is stopped. It must accept a stopped clock and a first
+edge after any pause, and its read of that edge must be valid in the next
+cycle.
 
 Pin order
 ---------
 
 The pin order of each level is generated from its final layout, so it
-always matches the GDS it comes with. ``make pin-tables`` runs
+always matches the GDS it comes with. Release 1.2 rebuilt every level from its RTL, so
+each pin keeps its edge and layer but its order along the edge is that of
+release 1.2's placement, not release 1.1's: the SoC's routing to the block
+follows the tables of the release it integrates. ``make pin-tables`` runs
 ``scripts/pin_table.py`` on the filled and routed DEF of every level
 (``build/layout/LEVEL/final.def``) and writes one page per level:
 
@@ -106,18 +122,22 @@ ejector controller so that their registers see ``clk`` at that arrival, and
 the APB master so that it sees ``pclk`` at the APB registers' arrival. Inside
 the block the insertion delay from the ``clk`` pin stays under 595 ps.
 
-The arrivals of the routed and extracted top (run 14), mean of early and
-late at the top's own registers, with the sign-off's 5% OCV:
+The arrivals at the top's own registers of the routed and extracted top,
+with the sign-off's 5% OCV, as the constraints' helper takes the mean that
+the port delays count from (``make clock-arrivals-pcc_top``):
 
 =======  ====================  ====================
-Clock    Release 1.0, SS / FF  Release 1.1, SS / FF
+Clock    Release 1.1, SS / FF  Release 1.2, SS / FF
 =======  ====================  ====================
-clk      508.2 / 318.6 ps      509.0 / 319.1 ps
-pclk     73.1 / 44.5 ps        73.3 / 44.6 ps
+clk      487.6 / 301.2 ps      495.7 / 301.5 ps
+pclk     74.5 / 45.1 ps        79.7 / 47.8 ps
 =======  ====================  ====================
 
-ECO 1 adds nine registers and a clock gate on the core clock's leaf nets,
-which moves the mean by about 1 ps.
+Release 1.1's figures are run 14's database read the same way. Earlier
+editions of these notes gave 509.0 / 319.1 ps and 73.3 / 44.6 ps for it,
+measured as the mean of the early and late arrival; the figures here are
+the constraints' helper's own mean, the one that places the reference
+register of the port delays.
 
 They move with every rebuild of the top's clock tree, so the SoC takes them
 from the release it integrates. The hand-off constraints below name the

@@ -380,13 +380,13 @@ top sends a transfer with op 3 (none) on every MODE command, so a change of
 load mode clears the bit too. On the workload (lines of 2,048 pixels in 64
 zones of 32) a lane reads its macros once in eight beats.
 
-=============  ===============  ==========================  =============
-Level          Release 1.1      Estimate                    Goal
-=============  ===============  ==========================  =============
-lane           14.04 mW         9.05 (2 x 2.851 x 7/8 off)  9.5 mW
-front end      50.07 mW         37.3 (8 x 2.851 x 0.56 off) 40.0 mW
-top            107.68 mW        75.0                        80.0 mW
-=============  ===============  ==========================  =============
+=============  ===============  ===============================  =============
+Level          Release 1.1      Estimate                         Goal
+=============  ===============  ===============================  =============
+lane           14.04 mW         9.05 mW (2 x 2.851 x 7/8 off)    9.5 mW
+front end      50.07 mW         37.3 mW (8 x 2.851 x 0.56 off)   40.0 mW
+top            107.68 mW        75.0 mW                          80.0 mW
+=============  ===============  ===============================  =============
 
 The top's figure includes the partitions, so four lanes at 9.5 mW, the
 front end at 40.0 mW and the top's own 1.45 mW add up to 79.45 mW. These

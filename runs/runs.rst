@@ -334,6 +334,66 @@ typical-only views are estimates.
      - 0
      - 0 beyond stock
      - 2,291
+   * - 15
+     - ed78718, clean checkout
+     - lane, 160 x 55 um
+     - GDS, whole sign-off: SIGNOFF FAIL on coverage and mutants, whose extra bench lacked the top's RTL
+     - +6.4
+     - 0
+     - +5.5
+     - 0
+     - 0 beyond stock
+     - 3,150
+   * - 15
+     - ed78718, clean checkout
+     - front end, 192 x 111 um
+     - GDS, whole sign-off: SIGNOFF FAIL as the lane's
+     - +0.6
+     - 0
+     - +3.5
+     - 0
+     - 0 beyond stock
+     - 2,452
+   * - 15
+     - ed78718, clean checkout
+     - top, 390 x 260 um
+     - GDS; sign-off not run, since it waits for the partitions'
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 2,335
+   * - 16
+     - acff1fc, clean checkout (release 1.2)
+     - lane, 160 x 55 um
+     - GDS, whole sign-off: SIGNOFF PASS (28 checks, record written), layout as run 15
+     - +6.4
+     - 0
+     - +5.5
+     - 0
+     - 0 beyond stock
+     - 3,150
+   * - 16
+     - acff1fc, clean checkout (release 1.2)
+     - front end, 192 x 111 um
+     - GDS, whole sign-off: SIGNOFF PASS (28 checks, record written)
+     - +0.6
+     - 0
+     - +3.5
+     - 0
+     - 0 beyond stock
+     - 2,452
+   * - 16
+     - acff1fc, clean checkout (release 1.2)
+     - top, 390 x 260 um
+     - GDS, whole sign-off: SIGNOFF PASS (29 checks, record written), run again after the disk filled
+     - +77.5
+     - 0
+     - +10.7
+     - 0
+     - 0 beyond stock
+     - 2,335
 
 Records of the runs that decided something:
 
@@ -361,3 +421,7 @@ Records of the runs that decided something:
 - ECO 1: the confidence floor on the routed top, its patch, the placement
   of the new cells and the trials behind it, the reset path and its proof,
   the new paths and the frozen check (runs 12 to 14).
+- Release 1.2: the power report behind the macro clock gates and the
+  coefficient reuse, the power of every level before and after, the
+  gates' placement and tree, the H-tree's obstructions, and the tests and
+  mutants of the new logic (runs 15 and 16).

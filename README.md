@@ -11,52 +11,54 @@ identical lane partitions (two coefficient macros and the distance pipelines
 each), with an APB slave for loading tables and coefficients and for reading
 per-class pixel counters.
 
-![The routed top after ECO 1: front end bottom left under the monitor keep-out, four lanes on the right (run 14)](runs/pictures/pcc_top_eco1_final.png)
+![The routed top of release 1.2: front end bottom left under the monitor keep-out, four lanes on the right (run 16)](runs/pictures/pcc_top_final.png)
 
-Release 1.0 is signed off by the sign-off command at every level. Release
-1.1 adds one functional change as an ECO on the routed top, a confidence
-floor below which results leave as a replacement class. In run 14, `make
-signoff` from a clean checkout of commit 47246f3, the lane, the front end,
-the released top and the ECO's top give SIGNOFF PASS (27, 27, 29 and 30
-checks), and every own check passes on both tops; `signoff run --release`
-passes on all four. The ECO adds 210 cells against its goal of 250. One
-target of the project's own floorplan check is missed in both releases:
-the front end's starting utilization is 22.0% against 50%, pending after
-three attempts.
+Releases 1.0 and 1.1 are signed off by the sign-off command at every level;
+1.1 added a confidence floor, below which results leave as a replacement
+class. Release 1.2 has release 1.1's function and draws less power: every
+SRAM macro sits behind a clock gate that opens only in cycles that use it,
+and each lane reuses the coefficient word of an unchanged belt zone. In run
+16, `make signoff` from a clean checkout of commit acff1fc, the lane, the
+front end and the top give SIGNOFF PASS (28, 28 and 29 checks), and every own check passes; `signoff run --release`
+passes on all three (29, 29 and 30 checks). Power on the workload falls from 107.68 to 63.27 mW.
+One target of the project's own floorplan check is missed in every
+release: the front end's starting utilization is 22.0% against 50%,
+pending after three attempts.
 
 ## Status
 
-Figures come from run 14, the build that `make -j3 signoff` made in a clean
-checkout of commit 47246f3, with the figures recorded (see
-[Runs](runs/runs.rst) and the records "Release 1.0" and "ECO 1"). The
-released levels came out as in run 11 to the digit. Figures marked ECO 1
-are those of release 1.1's top, after the released ones. Flat timing, tap spread, the shares and the hand-off views
-are the project's own checks on those layouts. Bench figures come from the
-sign-off command's bench runs.
+Figures come from run 16, the build that `make -j3 signoff` made in a clean
+checkout of commit acff1fc, with the figures recorded (see
+[Runs](runs/runs.rst) and the record "Release 1.2"; the disk filled during
+the top's sign-off, which then ran again on the same build); release 1.1's,
+where given, from run 14. Flat timing, tap spread, the shares and the hand-off
+views are the project's own checks on those layouts. Bench figures come from
+the sign-off command's bench runs.
 
 | Target | Limit | Measured | Where |
 | --- | --- | --- | --- |
-| Throughput on the product-image workload | at least 3.8 pixels per cycle | 3.809 (3.726 at twice the object density); ECO 1: 3.809 at floor 0 and at floor 9 | bench, workload runs |
-| Latency, pixel to result, no conflicts | at most 26 cycles | 21; ECO 1: 21 at floor 0 and at floor 9 | bench, latency runs |
-| Setup and hold at SS and FF, routed, extracted, 5% OCV | no negative slack | lane +8.7 / +5.5 ps, front end +8.0 / +7.3 ps, top +87.6 / +6.5 ps, ECO 1 top +21.0 / +7.4 ps | sign-off, each level |
-| ECO 1's new paths | no negative slack | head entry through the select to `res_data` +21.0 ps (SS), `u_command` to `FLOOR` +618.3 ps, response select +119.2 ps; `FLOOR` through the select to `res_data` +229.1 ps (router's timing) | sign-off timing of the ECO |
-| ECO 1: cells added, cells moved, nets rerouted | at most 250, 0, 500 (goals from the plan) | 210, 0, 351 | sign-off, frozen check |
-| Flat timing of all levels, register to register | no negative slack | setup +12.2 ps (SS), hold +7.9 ps (FF); ECO 1 +6.9 / +7.9 ps | flat timing |
+| Throughput on the product-image workload | at least 3.8 pixels per cycle | 3.809 at floor 0 and at floor 9 (3.726 at twice the object density, release 1.0) | bench, workload runs |
+| Latency, pixel to result, no conflicts | at most 26 cycles | 21 at floor 0 and at floor 9 | bench, latency runs |
+| Power on the workload at TT (goals of this release) | lane 9.5 mW, front end 40.0 mW, top 80.0 mW with the partitions | lane 8.36 mW, front end 28.36 mW, top 63.27 mW (release 1.1: 14.04, 50.07, 107.68) | sign-off power, goals |
+| Setup and hold at SS and FF, routed, extracted, 5% OCV | no negative slack | lane +6.4 / +5.5 ps, front end +0.6 / +3.5 ps, top +77.5 / +10.7 ps | sign-off, each level |
+| Hold between each gated macro and its neighbours at FF | no negative slack | lane +24.5 ps into a macro, +165.2 ps out; front end +11.1 and +203.4 ps (release 1.1: +17.1 / +163.1 and +14.6 / +206.6 ps) | macro timing report |
+| Flat timing of all levels, register to register | no negative slack | setup +16.2 ps (SS), hold +8.5 ps (FF) | flat timing |
 | Partition budgets (review finding R9) | add up to the 943 ps period | 180 + 370 + 180 + 30 + 40 + 143 = 943 ps | flat timing |
-| Clock insertion | 595 ps | 520.8 ps at SS, 323.5 ps at FF, from the `clk` pin; ECO 1 520.9 / 323.5 ps | flat timing |
-| Skew across both levels | 100 ps | 58.3 ps at SS, 49.2 ps at FF; ECO 1 58.2 / 49.2 ps | flat timing |
-| H-tree tap spread at SS | 15 ps | 11.1 ps (10.1 ps at FF), routed and extracted, on both tops | tap-spread check |
-| Lane size (sets `CLASSES`) | nearest 24,000 cells | 17,770 cells with `CLASSES` = 4 | synthesis |
-| SLVT share of cells | at most 25% | lane 10.93%, front end 9.88%, top 7.60%, ECO 1 top 7.60% | share check |
-| Hold buffers, share of cell area | 8% lanes and top, 10% front end | lane 2.57%, front end 4.62%, top 4.31%, ECO 1 top 4.27% | share check |
-| Starting utilization | lanes 54%, front end 50% | lane 54.0%, front end 22.0% (pending: the banks' pin fields set its area; best attempt 28.1%) | floorplan check |
+| Clock insertion | 595 ps | 514.1 ps at SS, 310.5 ps at FF, from the `clk` pin (release 1.1: 520.9 / 323.5 ps) | flat timing |
+| Skew across both levels | 100 ps | 45.0 ps at SS, 39.1 ps at FF (release 1.1: 58.2 / 49.2 ps) | flat timing |
+| H-tree tap spread at SS | 15 ps | 5.8 ps (5.6 ps at FF), routed and extracted (release 1.1: 11.1 / 10.1 ps) | tap-spread check |
+| Lane size (sets `CLASSES`) | nearest 24,000 cells | 17,911 cells with `CLASSES` = 4 | synthesis |
+| SLVT share of cells | at most 25% | lane 10.06%, front end 9.15%, top 8.10% | share check |
+| Hold buffers, share of cell area | 8% lanes and top, 10% front end | lane 2.67%, front end 2.52%, top 4.99% | share check |
+| Starting utilization | lanes 54%, front end 50% | lane 54.3%, front end 22.0% (pending: the banks' pin fields set its area; best attempt 28.1%) | floorplan check |
 | Top outline | 3:2, frozen at RTL freeze, at most 101,400 um2 | 390 x 260 um, 101,400 um2 | floorplan check, sign-off goal |
 | Monitor keep-out | 6% of the outline at 30% and 60%, no cells or signal routing on M1 to M7 | 78 x 78 um at (78, 117), free of cells, blocked on M1 to M7 | floorplan check, routing |
 | Channels between partitions | at most 12 um | 12 um and 11.96 um | floorplan check |
-| Static IR drop | 0.5% in each partition, 2.5% at the top, 3 mW per SRAM | lane 0.19%, front end 0.36%; top 1.82% on VDD and 1.73% on VSS; ECO 1 top 1.82% | sign-off, each level |
+| Static IR drop | 0.5% in each partition, 2.5% at the top, 3 mW per SRAM | lane 0.15% on VDD, 0.18% on VSS, front end 0.34% and 0.44%; top 1.04% and 0.99% | sign-off, each level |
 | DRC, LVS | no marker beyond a stock block's | every level passes, the top with the partitions' GDS merged | sign-off, each level |
-| RTL coverage by the bench | 90% of lines and branches | 99.3% of lines, 98.4% of branches (top); 99.7% and 99.0% (ECO 1's patched RTL); 100% and 100% (lane) | sign-off coverage, CI |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | lane 27 checks, front end 27, top 29, ECO 1 top 30: SIGNOFF PASS (run 14); with `--release` lane 28, front end 28, top 30, ECO 1 top 31: SIGNOFF PASS | sign-off, each level |
+| RTL coverage by the bench | 90% of lines and branches | 99.7% of lines, 99.0% of branches (top); 100% and 100% (lane, front end) | sign-off coverage, CI |
+| Mutants of the macro gates and reuse | every mutant caught | 15 of 15 by both benches, 11 of 15 by the released bench alone | gating mutants |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | lane 28 checks, front end 28, top 29: SIGNOFF PASS (run 16); with `--release` lane 29, front end 29, top 30: SIGNOFF PASS | sign-off, each level |
 
 The project's own checks run in `make signoff`, and each is also run on a
 planted bad input that it must fail: floorplan and scan (utilization,
@@ -64,132 +66,127 @@ keep-out, pin sides, macro orientation, chains, routing layers, channels),
 scan shift through all 22 chains, the four-state check that no control
 output is unknown after reset, the counter carry, the SLVT and hold-buffer
 shares of every level, the H-tree tap spread, the layout stop-checks, flat
-timing at SS and FF, and the agreement of every level's hand-off views,
-their units included. Scan shift, the four-state check, the shares, the
-floorplan check, the tap spread and flat timing also run on the ECO's top,
-and the ECO's except list is checked against its stage's log, and the
-condition behind its multicycle path is proved (`eco1-reset-proof`). The
-static drop and the SRAMs' power are measured by the sign-off command at
-each level, so no own script repeats them. No constraint limits the slew of
-a clock path, so there is no clock-slew check of our own.
+timing at SS and FF, the agreement of every level's hand-off views, their
+units included, and the directed tests of the macro gates and coefficient
+reuse with strict macro models, with their mutants. The static drop and the
+SRAMs' power are measured by the sign-off command at each level, so no own
+script repeats them. No constraint limits the slew of a clock path, so there
+is no clock-slew check of our own.
 
-Power on the workload is 107.68 mW for the whole top (107.69 mW after
-ECO 1): 14.04 mW per lane, 50.07 mW for the front end and the rest for the
-top's own logic. These are estimates that rest on the SRAMs' typical-only
-views.
+Power on the workload falls from 107.68 mW to 63.27 mW for the whole top:
+8.36 mW per lane (14.04) and 28.36 mW for the front end (50.07). In
+release 1.1 each SRAM took every clock edge of the workload, 2.853 mW per
+macro at 1.345 pJ an edge; now a lane's macros take an edge in about 2% of
+the cycles and a bank in 2% to 14%. Of what is left, 3 mW per macro is the
+specification's allowance, which the estimate keeps. These figures rest on
+the SRAMs' typical-only views and are estimates.
 
-Open items are listed in the pending list under `signoff/`, each with its
-figure and cause.
+Open items are listed in the pending list `tb/pending`, each with its
+figure and cause; the bench's own items never stand there.
 
 Known weaknesses:
 
 - The throughput margin is thin: 3.809 pixels per cycle against 3.8, and
   3.726 at twice the object density. A bank conflict costs a lane a cycle
   that it never makes up.
-- The partitions sign off with 8.0 ps of setup and 7.3 ps of hold (front
-  end) and 8.7 and 5.5 ps (lane), all on port paths. The routed repair aims
-  at 3 ps of setup and 5 ps of hold there, and the sign-off reads port
-  paths about 1.8 ps below the repair's own figure.
-- Placement moves with small changes of a level's inputs. In run 10 a
-  wider supply strap, and later a via option, each moved the front end's
-  worst setup after routing by tens of ps before repair, so a change to a
-  partition's floorplan or grid wants a whole run through its sign-off.
+- The front end signs off with 0.6 ps of setup, on the port path from
+  `scan_in[2]` to its first scan flop (8.0 ps in release 1.1), and the lane
+  with 6.4 ps. The routed repair aims at 3 ps of setup and 5 ps of
+  hold on port paths, and the sign-off reads them about 2 ps lower.
+- The released bench and the sign-off run the SRAMs' models, which keep
+  their read data while their clock is stopped. Only the directed bench's
+  strict models show a word taken from a stopped macro, and the directed
+  bench does not count at `--release`: there the released bench alone
+  catches 11 of the 15 mutants of the new logic.
+- The reuse bit's clearing on reset and on the MODE command's transfer is
+  redundant at the ports (the stream restarts only after a MODE command,
+  and every commit and readback clears it), so no test fails without it.
+  The sign-off's own mutant draw leaves power-only survivors in the new
+  logic (reuse switched off), which change no output.
+- The directed bench repeats the released bench's APB, clock and stream
+  tasks, since the released bench is locked and exports none of them.
+- Placement moves with small changes of a level's inputs. A change to a
+  partition's floorplan, grid or clock tree wants a whole run through its
+  sign-off and the top's.
 - The hand-off constraints name as the reference of every port delay the
   register that stood nearest the mean clock arrival at SS, which the FF
   views use too.
 - The static drop is judged with each partition's power drawn at the middle
   of its M5 straps, as the sign-off models a hardened block, and with one
   feed point per bump on a 50 um grid for each supply, as the design plan
-  assumes. The top's grid is placed for that model (an M8 pair straddles
-  the front end's middle row), and no bump map from the SoC has been
-  checked.
+  assumes. No bump map from the SoC has been checked.
 - The sign-off's DRC draws about a fifth of each level's windows. In run
   10 the front end's own run missed 1,401 markers on its power vias that
   the top's run then found; the release run's windows may still miss some.
-- The timing views of a partition are written with the constraints read
-  before extraction. Every table of the views is the same either way, but
-  the reference register of the port delays sits up to 8.2 ps off the mean
-  arrival (record 12); it stays open, since changing the abstract stage
-  would rebuild the released top.
-- ECO 1's select sits behind the released head multiplexer and leaves that
-  path 21.0 ps of setup, where the released top had 150.9 ps. The path from
-  the core reset synchronizer through the select takes two cycles, which
-  rests on the output register not loading in the cycle after the reset is
-  released: an assertion checks it in every simulation, and a k-induction
-  proof on the patched output buffer's RTL (not on the netlist) shows it.
-  The same exception also relaxes the reset's assertion, when every bit of
-  the register's input is forced to zero by an input that arrives within
-  the cycle (at least 27.0 ps, read with the router's timing at SS in a
-  scratch script, record "ECO 1"); no sign-off check covers that case.
-- ECO 1 places `FLOOR` beside `u_command`, whose registers write it, and
-  not beside `u_output` as the design plan first had it, so that only its
-  eight outputs cross the die; with it beside `u_output` the ECO missed its
-  goal on cells added (277 in run 12, 271 in a trial).
-- ECO 1's patch finds changed logic by simulation, exhaustive evaluation of
-  small cones and SAT in the open synthesis tool; the sign-off's
-  equivalence check of the final netlist is what proves it.
-- ECO 1's bench tests an APB reset during a FLOOR write with the stream
-  idle only, and one mutant of the released counters (a stuck bit of a high
-  counter word, seen only after 2^32 results of one class) survives.
+- APB reset during a FLOOR write is tested with the stream idle only, and
+  one mutant of the counters (a stuck bit of a high counter word, seen only
+  after 2^32 results of one class) survives.
 - The clock-tree stage's skew bound is an option that only the router's
   tree builder takes, so it comes from a hook in `tools/`.
 - Flat timing judges the paths between registers only. The top's port
   delays count from the mean clock arrival at the top's own registers, and
   in a flat run that mean takes in the partitions' registers too, so port
-  paths there are shown but left to the top's own sign-off run. On the
-  ECO's top the flat run reads one such path, `res_ready` to
-  `u_output.read_pointer[4]`, at -0.7 ps of hold at FF (+0.2 ps on the
-  released top); the ECO's own sign-off passes hold with +7.4 ps.
+  paths there are shown but left to the top's own sign-off run (+6.3 ps
+  of hold with port paths at FF).
 
 ## Releases
 
 Release 1.0 is commit d8e22c3, whose clean `make signoff` is run 11 and
 whose figures are recorded in commit 5cd122a. `signoff run --release` on
-that build gives SIGNOFF PASS for the lane, the front end and the top. The
-one open item is the front end's starting utilization.
+that build gives SIGNOFF PASS for the lane, the front end and the top.
 
-Release 1.1 is release 1.0 with ECO 1, the confidence floor: a `FLOOR`
-register at APB offset 0x018 (bits 3:0 floor, bits 11:8 replacement class),
-written and read as core commands, below whose floor each result leaves as
-the replacement class with confidence 0 (interface specification,
-"Confidence floor"). With the floor at 0 the engine behaves as release 1.0.
-Its RTL, model and bench changes are patches in `eco/` that make applies to
-a copy; the released RTL and bench and the scripts that build its
-databases are unchanged, so `make` rebuilds release 1.0's databases
-exactly. The ECO is a scripted stage on the released top's routed
-database (record "ECO 1"); the partitions are release 1.0's. Run 14, from a
-clean checkout of 47246f3, built both releases and ran every check; the
-ECO adds 210 cells (goal 250), moves none and reroutes 351 nets (goal
-500). `signoff run --release` on that build gives SIGNOFF PASS for the
-lane, the front end, the released top and the ECO's top (28, 28, 30 and
-31 checks). Release 1.1 is commit 47246f3, whose clean `make signoff` is run
-14 and whose figures are recorded in commit ce61002. Run 12, the ECO's
-first version, missed the goal on cells added (277). The hand-off views of
-the top come from the ECO's database, with the partitions of release 1.0,
-and their constraints state their units.
+Release 1.1 is commit 47246f3: release 1.0 with ECO 1, the confidence floor
+(a `FLOOR` register at APB offset 0x018, interface specification,
+"Confidence floor"), applied as a patch to a copy of the RTL and as a
+scripted stage on the released top's routed database. Its clean `make
+signoff` is run 14, recorded in commit ce61002: the lane, the front end,
+the released top and the ECO's top give SIGNOFF PASS (27, 27, 29 and 30
+checks), and `--release` passes on all four (28, 28, 30 and 31). The ECO
+added 210 cells (goal 250), moved none and rerouted 351 nets (goal 500).
+Its power is 107.69 mW, its setup +21.0 ps and hold +7.4 ps. To rebuild
+it, check out its commit into an empty folder and run its own flow:
 
-## RTL freeze
+    git clone REPOSITORY pcc-1.1 && cd pcc-1.1 && git checkout 47246f3
+    make -j3 signoff
 
-The RTL is frozen at commit e634000. No report of the runs since then has
-called for an RTL change; ECO 1's functional change stands apart, as a
-patch in `eco/` that leaves the frozen files as they are. A later change needs a reason from a report, a
-review finding or a failing test, given in its commit message. The outline
-is frozen with it: the die is 390 x 260 um (101,400 um2, 3:2), the front end
-192 x 111 um and each lane 160 x 55 um, as the design plan derives them.
+Its flow, patches and scripts live in that commit. The sign-off's lock
+check compares a checkout with the present lock, whose bench is release
+1.2's, so on release 1.1's checkout the lock check fails while the rest of
+its sign-off stands as recorded.
+
+Release 1.2 is release 1.1's function with less power (design plan,
+"Release 1.2: power"). ECO 1 is folded into the RTL of `u_apb`,
+`u_command` and `u_output`, where the flow places the floor like any other
+logic, and the two-cycle path on the core reset that the ECO needed is gone.
+Every SRAM macro has a clock gate in its wrapper, and each lane reuses the
+coefficient word of an unchanged zone (interface specification, "Macro
+clocks and coefficient reuse"). Its clean `make signoff` is run 16, from
+commit acff1fc, whose figures are recorded in commit cf6230d: SIGNOFF PASS
+for the lane, the front end and the top (28, 28 and 29 checks), and 29, 29
+and 30 with `--release`. The directed tests of the new logic are an extra
+bench, which `--release` leaves out; there the released bench alone
+catches 11 of the 15 mutants of that logic.
+
+## RTL changes
+
+The RTL was frozen at commit e634000 for release 1.0. Release 1.2 changes
+it for the reasons in run 14's power report (record "Release 1.2") and folds
+in ECO 1; each change gives its reason in its commit message. The outline
+is frozen as before: the die is 390 x 260 um (101,400 um2, 3:2), the front
+end 192 x 111 um and each lane 160 x 55 um, as the design plan derives
+them.
 
 ## Building
 
 Required tools: the `signoff` command (the project's sign-off), the team's
 synthesis, layout, simulation and equivalence tools, OpenROAD (pictures),
-Verilator, Yosys (the proofs of ECO 1's patch), SymbiYosys with Yices (the
-proof of its reset release), ImageMagick (the committed picture of the
-ECO's top), Python 3, GNU make and patch. The [tool notes](tools/README.rst)
-name the tools, their versions and which one runs each step; everything
-that is specific to them lives in `tools/`.
+Verilator, Python 3 and GNU make. The [tool notes](tools/README.rst) name
+the tools, their versions and which one runs each step; everything that is
+specific to them lives in `tools/`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: the bench with mutants and coverage through sign-off, on the released RTL and on ECO 1's patched copy, the four-state check after reset, the counter unit test, synthesis of every level, floorplan and placement of the front end with its checks, equivalence of the placed front end with its RTL, early sign-off of every level, the floorplan checks, and the proof behind ECO 1's multicycle path with its bad case. It prints `N passed, N failed`. |
+| `make ci` | The test command: the bench and the directed bench with mutants and coverage through sign-off, the four-state check after reset, the counter unit test, synthesis of every level, floorplan and placement of the front end with its checks, equivalence of the placed front end with its RTL, early sign-off of every level, the floorplan checks, and the directed bench with strict macro models and its bad case. It prints `N passed, N failed`. |
 | `make sim` | Every bench run in the simulator |
 | `make synth` | Synthesis of every level |
 | `make signoff` | Every level rebuilt to GDS, the sign-off command on each, and every own check below; `make -k signoff SIGNOFF_KEEP_GOING=1` runs all of them before it fails |
@@ -202,10 +199,8 @@ that is specific to them lives in `tools/`.
 | `make flat-timing`, `flat-timing-bad` | Flat timing of all levels at SS and FF: slack, insertion, skew across both levels and the partition budgets |
 | `make scan-sim`, `xcheck`, `unit`, `check-shares-LEVEL` | Scan shift through every chain, control outputs known after reset, counter carry, SLVT and hold-buffer shares |
 | `make check-floorplan` | The floorplan and scan check on every placed level, and on its bad case |
-| `make eco1-source`, `eco1-synth` | ECO 1's patched copy of the RTL and bench under `build/eco1/src`, and its synthesis |
-| `make finish-pcc_top_eco1`, `abstract-pcc_top_eco1` | ECO 1 on the released top's routed database (patch, placement of the new cells, repair of the new logic, routing), then the routed repair, fill, GDS and abstract |
-| `make own-eco1`, `eco1-except` | The own checks on the ECO's top, and the except list of its frozen table from the ECO stage |
-| `make eco1-reset-proof`, `eco1-reset-proof-bad` | The proof that the output register does not load in the cycle after the core reset is released (the ground of ECO 1's multicycle path), and its planted fault |
+| `make gating-strict`, `gating-strict-bad`, `gating-mutants` | The directed bench of the macro gates and coefficient reuse with strict macro models, its planted stale-word fault, and the mutants of that logic against both benches |
+| `make macro-neighbours-LEVEL`, `clock-arrivals-LEVEL` | Each macro's clock arrival and its worst hold and setup against the registers around it; the mean clock arrival at a level's own registers |
 
 A stage is redone when the content of its inputs changes. `build/` holds
 every result and is never committed.
