@@ -93,9 +93,9 @@ Known weaknesses:
   `scan_in[2]` to its first scan flop (8.0 ps in release 1.1), and the lane
   with 6.4 ps. The routed repair aims at 3 ps of setup and 5 ps of
   hold on port paths, and the sign-off reads them about 2 ps lower.
-- The front end's static drop is 0.44% on VSS against its 0.5%, at a
-  buffer of its clock tree in the south band (0.36% in release 1.1), since
-  the macro gates moved the tree's branches.
+- The front end's static drop is 0.44% on VSS against its 0.5%, worst at
+  a buffer of its clock tree in the south band (0.36% in release 1.1, at
+  another point); the cause was not traced.
 - Every pin keeps its edge and layer, but release 1.2's rebuild placed the
   pins along each edge in a new order, so the SoC's routing to the block
   follows release 1.2's pin tables.
