@@ -75,13 +75,16 @@ cycle.
 Pin order
 ---------
 
-The pin order of each level is generated from its final layout, so it
-always matches the GDS it comes with. Release 1.2 rebuilt every level from its RTL, so
-each pin keeps its edge and layer but its order along the edge is that of
-release 1.2's placement, not release 1.1's: the SoC's routing to the block
-follows the tables of the release it integrates. ``make pin-tables`` runs
-``scripts/pin_table.py`` on the filled and routed DEF of every level
-(``build/layout/LEVEL/final.def``) and writes one page per level:
+Every signal pin of every level stands where its pin table puts it. The
+tables are frozen from release 1.3 on: a later release keeps them, and a
+change of a table is an interface change, listed here with its reason.
+Each table (``flow/pins/LEVEL.pins``) is written by ``scripts/pin_assign.py``
+from an ordered list of ports (``flow/pins/LEVEL.order``), together with a
+DEF of the level's die, core rows and pin rectangles
+(``flow/pins/LEVEL.def``). The floorplan places each pin from its table and
+the pin placer places none; ``make check-pins`` compares every level's
+final layout with its table's DEF. ``make pin-tables`` writes one page per
+level from the tables:
 
 ================  ===========================  =======  ====================
 Level             Page                         Pins     Edges
@@ -90,6 +93,31 @@ Level             Page                         Pins     Edges
 ``pcc_frontend``  Pin order of pcc_frontend    380      all four
 ``pcc_lane``      Pin order of pcc_lane        138      west, south, east
 ================  ===========================  =======  ====================
+
+The order follows the data flow. Every bus runs in bit order and every
+interface stands in one group. The top's pixel pins on the west edge face
+the front end's, 4.032 um higher, which is the front end's origin. The
+front end's four lane groups stand at the heights of its two bands (lanes
+0 and 1 at the south-east corner, lanes 2 and 3 at the north-east corner)
+and every lane has one west order, with its pixel group 2.016 um higher
+than the front end's lane groups, so lane 0's wires run straight across
+the channel and lanes 1 to 3 keep the same south-to-north order as they
+turn north in it. The load port follows the pixels up a lane's west edge
+and runs along the front end's north edge. Results leave each lane's east
+edge below its macros. APB, clocks, resets and scan are on the top's south
+edge, the APB group in the channel between the front end and the lanes and
+``clk`` at the root of the H-tree (x 194.988 um). Every ``scan_in`` and
+``scan_out`` pin is in the table, and the scan stitch starts and ends each
+chain at the flops nearest its pins.
+
+Release 1.3 changed every table from release 1.2's, whose pin placer had
+chosen the order inside each edge or range: every pin keeps its edge and
+layer, and its position along the edge is new. The clock pins of the lane
+(x 79.980) and the top (x 194.988) stay where they were, and the front
+end's moved from x 96.012 to 96.300, off an M5 strap of its new grid. The
+scan pins stay within a few tracks of release 1.2's, except the top's ``scan_out[12]``,
+``scan_in[13]``, ``scan_in[15]`` and ``scan_out[15]``, which moved from the
+channel to x 203.3 to 203.9 to leave the channel to the APB group.
 
 Each page lists the signal pins edge by edge, from south to north or from
 west to east, with their direction, layer and center. Every signal pin lies

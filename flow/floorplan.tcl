@@ -30,35 +30,63 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 # Power grid
 source $flow_dir/$power_grid
 
-# Pins, first the ranges and then whole sides for the rest
-set ranged {}
-foreach range $pin_ranges {
-  lassign $range patterns edge low high
-  set names [names_of_ports $patterns]
-  set_io_pin_constraint -pin_names $names -region $edge:$low-$high
-  lappend ranged {*}$names
+# Pins, every signal pin where the level's pin table puts it
+set pin_table $flow_dir/pins/$design.pins
+set table_rows [dict create]
+set table_file [open $pin_table]
+while {[gets $table_file line] >= 0} {
+  set fields [regexp -all -inline {\S+} $line]
+  if {[lindex $fields 0] ne "pin"} {
+    continue
+  }
+  if {[llength $fields] != 9} {
+    error "$pin_table: cannot read the row '$line'"
+  }
+  set name [lindex $fields 1]
+  if {[dict exists $table_rows $name]} {
+    error "$pin_table: $name has two rows"
+  }
+  dict set table_rows $name [lrange $fields 3 end]
 }
-set edge_of_side {west left east right north top south bottom}
-foreach {side patterns} $pin_sides {
-  set names {}
-  foreach name [names_of_ports $patterns] {
-    if {$name ni $ranged && $name ne [lindex $clock_pin 0]} {
-      lappend names $name
+close $table_file
+
+set block [ord::get_db_block]
+set expected_boxes [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  if {![dict exists $table_rows $name]} {
+    error "$pin_table: port $name has no row"
+  }
+  lassign [dict get $table_rows $name] edge layer x y width depth
+  set size [expr {$edge in {west east} ? [list $depth $width] : [list $width $depth]}]
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size
+  lassign $size size_x size_y
+  dict set expected_boxes $name [list $layer \
+    [ord::microns_to_dbu [expr {$x - $size_x / 2.0}]] [ord::microns_to_dbu [expr {$y - $size_y / 2.0}]] \
+    [ord::microns_to_dbu [expr {$x + $size_x / 2.0}]] [ord::microns_to_dbu [expr {$y + $size_y / 2.0}]]]
+}
+foreach name [dict keys $table_rows] {
+  if {![dict exists $expected_boxes $name]} {
+    error "$pin_table: $name names no port of $design"
+  }
+}
+
+# The placed rectangles must be the table's exactly
+foreach name [dict keys $expected_boxes] {
+  set boxes {}
+  foreach bpin [[$block findBTerm $name] getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
-  if {$names ne {}} {
-    set_io_pin_constraint -pin_names $names -region [dict get $edge_of_side $side]:*
+  if {$boxes ne [list [dict get $expected_boxes $name]]} {
+    error "pin $name placed as $boxes, the table gives [dict get $expected_boxes $name]"
   }
 }
-lassign $clock_pin clock_port clock_side clock_offset
-if {$clock_side in {south north}} {
-  set location [list $clock_offset [expr {$clock_side eq "south" ? 0.0 : $die_height}]]
-  place_pin -pin_name $clock_port -layer $vertical_pin_layer -location $location -force_to_die_boundary
-} else {
-  set location [list [expr {$clock_side eq "west" ? 0.0 : $die_width}] $clock_offset]
-  place_pin -pin_name $clock_port -layer $horizontal_pin_layer -location $location -force_to_die_boundary
-}
-place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer
+puts "floorplan: [dict size $expected_boxes] pins placed from $pin_table"
 
 # Scan flops. The constraints are read after the swap, because their
 # exceptions name flops that the swap makes anew.

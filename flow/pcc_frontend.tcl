@@ -91,6 +91,13 @@ set power_strap_width 0.216
 # against even multiples of the minimum M4 width (run 10). Two cuts a via,
 # as on the lane's straps, keep the pads 24 nm tall.
 set power_via_options {-max_columns 2 -dont_use_vias M5_M4widePWR0p864}
+# The rails in a bank gap end at the halos, so a strap that falls in a halo
+# feeds no rail there. At an offset of 1.2 um the rails beside bank 5's east
+# edge ran 5.0 um to their first via, and release 1.2 put a tree buffer, the
+# byte select gate and a leaf buffer at that dead end (0.44% drop on VSS).
+# Moved 2.27 um east, every rail end in a gap lies within 3.1 um of a via of
+# its net, at the cost of one strap of each net.
+set power_strap_offset 3.468
 
 # Pins. Every lane port leaves the east edge at the height of a band, lanes
 # 0 and 1 at the south-east corner beside their reorder buffers and lanes 2
@@ -98,28 +105,17 @@ set power_via_options {-max_columns 2 -dont_use_vias M5_M4widePWR0p864}
 # starts. Beside the banks their port registers would have to stand in the
 # east gap, among the byte select of bank 7 or in the part kept for wires.
 # The load port is on the north edge towards the load engine in the
-# north-west.
-set horizontal_pin_layer M4
-set vertical_pin_layer M5
+# north-west. Every pin stands where flow/pins/pcc_frontend.pins puts it.
 set pin_sides {
   west  {rst_n pix_valid pix_data* pix_ready}
   east  {lane0_* lane1_* lane2_* lane3_*}
   north {ld_valid ld_op* ld_sel* ld_addr* ld_slice* ld_data* ld_rvalid ld_rdata*}
   south {clk scan_en scan_in* scan_out*}
 }
-set pin_ranges {
-  {lane0_* right 0.6 7.0}
-  {lane1_* right 7.0 13.4}
-  {lane2_* right 97.6 104.0}
-  {lane3_* right 104.0 110.4}
-  {ld_* top 4.0 100.0}
-  {pix_valid left 54.0 57.0}
-}
-set clock_pin {clk south 96.0}
 # pix_valid enables the pixel registers' clock gate, which the placer puts
 # among those registers, in the middle of the west edge. From the pin 70 um
 # south of it the enable missed the gate's setup by 30 ps after routing
-# (run 10), so the pin stands in the middle too.
+# (run 10), so the table keeps the pin between 54 and 57 um.
 
 # Placement, with a congestion map from a first global route. At a density
 # of 0.62 the reorder buffers and the bank merge packed into the middle of
@@ -173,10 +169,17 @@ set scan_enable scan_en
 set setup_margin 10
 set hold_margin 5
 set route_hold_margin 5
+# The routed repair aims at 6 ps of setup, since sign-off's own extraction
+# reads about 2 ps less and its bar is 3 ps (the front end signed off
+# release 1.2 with 0.6 ps where the repair had aimed at 3 ps)
+set eco_setup_margin 6
 # On extracted wires the routed repair buys back hold below this margin
 set eco_hold_margin 5
 # Sign-off reads port-path hold about 1.8 ps below the routed repair's own
-# figure (run 9: 1.9 ps here, 0.2 ps there), so the repair aims 5 ps high
+# figure (run 9: 1.9 ps here, 0.2 ps there), so the repair aims 5 ps high.
+# The pixel and scan inputs have little room between hold at FF and setup
+# at SS, and at 6 ps the pixel inputs kept only 1 ps of setup in
+# development.
 set eco_port_hold_margin 5
 set hold_cells {HB*xp67_ASAP7_75t_*}
 

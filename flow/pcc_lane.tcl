@@ -44,21 +44,17 @@ set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25.0
 set power_grid pdn_block.tcl
 set power_strap_width 0.12
+set power_strap_offset 1.2
 set power_via_options {}
 
-# Pins. The macros leave a band of about 6 um along the south edge, and the
-# east pins must land in it. The clock pin is the H-tree's tap.
-set horizontal_pin_layer M4
-set vertical_pin_layer M5
+# Pins. Each stands where flow/pins/pcc_lane.pins puts it, and these are the
+# edges that the floorplan gives each interface. The macros leave a band of
+# about 6 um along the south edge, which holds the east pins.
 set pin_sides {
   west  {rst_n pix_valid pix_data* ld_valid ld_op* ld_sel* ld_addr* ld_slice* ld_data* ld_rvalid ld_rdata*}
   east  {res_valid res_data*}
   south {clk scan_en scan_in* scan_out*}
 }
-set pin_ranges {
-  {{res_*} right 0.6 6.0}
-}
-set clock_pin {clk south 80.0}
 
 # Placement
 set place_density 0.65
@@ -133,6 +129,10 @@ set scan_enable scan_en
 set setup_margin 10
 set hold_margin 15
 set route_hold_margin 5
+# The routed repair aims at 6 ps of setup, since sign-off's own extraction
+# reads about 2 ps less and its bar is 3 ps (the front end signed off
+# release 1.2 with 0.6 ps where the repair had aimed at 3 ps)
+set eco_setup_margin 6
 # On extracted wires the routed repair buys back hold below this margin
 set eco_hold_margin 5
 # Sign-off reads port-path hold about 1.8 ps below the routed repair's own

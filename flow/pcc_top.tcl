@@ -89,18 +89,13 @@ set power_grid pdn_top.tcl
 
 # Pins. Pixels enter on the west edge beside the front end, results leave
 # on the east edge, and APB, clocks, resets and scan are on the south edge.
-# The clock pin sits in the middle, where the H-tree starts.
+# Every pin stands where flow/pins/pcc_top.pins puts it, the clock pin in
+# the middle, where the H-tree starts.
 set pin_sides {
   west  {pix_valid pix_data* pix_ready}
   east  {res_valid res_data* res_ready}
   south {clk rst_n pclk presetn apb_* scan_en scan_in* scan_out*}
 }
-set pin_ranges {
-  {{pix_*} left 6.0 105.0}
-}
-set horizontal_pin_layer M4
-set vertical_pin_layer M5
-set clock_pin {clk south 195.0}
 
 # Placement
 set place_density 0.55
@@ -147,6 +142,10 @@ set scan_enable scan_en
 set setup_margin 10
 set hold_margin 15
 set route_hold_margin 5
+# The routed repair aims at 6 ps of setup, since sign-off's own extraction
+# reads about 2 ps less and its bar is 3 ps (the front end signed off
+# release 1.2 with 0.6 ps where the repair had aimed at 3 ps)
+set eco_setup_margin 6
 # On extracted wires the routed repair buys back hold below this margin
 set eco_hold_margin 5
 set eco_port_hold_margin 3

@@ -8,7 +8,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name block -voltage_domains CORE -pins M5
 add_pdn_stripe -grid block -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid block -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid block -layer M5 -width $power_strap_width -spacing 0.072 -pitch 5.4 -offset 1.2
+add_pdn_stripe -grid block -layer M5 -width $power_strap_width -spacing 0.072 -pitch 5.4 -offset $power_strap_offset
 add_pdn_connect -grid block -layers {M1 M2}
 add_pdn_connect -grid block -layers {M2 M5} {*}$power_via_options
 

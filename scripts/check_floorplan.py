@@ -7,6 +7,7 @@ import json
 import re
 import subprocess
 import sys
+from pathlib import Path
 
 # Targets of the specification, by level
 UTILIZATION = {"pcc_lane": 54.0, "pcc_frontend": 50.0}
@@ -46,14 +47,6 @@ foreach {side patterns} $pin_sides {
   lappend sides $side [string_list $patterns]
 }
 lappend fields pin_sides [json::write object {*}$sides]
-set ranges {}
-foreach range $pin_ranges {
-  lassign $range patterns edge low high
-  lappend ranges [json::write array [string_list $patterns] [json::write string $edge] $low $high]
-}
-lappend fields pin_ranges [json::write array {*}$ranges]
-lassign $clock_pin port side offset
-lappend fields clock_pin [json::write array [json::write string $port] [json::write string $side] $offset]
 set chains {}
 foreach chain $scan_chains {
   lassign $chain index clock
@@ -356,9 +349,27 @@ def pin_edge(xy, die):
     return min(distances, key=distances.get)
 
 
-def check_pins(check, layout, settings):
+def read_pin_table(path):
+    """Center and layer of every pin row, or None where the level has no table."""
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except FileNotFoundError:
+        return None
+    table = {}
+    for line in lines:
+        words = line.split()
+        if words and words[0] == "pin":
+            if len(words) != 9:
+                raise SystemExit(f"check_floorplan: cannot read the row '{line}' of {path}")
+            table[words[1]] = (words[4], float(words[5]), float(words[6]))
+    if not table:
+        raise SystemExit(f"check_floorplan: {path} has no pin rows")
+    return table
+
+
+def check_pins(check, layout, settings, table):
     die = layout["die"]
-    edge_names = {"left": "west", "right": "east", "top": "north", "bottom": "south"}
     for name, data in layout["pins"].items():
         if data["special"]:
             continue
@@ -374,25 +385,27 @@ def check_pins(check, layout, settings):
         edge = pin_edge(data["xy"], die)
         if edge != side:
             check.fail(f"pins: {name} is on the {edge} edge, not {side}")
-        for patterns, range_edge, low, high in settings["pin_ranges"]:
-            if any(fnmatch.fnmatchcase(name, p) for p in patterns):
-                along = data["xy"][1] if edge_names[range_edge] in ("west", "east") else data["xy"][0]
-                if edge != edge_names[range_edge] or not (low - 0.1 <= along <= high + 0.1):
-                    check.fail(f"pins: {name} at {data['xy']} is outside {range_edge} {low}-{high}")
-                break
     placed = sorted((data["layers"][0] if data["layers"] else "", data["xy"], name)
                     for name, data in layout["pins"].items() if data["xy"] and not data["special"])
     for (layer, xy, name), (other_layer, other_xy, other) in zip(placed, placed[1:]):
         if layer == other_layer and abs(xy[0] - other_xy[0]) + abs(xy[1] - other_xy[1]) < PIN_SPACING:
             check.fail(f"pins: {name} and {other} overlap at {xy} on {layer}")
-    port, side, offset = settings["clock_pin"]
-    data = layout["pins"].get(port)
-    if data is None or data["xy"] is None:
-        check.fail(f"pins: clock pin {port} missing")
-    else:
-        along = data["xy"][0] if side in ("south", "north") else data["xy"][1]
-        if pin_edge(data["xy"], die) != side or abs(along - offset) > 1.0:
-            check.fail(f"pins: clock pin {port} at {data['xy']}, not at {offset} on the {side} edge")
+    if table is None:
+        check.fail("pins: the level has no pin table")
+        return
+    signal = {name for name, data in layout["pins"].items() if not data["special"]}
+    moved = sorted(name for name in signal & set(table)
+                   if layout["pins"][name]["xy"] is None or layout["pins"][name]["layers"] != [table[name][0]]
+                   or abs(layout["pins"][name]["xy"][0] - table[name][1]) > 0.0005
+                   or abs(layout["pins"][name]["xy"][1] - table[name][2]) > 0.0005)
+    if moved:
+        check.fail(f"pins: {len(moved)} pins stand off their table's place, such as {moved[:3]}")
+    extra = sorted(signal - set(table))
+    if extra:
+        check.fail(f"pins: {len(extra)} pins have no row in the pin table, such as {extra[:3]}")
+    missing = sorted(set(table) - signal)
+    if missing:
+        check.fail(f"pins: {len(missing)} pins of the pin table are missing, such as {missing[:3]}")
 
 
 def pin_side_of_macro(master):
@@ -618,7 +631,8 @@ def main():
     check_utilization(check, layout, settings, masters, design)
     check_keepout(check, layout, settings, masters, design)
     check_channels(check, layout, masters, design)
-    check_pins(check, layout, settings)
+    table_path = Path(arguments.settings).resolve().parent / "pins" / f"{design}.pins"
+    check_pins(check, layout, settings, read_pin_table(table_path))
     check_macros(check, layout, settings, masters)
     check_chains(check, layout, settings, masters)
     check_layers(check, layout, settings, design)

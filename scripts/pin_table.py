@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the pin order of each placed level as a reStructuredText page."""
+"""Write the pin order of each level, from its pin table or a placed DEF, as a reStructuredText page."""
 
 import argparse
 import re
@@ -91,6 +91,34 @@ def pin_rows(statements, units, die, path):
     return rows, supplies
 
 
+def read_pin_table(path):
+    """Design, die and rows of a pin table from scripts/pin_assign.py, in um."""
+    design = None
+    die = None
+    supplies = {}
+    rows = []
+    with open(path) as source:
+        for line in source:
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "design" and len(words) == 2:
+                design = words[1]
+            elif words[0] == "die" and len(words) == 5:
+                die = tuple(float(value) for value in words[1:])
+            elif words[0] == "supply" and len(words) >= 3:
+                for name in words[1:-1]:
+                    supplies[name] = {words[-1]}
+            elif words[0] == "pin" and len(words) == 9:
+                rows.append({"name": words[1], "direction": words[2], "side": words[3], "layer": words[4],
+                             "x": float(words[5]) - die[0], "y": float(words[6]) - die[1]})
+            elif words[0] not in ("core",):
+                sys.exit(f"{path}: can't read the line '{line.strip()[:60]}'")
+    if design is None or die is None or not rows:
+        sys.exit(f"{path}: no design, die or pin rows")
+    return design, 1.0, die, rows, supplies
+
+
 def table(headers, rows):
     widths = [max(len(header), *(len(row[column]) for row in rows)) for column, header in enumerate(headers)]
     rule = "  ".join("=" * width for width in widths)
@@ -133,13 +161,16 @@ def write_page(path, source, design, units, die, rows, supplies):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--output", type=Path, required=True, help="folder of the pages")
-    parser.add_argument("defs", nargs="+", help="DEF of each placed level")
+    parser.add_argument("sources", nargs="+", help="pin table (LEVEL.pins) or placed DEF of each level")
     args = parser.parse_args()
 
     args.output.mkdir(parents=True, exist_ok=True)
-    for source in args.defs:
-        design, units, die, statements = read_def(source)
-        rows, supplies = pin_rows(statements, units, die, source)
+    for source in args.sources:
+        if source.endswith(".pins"):
+            design, units, die, rows, supplies = read_pin_table(source)
+        else:
+            design, units, die, statements = read_def(source)
+            rows, supplies = pin_rows(statements, units, die, source)
         page = args.output / f"{design}.rst"
         write_page(page, source, design, units, die, rows, supplies)
         print(f"pin-tables: {len(rows)} pins of {design} in {page}")

@@ -2,7 +2,8 @@
 # Each clock domain gets the chains that the settings give it, of equal
 # length within two flops. The first stage of a synchronizer always goes
 # straight ahead of its second stage, so it never ends a chain and its
-# output reaches no other flop.
+# output reaches no other flop. The scan pins stand where the pin table
+# puts them, and each chain starts and ends at the flops nearest its pins.
 
 set block [ord::get_db_block]
 
@@ -118,48 +119,31 @@ proc remove_unloaded {net} {
   }
 }
 
-# Nearest track of the pin layer on the south edge that keeps two tracks
-# clear of every other pin there
-proc free_south_track {block port x} {
-  global vertical_pin_layer
-  set layer [[[ord::get_db] getTech] findLayer $vertical_pin_layer]
-  set tracks [[$block findTrackGrid $layer] getGridX]
-  set origin [lindex $tracks 0]
-  set pitch [expr {[lindex $tracks 1] - $origin}]
-  set taken {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getName] eq $port} {
-      continue
-    }
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        if {[$box yMin] <= 0} {
-          lappend taken [expr {([$box xMin] + [$box xMax]) / 2}]
-        }
-      }
-    }
+proc pin_center {block port} {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+    error "scan stitch: no placed pin $port"
   }
-  set start [expr {round(double($x - $origin) / $pitch)}]
-  set die [$block getDieArea]
-  for {set step 0} {$step < 1000} {incr step} {
-    foreach candidate [list [expr {$start + $step}] [expr {$start - $step}]] {
-      set position [expr {$origin + $candidate * $pitch}]
-      if {$position < [$die xMin] + $pitch || $position > [$die xMax] - $pitch} {
-        continue
-      }
-      set clear 1
-      foreach other $taken {
-        if {abs($other - $position) < 2 * $pitch} {
-          set clear 0
-          break
-        }
-      }
-      if {$clear} {
-        return $position
-      }
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Position in a list of units of the one whose flop lies nearest a point
+proc nearest_unit {units point end} {
+  lassign $point x y
+  set best -1
+  set best_distance {}
+  set position 0
+  foreach unit $units {
+    lassign [flop_center [lindex $unit $end]] flop_x flop_y
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $position
+      set best_distance $distance
     }
+    incr position
   }
-  error "scan stitch: no free track on the south edge for $port"
+  return $best
 }
 
 dict for {clock flops} $domains {
@@ -204,12 +188,26 @@ dict for {clock flops} $domains {
     incr taken $size
   }
 
+  # Strips go to the chains from west to east by the middle of their pins
+  set placed {}
+  foreach index $indices {
+    lassign [pin_center $block "scan_in\[$index\]"] in_x
+    lassign [pin_center $block "scan_out\[$index\]"] out_x
+    lappend placed [list [expr {($in_x + $out_x) / 2}] $index]
+  }
+  set indices {}
+  foreach item [lsort -integer -index 0 $placed] {
+    lappend indices [lindex $item 1]
+  }
+
   # Each strip is walked up its west half and down its east half, so both
-  # ends of a chain lie at the south edge next to the scan pins
+  # ends of a chain lie at the south edge. The unit nearest the scan-in pin
+  # then moves to the front and the one nearest the scan-out pin to the end.
   set band 5000
   foreach index $indices strip $strips {
     set strip [lsort -integer -index 0 $strip]
     set half [expr {([llength $strip] + 1) / 2}]
+    set walk {}
     set order {}
     foreach part [list [lrange $strip 0 [expr {$half - 1}]] [lrange $strip $half end]] direction {up down} {
       set rows {}
@@ -228,12 +226,25 @@ dict for {clock flops} $domains {
         }
         incr turn
         foreach item $items {
-          lappend order {*}[lindex $item 2]
+          lappend walk [lindex $item 2]
         }
       }
     }
-    if {$order eq {}} {
+    if {$walk eq {}} {
       error "scan stitch: chain $index on $clock is empty"
+    }
+    set first [nearest_unit $walk [pin_center $block "scan_in\[$index\]"] 0]
+    set head [lindex $walk $first]
+    set walk [lreplace $walk $first $first]
+    if {$walk ne {}} {
+      set last [nearest_unit $walk [pin_center $block "scan_out\[$index\]"] end]
+      set tail [lindex $walk $last]
+      set walk [concat [list $head] [lreplace $walk $last $last] [list $tail]]
+    } else {
+      set walk [list $head]
+    }
+    foreach unit $walk {
+      lappend order {*}$unit
     }
 
     set previous [scan_in_net $block $index]
@@ -249,11 +260,12 @@ dict for {clock flops} $domains {
     }
     connect_scan_out $block $index $previous
 
-    # The scan pins move to the south edge below the chain's ends
+    set ends {}
     foreach port [list "scan_in\[$index\]" "scan_out\[$index\]"] flop [list [lindex $order 0] [lindex $order end]] {
-      set x [free_south_track $block $port [lindex [flop_center $flop] 0]]
-      place_pin -pin_name $port -layer $vertical_pin_layer -location [list [expr {$x / 1000.0}] 0.0] -force_to_die_boundary
+      lassign [pin_center $block $port] pin_x pin_y
+      lassign [flop_center $flop] flop_x flop_y
+      lappend ends [format "%.1f" [expr {(abs($pin_x - $flop_x) + abs($pin_y - $flop_y)) / 1000.0}]]
     }
-    puts "scan stitch: chain $index on $clock, [llength $order] flops"
+    puts "scan stitch: chain $index on $clock, [llength $order] flops, ends [lindex $ends 0] and [lindex $ends 1] um from their pins"
   }
 }
