@@ -33,10 +33,12 @@ set_output_delay {*}$outside -min 0 $data_outputs
 
 # Scan ports
 # The chains are idle in this mode, but their ends are still timed through the
-# top, whose ports take 40% of the period outside. The partition keeps a
-# quarter of the period between its pin and the first or last flop of a chain,
-# which leaves the top 35% for the wire to its south edge.
-set scan_outside [expr {0.75 * 943}]
+# top, whose ports take 40% of the period outside. The partition keeps 30% of
+# the period between its pin and the first or last flop of a chain, which
+# leaves the top 30% for the wire to its south edge. With a quarter, as up to
+# release 1.2, the hold cells that a scan input needs at FF, where its
+# minimum delay is 0, left the front end's scan_in[2] 0.6 ps of setup at SS.
+set scan_outside [expr {0.70 * 943}]
 set_input_delay {*}$outside -max $scan_outside [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max $scan_outside [get_ports scan_out*]

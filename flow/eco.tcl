@@ -128,9 +128,6 @@ puts [format "before repair: setup %.1f ps, hold %.1f ps" $setup_before $hold_be
 # to spare, run 8) and hold repair adds buffers. Every net on a new, moved
 # or resized cell is routed again from the global route's guides, since its
 # old wires no longer fit its pins.
-# Repair to 0 left the front end's pixel inputs at 0.0 ps, with nothing
-# for the sign-off's own extraction to take
-set eco_setup_margin 3
 set calls 0
 if {$hold_before < $eco_hold_margin || $setup_before < $eco_setup_margin} {
   set before [cell_states]
@@ -253,4 +250,15 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 puts [format "clock insertion: %.1f ps at SS, %.1f ps at FF" [mean_clock_arrival clk SS] [mean_clock_arrival clk FF]]
+
+# Scan inputs, from the fixed pins to the first flop of each chain
+foreach port [get_ports scan_in*] {
+  set path [find_timing_paths -corner SS -path_delay max -from $port]
+  if {$path eq {}} {
+    puts "scan input [get_full_name $port]: no timed path"
+    continue
+  }
+  puts [format "scan input %s to %s: setup %.1f ps at SS" [get_full_name $port] \
+    [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
 report_layout_failures

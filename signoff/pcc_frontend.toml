@@ -28,8 +28,8 @@ model = ["tb/models/fakeram7_64x256.sv"]
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_pct = [0.0, 75.0]
-output_pct = [0.0, 75.0]
+input_pct = [0.0, 70.0]
+output_pct = [0.0, 70.0]
 
 [[timing.port]]
 name = ["*"]
@@ -97,3 +97,20 @@ plusargs = [
 [[goal]]
 figure = "power_mw"
 max = 40.0
+
+# Margins that the routed repair aims for, so that every level signs off
+# with at least 3 ps of setup and of hold at both corners
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.003
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.003
+
+# Pins, their order and the outline are frozen from release 1.3 on, and
+# compared with the start that the pin table's generator writes
+[frozen]
+start = "flow/pins/pcc_frontend.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the pin table is the source of every signal pin, and integration keeps the pins from release to release"

@@ -34,3 +34,20 @@ plusargs = [
 [[goal]]
 figure = "power_mw"
 max = 80.0
+
+# Margins that the routed repair aims for, so that every level signs off
+# with at least 3 ps of setup and of hold at both corners
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.003
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.003
+
+# Pins, their order and the outline are frozen from release 1.3 on, and
+# compared with the start that the pin table's generator writes
+[frozen]
+start = "flow/pins/pcc_top.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the pin table is the source of every signal pin, and integration keeps the pins from release to release"
