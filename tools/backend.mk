@@ -43,7 +43,7 @@ $(STAMP_DIR)/eco-$(1).sha: $(BACKEND_DIR)/$(1)/route.odb
 $(BACKEND_DIR)/$(1)/eco.odb: $(STAMP_DIR)/eco-$(1).sha
 	@echo "routed repair of $(1), log in $$(@D)/eco.log"
 	@$$(ECO_COMMAND_$(1)) > $$(@D)/eco.log 2>&1 || { tail -20 $$(@D)/eco.log; exit 1; }
-	@grep -E '^(before repair|eco:|clock insertion|worst slack|tns|hold buffers|router markers)' $$(@D)/eco.log
+	@grep -E '^(before repair|eco:|clock insertion|worst slack|tns|hold buffers|router markers|scan input)' $$(@D)/eco.log
 
 FINISH_INPUTS_$(1) = $$(BACKEND_SETTINGS_$(1)) flow/finish.tcl $(BACKEND_DIR)/$(1)/eco.odb $$(FINISH_BLOCKS_$(1))
 FINISH_COMMAND_$(1) = $$(BACKEND_ENV_$(1)) $(BACKEND_LAYPNR) flow/finish.tcl

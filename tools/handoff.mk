@@ -110,9 +110,9 @@ handoff-units-bad: $(HANDOFF_VIEWS_pcc_lane)
 	&& grep -qx 'FAIL pcc_lane sdc func: no set_units' $(HANDOFF_UNITS_BAD_DIR)/check_views.txt \
 	&& echo "handoff-units-bad: failed as it must"
 
-# Pin order of every level, committed under doc/pins
-pin-tables: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_LAYOUT)/$(level)/final.gds)
-	python3 scripts/pin_table.py --output doc/pins $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_LAYOUT)/$(level)/final.def)
+# Pin order of every level from its pin table, committed under doc/pins
+pin-tables: $(foreach level,$(HANDOFF_LEVELS),flow/pins/$(level).pins)
+	python3 scripts/pin_table.py --output doc/pins $(foreach level,$(HANDOFF_LEVELS),flow/pins/$(level).pins)
 
 # Timing models of each partition with its constraints read before the
 # parasitics, as the abstract reads them, and after them, one session per
