@@ -399,3 +399,108 @@ buffers go ahead of it until the macro's clock arrives within half a
 padding step of the registers' mean. The gate adds its delay to the macro's
 clock, so hold between a macro and the registers next to it at FF is
 where a fault would show first.
+
+Release 1.3: pin tables and spare cells
+---------------------------------------
+
+Release 1.3 has release 1.2's function, RTL and bench. It changes the base
+of the layout: every pin now stands where a written table puts it, and
+every level carries spare cells, so that the next functional change can be
+made in metal alone.
+
+Up to release 1.2 the floorplan gave each pin an edge or a range of an
+edge, and the pin placer chose the order inside it, so every rebuild moved
+the pins. A lane's pixel bits stood among its load-bus pins, and the top's
+wires from the front end to the lanes crossed in the channel. Each level
+now has a pin table (``flow/pins/LEVEL.pins``), written by
+``scripts/pin_assign.py`` from an ordered list of ports and a pitch per
+group (``flow/pins/LEVEL.order``). The generator puts every pin center on
+its layer's track grid, keeps M5 pins 72 nm clear of the level's M5
+straps and two tracks from each other, and writes beside the table a DEF
+of the die, the core rows and every pin's rectangle (24 nm along the edge,
+84 nm deep). The floorplan places every pin from the table with its size.
+
+================  ==================================================================
+Edge              Order
+================  ==================================================================
+Lane, west        ``pix_valid``, ``pix_data[0..37]`` from y 2.796 at 0.144 um, facing
+                  the front end's lane groups (their own y is 2.016 um lower);
+                  ``rst_n``; the load port (``ld_valid``, ``ld_op``, ``ld_sel``,
+                  ``ld_addr``, ``ld_slice``, ``ld_data``, ``ld_rvalid``,
+                  ``ld_rdata``, each in bit order) up to y 53.3 at 0.528 um
+Lane, east        ``res_valid``, ``res_data[0..7]`` under the macros
+Front end, west   ``rst_n``, ``pix_ready``, ``pix_data[0..63]``, ``pix_valid`` at
+                  y 54.06 beside its clock gate, ``pix_data[64..127]``, at 0.816 um
+Front end, east   ``laneN_valid``, ``laneN_data[0..37]`` at 0.144 um, lanes 0 and 1
+                  from y 0.78 and 7.02, lanes 2 and 3 from y 97.644 and 104.076
+Front end, north  the load port in the lane's order, x 4.5 to 98.5
+Top, west         each pixel pin 4.032 um above the front end's pin of that name
+Top, east         ``res_valid``, ``res_data[0..31]``, ``res_ready`` from y 65.1
+Top, south        ``clk`` at the H-tree's root (x 194.988), APB with ``pclk`` and
+                  ``presetn`` in the channel (x 204.3 to 212.6), each partition's
+                  scan pins under the partition's own
+================  ==================================================================
+
+Since the four lanes are one master, they share one west order, and the
+front end's four groups follow it. Lane 0's wires run straight across the
+channel, and lanes 1 to 3 keep the same south-to-north order as their
+front-end groups, so their wires turn north in the channel without
+crossing. The scan pins are in the tables too. The scan stitch moves no
+pin any more, and each chain starts and ends at the flops nearest its two
+pins. A scan input has a minimum delay of 0 and takes hold cells at FF, so
+a partition now keeps 30% of the period between a scan pin and its flop
+(a quarter up to release 1.2, when the front end's ``scan_in[2]`` signed
+off with 0.6 ps of setup).
+
+The tables are frozen from release 1.3 on. Each level's sign-off
+configuration keeps pins, pin order and outline against its table's DEF,
+and ``make check-pins`` compares every final layout with it (see the
+integration notes, "Pin order").
+
+Spare cells are placed after global placement and before the scan stitch,
+in clusters of one mix, only where the level's own placer may put cells:
+never in a blockage, a macro's halo or pin-field room, a channel between
+macros, the keep-out, or within a few microns of the pins. Clusters beside
+named units go to the free spot nearest the unit's cells, and the rest are
+spread evenly over what is left.
+
+================  ======  =====================================================
+Cell              Count   Connection
+================  ======  =====================================================
+``INVx2``         4       input tied low
+``BUFx2``         3       input tied low
+``NAND2x1``,      2 each  inputs tied low
+``NOR2x1``,
+``AND2x2``,
+``OR2x2``
+``XOR2x1``,       1 each  inputs tied low
+``AOI22x1``,
+``OAI22x1``
+``SDFHx1``        4       on the clock tree, data tied low, scan enable on
+                          ``scan_en``, on the nearest chain of its clock
+``ICGx1``         1       on the clock tree, enable tied low, test enable on
+                          ``scan_en``, output open
+``TIEHIx1``,      1 each  hold every spare input
+``TIELOx1``
+================  ======  =====================================================
+
+The gates and tie cells are ``dont_touch``. The flops and the clock gate
+are left free, so that the tree builder may buffer their clocks, and each
+cluster takes the threshold voltage that most cells around it have.
+
+==========  ========  =====  ==========  =========================================
+Level       Clusters  Cells  Area (um2)  Where
+==========  ========  =====  ==========  =========================================
+lane        14        350    48.0        the logic between the macros and the band
+                                         under the second macro
+front end   8         200    27.4        the north and south bands
+top         10        250    34.3        beside ``u_apb``, ``u_command`` and
+                                         ``u_output``, and over the strips; those
+                                         in the north-west on ``pclk``
+==========  ========  =====  ==========  =========================================
+
+The top is sized for a change the size of ECO 1 (210 cells, ten registers,
+a clock gate and logic on both clocks): its 40 spare flops, ten clock gates
+and 180 gates cover that, with 16 flops on ``pclk``. Starting utilization is
+measured before the spares, and the SLVT and hold-buffer shares are given
+without them, so that the spares dilute neither.

@@ -109,8 +109,9 @@ proc report_cell_shares {hold_names} {
   set area 0.0
   set hold_count 0
   set hold_area 0.0
+  # Spare cells serve no function, so the shares are taken without them
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[is_physical_only $inst]} {
+    if {[is_physical_only $inst] || [string match spare_* [$inst getName]]} {
       continue
     }
     set master [$inst getMaster]

@@ -119,7 +119,16 @@ proc slow_down {inst faster endpoint} {
 extract $results
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
-puts [format "before repair: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+# Both modes hold scan_en by case analysis, so its tree's slew is read with
+# the case lifted. With the spare flops on it, one buffer of the lane's
+# tree, which detours through the band under the first macro, came to
+# 343 ps of slew on extracted wires against 320 (development build).
+unset_case_analysis [get_ports $scan_enable]
+set slew_misses [sta::max_slew_violation_count]
+read_sdc_strictly $::env(SDC)
+set_propagated_clock [all_clocks]
+puts [format "before repair: setup %.1f ps, hold %.1f ps, %d slew misses with scan_en free" \
+  $setup_before $hold_before $slew_misses]
 
 # Repair
 # Extraction can leave a few ps of hold or setup short where the global
@@ -129,9 +138,15 @@ puts [format "before repair: setup %.1f ps, hold %.1f ps" $setup_before $hold_be
 # or resized cell is routed again from the global route's guides, since its
 # old wires no longer fit its pins.
 set calls 0
-if {$hold_before < $eco_hold_margin || $setup_before < $eco_setup_margin} {
+if {$hold_before < $eco_hold_margin || $setup_before < $eco_setup_margin || $slew_misses > 0} {
   set before [cell_states]
   global_route -start_incremental
+  if {$slew_misses > 0} {
+    unset_case_analysis [get_ports $scan_enable]
+    repair_design
+    read_sdc_strictly $::env(SDC)
+    set_propagated_clock [all_clocks]
+  }
   if {$setup_before < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
   }

@@ -192,3 +192,15 @@ set route_adjustment 0.0
 
 # Fill, one pair of cells for each implant
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Spare cells
+# Eight clusters of 25 cells, 200 in all. A bank's
+# pin field takes the whole of an edge gap and half of an inner gap, about
+# 7 um, so only the two bands are left.
+set spare_clusters 8
+set spare_beside {}
+set spare_clock_regions {}
+set spare_margin 2.0
+set spare_pin_room 7.2
+set spare_channel_width 16.0
+set spare_pin_clearance 3.0

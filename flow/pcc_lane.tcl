@@ -95,14 +95,16 @@ proc add_level_blockages {} {
   # The read pins stand 48 nm apart on M4. With cells up to the halo the
   # router left 3 end-of-line markers at macro 0's pins, where a wire from
   # one read pin ran north past the others, and further calls did not clear
-  # them (run 8).
+  # them (run 8). With 1.5 um of room and the spare cells in, one such
+  # marker came back at y 16.8, and the nets that the router then took up
+  # again detoured and cost 131 ps of setup (development build).
   set second [[lindex [sort_by_name [find_macros_of fakeram7_64x256]] 1] getBBox]
   set second_west [expr {[$second xMin] / 1000.0}]
   set second_south [expr {[$second yMin] / 1000.0}]
   create_blockage -soft -region [list $macro_east $macro_south [expr {$macro_east + $::macro_halo + $::pin_field_room}] $north]
   create_blockage -soft -region [list [expr {$second_west - $::macro_halo - $::pin_field_room}] $second_south $second_west $north]
 }
-set pin_field_room 1.5
+set pin_field_room 2.5
 
 # Clock tree
 set clock_root_buffer BUFx12_ASAP7_75t_L
@@ -151,3 +153,15 @@ set route_adjustment 0.0
 
 # Fill, one pair of cells for each implant
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Spare cells
+# Fourteen clusters of 25 cells: four scan flops, one clock gate, 18 gates
+# and a tie-high and a tie-low cell, 350 in all. The port strip is kept
+# free by staying 4 um from every pin.
+set spare_clusters 14
+set spare_beside {}
+set spare_clock_regions {}
+set spare_margin 2.0
+set spare_pin_room 0.0
+set spare_channel_width 0.0
+set spare_pin_clearance 4.0

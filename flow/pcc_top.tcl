@@ -161,3 +161,16 @@ set prerouted_nets {clk htree_*}
 # Fill
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set block_gds [list build/layout/pcc_lane/final.gds build/layout/pcc_frontend/final.gds]
+
+# Spare cells
+# Ten clusters of 25 cells, 250 in all: one each beside u_apb, u_command
+# and u_output, and seven spread over the strips. The channels between
+# partitions, at 12 um, are left to the wires. Clusters in the north-west
+# quarter are clocked by pclk and go on its chain.
+set spare_clusters 10
+set spare_beside {u_apb u_command u_output}
+set spare_clock_regions {pclk north-west}
+set spare_margin 2.0
+set spare_pin_room 0.0
+set spare_channel_width 13.0
+set spare_pin_clearance 3.0

@@ -23,6 +23,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICGx*DC*}
 # Global placement
 global_placement -timing_driven -density $place_density
 place_macro_gates $macro_masters $macro_halo
+source $flow_dir/scripts/spare_cells.tcl
 
 # Synchronizer stages together, then the scan chains
 source $flow_dir/scripts/sync_pairs.tcl
