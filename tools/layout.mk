@@ -37,7 +37,7 @@ $(LAYOUT_DIR)/$(1)/floorplan.odb: $(STAMP_DIR)/floorplan-$(1).sha
 	@$$(FLOORPLAN_COMMAND_$(1)) > $$(@D)/floorplan.log 2>&1 || { tail -20 $$(@D)/floorplan.log; exit 1; }
 	@grep '^floorplan:' $$(@D)/floorplan.log
 
-PLACE_INPUTS_$(1) = $$(LAYOUT_SETTINGS_$(1)) flow/place.tcl flow/scripts/sync_pairs.tcl flow/scripts/scan_stitch.tcl $(LAYOUT_DIR)/$(1)/floorplan.odb \
+PLACE_INPUTS_$(1) = $$(LAYOUT_SETTINGS_$(1)) flow/place.tcl flow/scripts/spare_cells.tcl flow/scripts/sync_pairs.tcl flow/scripts/scan_stitch.tcl $(LAYOUT_DIR)/$(1)/floorplan.odb \
 	$$(LAYOUT_BLOCKS_$(1))
 PLACE_COMMAND_$(1) = $$(LAYOUT_ENV_$(1)) $(LAYPNR) flow/place.tcl
 $$(eval $$(call content_stamp,place-$(1),$$(PLACE_INPUTS_$(1)),$$(PLACE_COMMAND_$(1))))
