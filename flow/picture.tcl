@@ -1,4 +1,4 @@
-# Layout picture of a saved stage, and for the front end its congestion map
+# Layout picture of a saved stage, and congestion maps
 
 set flow_dir [file dirname [file normalize [info script]]]
 set design $::env(DESIGN)
@@ -17,6 +17,20 @@ foreach master $macro_masters {
 foreach lef $block_lefs {
   read_lef $lef
 }
+
+# The routing stage's congestion is drawn from a global route of the clock
+# tree's database with that stage's layers and adjustment
+if {$stage eq "globalroute"} {
+  read_def $results/cts.def
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_global_routing_layer_adjustment $signal_layers $route_adjustment
+  global_route -congestion_iterations 50 -allow_congestion -verbose
+  save_image -resolution 0.1 -display_option [list "Heat Maps/Routing Congestion" true] \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Nets/Signal false} \
+    -display_option {Nets/Clock false} $results/globalroute.png
+  exit
+}
+
 read_def $results/$stage.def
 
 save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
