@@ -115,9 +115,10 @@ check-layout-bad: $(LAYOUT_DIR)/pcc_frontend/place.odb
 		> $(LAYOUT_DIR)/pcc_frontend/check_layout_bad.log 2>&1 || { tail -20 $(LAYOUT_DIR)/pcc_frontend/check_layout_bad.log; exit 1; }
 	@tail -1 $(LAYOUT_DIR)/pcc_frontend/check_layout_bad.log
 
-# Pictures of every level's placed, routed and finished layout, and of the
+# Pictures of every level's placed, routed and finished layout, its routing
+# stage's global-route congestion, and of the
 # top's H-tree, at the width of the records, committed under runs/pictures
-RECORD_PICTURES := $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,place route final,runs/pictures/$(level)_$(stage).png)) \
+RECORD_PICTURES := $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,place route final globalroute,runs/pictures/$(level)_$(stage).png)) \
 	runs/pictures/pcc_top_htree.png
 .PHONY: record-pictures
 record-pictures: $(foreach level,$(LAYOUT_LEVELS),$(LAYOUT_DIR)/$(level)/final.gds)
