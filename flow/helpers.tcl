@@ -86,6 +86,37 @@ proc place_macro_gates {masters halo} {
   }
 }
 
+# Clock port behind a pin, through clock gates, buffers and inverters
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set next [$inst findITerm CLK]
+    if {$next eq "NULL"} {
+      set next [$inst findITerm A]
+    }
+    if {$next eq "NULL"} {
+      return {}
+    }
+    set net [$next getNet]
+  }
+  return {}
+}
+
 # Cells from a synchronizer's first stage to its second: the inverters and
 # buffers between them, then the second stage, or nothing if none is found
 proc synchronizer_path {flop} {

@@ -7,37 +7,6 @@
 
 set block [ord::get_db_block]
 
-# Clock port behind a pin, through clock gates, buffers and inverters
-proc clock_source {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver NULL
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq "NULL"} {
-      return {}
-    }
-    set inst [$driver getInst]
-    set next [$inst findITerm CLK]
-    if {$next eq "NULL"} {
-      set next [$inst findITerm A]
-    }
-    if {$next eq "NULL"} {
-      return {}
-    }
-    set net [$next getNet]
-  }
-  return {}
-}
-
 proc flop_center {flop} {
   set box [$flop getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]

@@ -213,8 +213,26 @@ proc nearest_spot {x y {taken {}}} {
   return $best
 }
 
+# The clock of most of a unit's scan flops
+proc unit_clock {module} {
+  set counts {}
+  foreach inst [$::block getInsts] {
+    if {[string match "$module.*" [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+      set clock [clock_source [$inst findITerm CLK]]
+      if {$clock ne {}} {
+        dict incr counts $clock
+      }
+    }
+  }
+  if {$counts eq {}} {
+    error "spare cells: no clocked scan flop in $module"
+  }
+  return [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+}
+
 # Clusters beside named modules, each at least two margins and a cluster
-# apart from the last
+# apart from the last. Each takes the clock of most of its unit's flops.
+set anchor_clocks {}
 set cluster_gap [expr {2 * $spare_margin + 3.0}]
 set anchors {}
 foreach module $spare_beside {
@@ -234,6 +252,7 @@ foreach module $spare_beside {
   }
   set spot [nearest_spot [expr {$sum_x / $count}] [expr {$sum_y / $count}] [lmap anchor $anchors {lrange $anchor 1 2}]]
   lappend anchors [list [string map {u_ {}} $module] {*}$spot]
+  dict set anchor_clocks [string map {u_ {}} $module] [unit_clock $module]
 }
 
 # The other clusters, spread evenly
@@ -411,7 +430,7 @@ set sites [[[lindex [$block getRows] 0] getSite] getWidth]
 foreach cluster $clusters {
   lassign $cluster name x y
   set flavour [cluster_flavour $x $y]
-  set clock [cluster_clock $x $y]
+  set clock [expr {[dict exists $anchor_clocks $name] ? [dict get $anchor_clocks $name] : [cluster_clock $x $y]}]
   set clock_net [register_clock_net $clock]
   set prefix spare_${name}
 
