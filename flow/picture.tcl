@@ -31,6 +31,20 @@ if {$stage eq "globalroute"} {
   exit
 }
 
+# Where the spare cells stand: the finished layout with every other
+# standard cell taken out, in this session only
+if {$stage eq "spares"} {
+  read_def $results/final.def
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] && ![string match spare_* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  save_image -resolution 0.1 -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} $results/spares.png
+  exit
+}
+
 read_def $results/$stage.def
 
 save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
