@@ -116,9 +116,9 @@ check-layout-bad: $(LAYOUT_DIR)/pcc_frontend/place.odb
 	@tail -1 $(LAYOUT_DIR)/pcc_frontend/check_layout_bad.log
 
 # Pictures of every level's placed, routed and finished layout, its routing
-# stage's global-route congestion, and of the
+# stage's global-route congestion and its spare cells, and of the
 # top's H-tree, at the width of the records, committed under runs/pictures
-RECORD_PICTURES := $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,place route final globalroute,runs/pictures/$(level)_$(stage).png)) \
+RECORD_PICTURES := $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,place route final globalroute spares,runs/pictures/$(level)_$(stage).png)) \
 	runs/pictures/pcc_top_htree.png
 .PHONY: record-pictures
 record-pictures: $(foreach level,$(LAYOUT_LEVELS),$(LAYOUT_DIR)/$(level)/final.gds)
