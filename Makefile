@@ -84,8 +84,9 @@ signoff-own: finish-pcc_lane finish-pcc_frontend finish-pcc_top
 # Pins against their tables
 # Every level's final layout must have the die, the core and exactly the
 # signal pins of its table's DEF. A copy of the lane's table DEF with
-# pix_data[5] one track north must fail for that pin alone. The tables and
-# DEFs that are committed must be what the generator writes now.
+# pix_data[5] one track north must fail for that pin alone. The tables,
+# DEFs and pin pages that are committed must be what the generators write
+# now.
 PIN_LEVELS := pcc_lane pcc_frontend pcc_top
 PIN_DIR := $(BUILD)/pins
 .PHONY: check-pins check-pins-bad pin-assign-check $(addprefix check-pins-,$(PIN_LEVELS))
@@ -113,7 +114,13 @@ pin-assign-check:
 	    || { diff flow/pins/$$level.$$kind $(PIN_DIR)/generated/$$level.$$kind | head -10; \
 	         echo "flow/pins/$$level.$$kind is not what scripts/pin_assign.py writes"; status=1; }; \
 	done; done; exit $$status
-	@echo "pin-assign-check: the committed tables and DEFs are the generator's"
+	@python3 scripts/pin_table.py --output $(PIN_DIR)/generated $(foreach level,$(PIN_LEVELS),flow/pins/$(level).pins) \
+		> $(PIN_DIR)/pages.log 2>&1 || { cat $(PIN_DIR)/pages.log; exit 1; }
+	@status=0; for level in $(PIN_LEVELS); do \
+	  cmp -s doc/pins/$$level.rst $(PIN_DIR)/generated/$$level.rst \
+	    || { echo "doc/pins/$$level.rst is not what scripts/pin_table.py writes from its table"; status=1; }; \
+	done; exit $$status
+	@echo "pin-assign-check: the committed tables, DEFs and pin pages are the generators'"
 
 # Directed tests of the macro clock gates and coefficient reuse
 # The directed bench also runs with strict macro models, whose read data
