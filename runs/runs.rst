@@ -394,6 +394,46 @@ typical-only views are estimates.
      - 0
      - 0 beyond stock
      - 2,335
+   * - 17
+     - 1b6b02f, clean checkout (release 1.3)
+     - lane, 160 x 55 um
+     - GDS, whole sign-off: SIGNOFF OPEN (28 checks, the frozen item open); stopped during the front end's sign-off, the top's spare cluster beside ``u_apb`` on ``clk``
+     - +9.5
+     - 0
+     - +10.7
+     - 0
+     - 0 beyond stock
+     - 3,207
+   * - 18
+     - 8207a8c, clean checkout (release 1.3)
+     - lane, 160 x 55 um
+     - GDS, whole sign-off: SIGNOFF OPEN (28 checks, record written, the frozen item open), layout as run 17
+     - +9.5
+     - 0
+     - +10.7
+     - 0
+     - 0 beyond stock
+     - 3,207
+   * - 18
+     - 8207a8c, clean checkout (release 1.3)
+     - front end, 192 x 111 um
+     - GDS, whole sign-off: SIGNOFF OPEN (28 checks, record written, the frozen item open)
+     - +8.2
+     - 0
+     - +7.5
+     - 0
+     - 0 beyond stock
+     - 2,532
+   * - 18
+     - 8207a8c, clean checkout (release 1.3)
+     - top, 390 x 260 um
+     - GDS, whole sign-off: SIGNOFF OPEN (28 checks, record written, the frozen item and the levels check open)
+     - +105.6
+     - 0
+     - +11.6
+     - 0
+     - 0 beyond stock
+     - 2,296
 
 Records of the runs that decided something:
 
@@ -425,3 +465,7 @@ Records of the runs that decided something:
   coefficient reuse, the power of every level before and after, the
   gates' placement and tree, the H-tree's obstructions, and the tests and
   mutants of the new logic (runs 15 and 16).
+- Release 1.3: the pin tables and what changed from release 1.2, the scan
+  chains at fixed pins and the scan budget, the spare cells and their
+  congestion, the cause of the front end's drop, and the figures before
+  and after (runs 17 and 18).
