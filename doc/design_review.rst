@@ -313,3 +313,104 @@ by the review as a risk for layout. Outcome: in run 16 the worst hold into a mac
 +24.5 ps in the lane and +11.1 ps in the front end (bank 2), and out of a
 macro +165.2 and +203.4 ps (record "Release 1.2", with run 14's beside
 them).
+
+Release 1.3: pin tables and spare cells
+---------------------------------------
+
+The plan of release 1.3 (the plan's section "Release 1.3: pin tables and
+spare cells") was reviewed the same way, against the budgets, the layout,
+scan and the metal-only change that is to follow, with the released layout
+scripts at hand. The outcomes come from run 18, the clean sign-off run of
+release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, outcome
+   * - B1
+     - The scan stitch, after global placement, moved every ``scan_in`` and
+       ``scan_out`` pin under its chain's end flop, so the final pins would
+       differ from any table. Dropping only the move leaves a fixed pin far
+       from the chain's first flop, and the front end's ``scan_in[2]``
+       path, +0.6 ps in release 1.2 with the pin under the flop, then fails
+       setup.
+     - serious
+     - The tables fix every scan pin on the south edge. The stitch moves no
+       pin and starts and ends each chain at the flops nearest its two pins.
+     - The pin comparison at every level, and the setup of every
+       ``scan_in`` path in ``func``. Outcome: in run 18 no pin moves after the floorplan
+       (``make check-pins``: 0 differences at every level), the partitions'
+       chains start and end within 6.5 um of their pins, and the routed
+       repair gives every ``scan_in`` path at least +20.9 ps of setup at SS
+       (the front end's ``scan_in[2]`` +25.7 ps). That took a second
+       change: a scan input must hold at FF with a minimum delay of 0, and
+       with a quarter of the period its hold cells left ``scan_in[2]`` 1 ps
+       short of a 3 ps margin in a development build, so each partition now
+       keeps 30% of the period between a scan pin and its flop.
+   * - B2
+     - ECO 1 added 210 cells, ten registers, a clock gate and logic on
+       ``pclk``. About 200 spares at the top, one flop a cluster, all on
+       ``clk`` and no spare clock gate, could not carry a change of that
+       size in metal alone.
+     - serious
+     - Every cluster has four flops and one clock gate. The top has 250
+       spares in ten clusters, with clusters beside ``u_apb``,
+       ``u_command`` and ``u_output``, and its north-west clusters on
+       ``pclk`` and chain 15.
+     - The count and mix per level and cluster in the run record.
+       Outcome: run 18 has 350 spares in 14 clusters per lane,
+       200 in 8 in the front end and 250 in 10 at the top, each cluster
+       with four scan flops and one clock gate; the top's clusters beside
+       ``u_apb`` (on ``pclk``), ``u_command`` and ``u_output`` and four on
+       ``pclk`` in the north-west, 20 spare flops on chain 15 in all (record
+       "Release 1.3"). Release 1.4's metal-only change has not been made.
+   * - B3
+     - Spares on a regular grid land under the lane's soft blockages and in
+       the front end's bank gaps, and, being ``dont_touch``, take the
+       tracks that the blockages keep.
+     - serious
+     - Clusters only at free spots outside every blockage, macro halo,
+       pin-field room, channel and port strip, found from the database.
+     - Global-route overflow and the congestion map of each level, before
+       and after the spares, and routed DRC. Outcome: the routing stage's global route ends without
+       overflow at every level, before (run 16) and after (run 18), its
+       first routes over by 7,450 tracks against 8,223 in the lane, 32,180
+       against 30,613 in the front end and 1,398 against 1,121 at the top;
+       on release 1.2's commit the spares alone took the placement's
+       global route from 6 to 8 tracks over in the lane and from 499 to
+       557 in the front end. The lane's router left one marker at
+       coefficient macro 0's pins until its pin-field room grew from 1.5 to
+       2.5 um. Routed DRC passes at every level.
+   * - B4
+     - The lanes are one master, so their west pins stand at one local
+       height. Facing lane 1's pins with the front end's lane 1 group would
+       put that group beside bank 7 and its port registers in the bank gap.
+     - serious
+     - The front end's lane groups stay at its band heights. Lane 0 runs
+       straight, and lanes 1 to 3 keep their group's south-to-north order.
+     - Flat timing of the paths from the front end to each lane and the
+       top's wire length between partitions, before and after. Outcome:
+       the top's routed wire from the front end to the
+       lanes falls from 11,972 to 9,497 um, lane 0's from 26.6 to 12.1 um a
+       wire, and the worst flat setup from the front end to lanes 0 to 3 is
+       +504.1, +432.1, +370.1 and +368.2 ps at SS (run 16: +504.7, +369.5,
+       +443.6, +224.3), hold +61.4 to +118.4 ps at FF.
+   * - B5
+     - A start DEF of the outline and pin centres alone has no rows, so the
+       outline comparison fails against a core 0.54 um inside the die, and
+       its pin shapes match ``place_pin``'s only by chance.
+     - serious
+     - Each table holds every pin's width and depth, which the floorplan
+       passes to ``place_pin -pin_size``, and the generator writes the die,
+       the core rows and every pin's rectangle.
+     - The pin comparison on the layout of every level. Outcome: the floorplan places every pin with its table's
+       size and stops on a differing box; ``make check-pins`` finds 0
+       differences at every level in run 18 and fails on a copy with one
+       pin moved by one track. The sign-off's own frozen check, pointed at
+       the table's DEF, stops before it compares (``start.v holds no cell``),
+       and stays pending with a ``tool:`` reason.

@@ -43,17 +43,23 @@ when a column has no strap of its net.
 
 The 3% static drop per rail is shared out as 2.5% in the top's grid and
 0.5% inside each partition, with 3 mW assumed for each SRAM macro. The
-power and drops below come from the sign-off runs of release 1.2 (run 16),
-on the workload at TT, with release 1.1's power (run 14) beside them. They
+power and drops below come from the sign-off runs of release 1.3 (run 18),
+on the workload at TT, with release 1.2's power (run 16) beside them. They
 rest on the SRAMs' typical-only views, so they are estimates.
 
 ================  ==================  ==================  ==========  ==========
-Level             Release 1.1         Release 1.2         VDD drop    VSS drop
+Level             Release 1.2         Release 1.3         VDD drop    VSS drop
 ================  ==================  ==================  ==========  ==========
-``pcc_lane``      14.04 mW each       8.36 mW each        0.15 %      0.18 %
-``pcc_frontend``  50.07 mW            28.36 mW            0.34 %      0.44 %
-``pcc_top``       107.68 mW in all    63.27 mW in all     1.04 %      0.99 %
+``pcc_lane``      8.36 mW each        8.59 mW each        0.16 %      0.17 %
+``pcc_frontend``  28.36 mW            28.68 mW            0.22 %      0.21 %
+``pcc_top``       63.27 mW in all     64.66 mW in all     1.07 %      1.02 %
 ================  ==================  ==================  ==========  ==========
+
+Release 1.3 moved the front end's M5 straps 2.27 um east, so that every
+rail end in a bank gap lies within 3.1 um of a via of its net (one pair of
+straps had stood inside bank 5's halo, where no rail reaches); its worst
+drop fell from 0.44% to 0.22%, and it has 35 straps of each net instead of
+36, so the top lands one pair of via stacks fewer on it.
 
 The top's figure is its own grid's drop, with each partition's power drawn
 at its M5 straps, so a partition's worst point adds its own drop to it,
@@ -110,14 +116,15 @@ edge, the APB group in the channel between the front end and the lanes and
 ``scan_out`` pin is in the table, and the scan stitch starts and ends each
 chain at the flops nearest its pins.
 
-Release 1.3 changed every table from release 1.2's, whose pin placer had
-chosen the order inside each edge or range: every pin keeps its edge and
-layer, and its position along the edge is new. The clock pins of the lane
-(x 79.980) and the top (x 194.988) stay where they were, and the front
-end's moved from x 96.012 to 96.300, off an M5 strap of its new grid. The
-scan pins stay within a few tracks of release 1.2's, except the top's ``scan_out[12]``,
-``scan_in[13]``, ``scan_in[15]`` and ``scan_out[15]``, which moved from the
-channel to x 203.3 to 203.9 to leave the channel to the APB group.
+Release 1.3's tables moved 771 of the 800 signal pins along their edges
+from where release 1.2's pin placer had put them (133 of the lane's 138,
+370 of the front end's 380 and 268 of the top's 282); every pin keeps its
+edge and layer. The clock pins of the lane (x 79.980) and the top (x
+194.988) stay where they were, and the front end's moved from x 96.012 to
+96.300, off an M5 strap of its new grid. Of the scan pins, the top's
+``scan_out[12]``, ``scan_in[13]``, ``scan_in[15]`` and ``scan_out[15]``
+moved from the channel to x 203.3 to 203.9, to leave the channel to the
+APB group, and the rest stay within 0.5 um of release 1.2's.
 
 Each page lists the signal pins edge by edge, from south to north or from
 west to east, with their direction, layer and center. Every signal pin lies
@@ -155,17 +162,17 @@ with the sign-off's 5% OCV, as the constraints' helper takes the mean that
 the port delays count from (``make clock-arrivals-pcc_top``):
 
 =======  ====================  ====================
-Clock    Release 1.1, SS / FF  Release 1.2, SS / FF
+Clock    Release 1.2, SS / FF  Release 1.3, SS / FF
 =======  ====================  ====================
-clk      487.6 / 301.2 ps      495.7 / 301.5 ps
-pclk     74.5 / 45.1 ps        79.7 / 47.8 ps
+clk      495.7 / 301.5 ps      464.7 / 285.7 ps
+pclk     79.7 / 47.8 ps        200.2 / 130.1 ps
 =======  ====================  ====================
 
-Release 1.1's figures are run 14's database read the same way. Earlier
-editions of these notes gave 509.0 / 319.1 ps and 73.3 / 44.6 ps for it,
-measured as the mean of the early and late arrival; the figures here are
-the constraints' helper's own mean, the one that places the reference
-register of the port delays.
+Release 1.3's are run 18's. The mean arrival of ``pclk`` rose by 120 ps
+at SS. Its tree now also reaches the 20 spare flops on ``pclk``, four of
+their five clusters in the north-west, far from the APB registers at the
+channel junction, which is the likely cause; the tree was not traced
+further. The APB ports keep their 4 ns budgets of the 10 ns period.
 
 They move with every rebuild of the top's clock tree, so the SoC takes them
 from the release it integrates. The hand-off constraints below name the

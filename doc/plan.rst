@@ -461,8 +461,9 @@ Spare cells are placed after global placement and before the scan stitch,
 in clusters of one mix, only where the level's own placer may put cells:
 never in a blockage, a macro's halo or pin-field room, a channel between
 macros, the keep-out, or within a few microns of the pins. Clusters beside
-named units go to the free spot nearest the unit's cells, and the rest are
-spread evenly over what is left.
+named units go to the free spot nearest the unit's cells and take the
+clock of most of the unit's flops, and the rest are spread evenly over
+what is left.
 
 ================  ======  =====================================================
 Cell              Count   Connection
@@ -495,12 +496,13 @@ lane        14        350    48.0        the logic between the macros and the ba
                                          under the second macro
 front end   8         200    27.4        the north and south bands
 top         10        250    34.3        beside ``u_apb``, ``u_command`` and
-                                         ``u_output``, and over the strips; those
-                                         in the north-west on ``pclk``
+                                         ``u_output``, and over the strips; the
+                                         one beside ``u_apb`` and those in the
+                                         north-west on ``pclk``
 ==========  ========  =====  ==========  =========================================
 
 The top is sized for a change the size of ECO 1 (210 cells, ten registers,
 a clock gate and logic on both clocks): its 40 spare flops, ten clock gates
-and 180 gates cover that, with 16 flops on ``pclk``. Starting utilization is
+and 180 gates cover that, with 20 flops on ``pclk``. Starting utilization is
 measured before the spares, and the SLVT and hold-buffer shares are given
 without them, so that the spares dilute neither.
