@@ -63,7 +63,7 @@ SIGNOFF_LEVELS := pcc_lane pcc_frontend pcc_top
 SIGNOFF_OWN := unit xcheck xcheck-bad scan-sim scan-sim-bad check-shares-pcc_lane check-shares-pcc_frontend \
 	check-shares-pcc_top check-shares-bad check-floorplan check-tap-spread check-tap-spread-bad check-layout-bad \
 	flat-timing flat-timing-bad gating-strict gating-strict-bad gating-mutants handoff handoff-bad \
-	pin-assign-check check-pins check-pins-bad
+	pin-assign-check pin-assign-check-bad
 .PHONY: signoff signoff-own $(addprefix signoff-,$(SIGNOFF_LEVELS))
 signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS)) signoff-own
 
@@ -81,39 +81,20 @@ signoff-pcc_top: finish-pcc_top | signoff-pcc_lane signoff-pcc_frontend
 signoff-own: finish-pcc_lane finish-pcc_frontend finish-pcc_top
 	$(MAKE) $(if $(SIGNOFF_KEEP_GOING),-k) $(SIGNOFF_OWN)
 
-# Pins against their tables
-# Every level's final layout must have the die, the core and exactly the
-# signal pins of its table's DEF. A copy of the lane's table DEF with
-# pix_data[5] one track north must fail for that pin alone. The tables,
-# DEFs and pin pages that are committed must be what the generators write
-# now.
+# Pin tables and start DEFs
+# The sign-off's frozen check compares every level's final pins, pin order,
+# outline and macros with its start DEF. The tables, start DEFs and pin
+# pages that are committed must be what the generators write now, and a
+# copy of the tables and DEFs with the lane's u_coef1.u_ram one site east
+# must fail for that DEF alone.
 PIN_LEVELS := pcc_lane pcc_frontend pcc_top
 PIN_DIR := $(BUILD)/pins
-.PHONY: check-pins check-pins-bad pin-assign-check $(addprefix check-pins-,$(PIN_LEVELS))
-check-pins: $(addprefix check-pins-,$(PIN_LEVELS))
-$(addprefix check-pins-,$(PIN_LEVELS)): check-pins-%: $(BUILD)/layout/%/final.def
-	python3 scripts/check_pins.py $< flow/pins/$*.def
-
-check-pins-bad:
-	@mkdir -p $(PIN_DIR)
-	@awk '/^ *- pix_data\[5\] / { moved = 1 } moved && /FIXED/ { $$5 = $$5 + 48; moved = 0 } { print }' \
-		flow/pins/pcc_lane.def > $(PIN_DIR)/moved_lane.def
-	@python3 scripts/check_pins.py $(PIN_DIR)/moved_lane.def flow/pins/pcc_lane.def > $(PIN_DIR)/moved_lane.txt 2>&1; \
-	status=$$?; cat $(PIN_DIR)/moved_lane.txt; \
-	test $$status -eq 1 \
-	&& test "$$(grep -c FAIL $(PIN_DIR)/moved_lane.txt)" = 1 \
-	&& grep -qF 'FAIL pin pix_data[5] at M4 (0.000 3.696 0.084 3.720), the table has M4 (0.000 3.648 0.084 3.672)' $(PIN_DIR)/moved_lane.txt \
-	&& echo "check-pins-bad: failed for pix_data[5] as it must"
+.PHONY: pin-assign-check pin-assign-check-bad
 
 pin-assign-check:
 	@rm -rf $(PIN_DIR)/generated && mkdir -p $(PIN_DIR)/generated
-	@python3 scripts/pin_assign.py --output $(PIN_DIR)/generated > $(PIN_DIR)/generated.log 2>&1 \
+	@python3 scripts/pin_assign.py --check flow/pins > $(PIN_DIR)/generated.log 2>&1 \
 		|| { cat $(PIN_DIR)/generated.log; exit 1; }
-	@status=0; for level in $(PIN_LEVELS); do for kind in pins def; do \
-	  cmp -s flow/pins/$$level.$$kind $(PIN_DIR)/generated/$$level.$$kind \
-	    || { diff flow/pins/$$level.$$kind $(PIN_DIR)/generated/$$level.$$kind | head -10; \
-	         echo "flow/pins/$$level.$$kind is not what scripts/pin_assign.py writes"; status=1; }; \
-	done; done; exit $$status
 	@python3 scripts/pin_table.py --output $(PIN_DIR)/generated $(foreach level,$(PIN_LEVELS),flow/pins/$(level).pins) \
 		> $(PIN_DIR)/pages.log 2>&1 || { cat $(PIN_DIR)/pages.log; exit 1; }
 	@status=0; for level in $(PIN_LEVELS); do \
@@ -121,6 +102,19 @@ pin-assign-check:
 	    || { echo "doc/pins/$$level.rst is not what scripts/pin_table.py writes from its table"; status=1; }; \
 	done; exit $$status
 	@echo "pin-assign-check: the committed tables, DEFs and pin pages are the generators'"
+
+pin-assign-check-bad:
+	@rm -rf $(PIN_DIR)/moved_macro && mkdir -p $(PIN_DIR)/moved_macro
+	@cp $(foreach level,$(PIN_LEVELS),flow/pins/$(level).pins flow/pins/$(level).def) $(PIN_DIR)/moved_macro/
+	@awk '$$2 == "u_coef1.u_ram" && $$5 == "FIXED" { sub("[(] " $$7 " ", "( " $$7 + 54 " ") } { print }' \
+		flow/pins/pcc_lane.def > $(PIN_DIR)/moved_macro/pcc_lane.def
+	@python3 scripts/pin_assign.py --check $(PIN_DIR)/moved_macro > $(PIN_DIR)/moved_macro.txt 2>&1; \
+	status=$$?; grep -v '^pcc_' $(PIN_DIR)/moved_macro.txt; \
+	test $$status -eq 1 \
+	&& test "$$(grep -c 'is not what' $(PIN_DIR)/moved_macro.txt)" = 1 \
+	&& grep -qF 'pin-assign: $(PIN_DIR)/moved_macro/pcc_lane.def is not what scripts/pin_assign.py writes' $(PIN_DIR)/moved_macro.txt \
+	&& grep -qF 'pin-assign: -    - u_coef1.u_ram fakeram7_64x256 + FIXED ( 126212 7440 ) N ;' $(PIN_DIR)/moved_macro.txt \
+	&& echo "pin-assign-check-bad: failed for the moved u_coef1.u_ram as it must"
 
 # Directed tests of the macro clock gates and coefficient reuse
 # The directed bench also runs with strict macro models, whose read data

@@ -18,7 +18,7 @@ source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Macros and blockages
-place_level_macros
+place_table_macros $flow_dir/pins/$design.macros
 if {[info commands add_level_blockages] ne {}} {
   add_level_blockages
 }

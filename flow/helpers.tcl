@@ -26,28 +26,77 @@ proc sort_by_name {insts} {
   return $sorted
 }
 
-proc macro_size {inst} {
-  set master [$inst getMaster]
-  return [list [expr {[$master getWidth] / 1000.0}] [expr {[$master getHeight] / 1000.0}]]
+# Macro table: one row of instance, master, x, y (um) and DEF orientation
+proc read_macro_table {path} {
+  set rows {}
+  set names {}
+  set file [open $path]
+  set number 0
+  while {[gets $file line] >= 0} {
+    incr number
+    set line [string trim [lindex [split $line "#"] 0]]
+    if {$line eq ""} {
+      continue
+    }
+    set fields [regexp -all -inline {\S+} $line]
+    lassign $fields name master x y orient
+    if {[llength $fields] != 5 || ![string is double -strict $x] || ![string is double -strict $y]
+        || $orient ni {N S E W FN FS FE FW}} {
+      close $file
+      error "$path:$number: cannot read '$line'"
+    }
+    if {$name in $names} {
+      close $file
+      error "$path:$number: $name has two rows"
+    }
+    lappend names $name
+    lappend rows $fields
+  }
+  close $file
+  return $rows
 }
 
-# Macro pins are on M4, whose tracks lie at 12 nm plus a multiple of 48 nm.
-# The origin is kept on a multiple of 48 nm, which puts every pin of the
-# fakeram views on a track, and moved inwards if rounding left the core.
-proc place_snapped {inst x y orient} {
-  set pitch 0.048
-  set core [ord::get_db_core]
-  lassign [macro_size $inst] width height
-  set y [expr {round($y / $pitch) * $pitch}]
-  if {$y < [$core yMin] / 1000.0} {
-    set y [expr {$y + $pitch}]
+# Every hard macro where the level's macro table puts it, FIRM. Every macro
+# of the design must have a row and every row a macro. The placed corner
+# and orientation must be the row's to the nanometre, so that a value off
+# the database grid stops the floorplan instead of being rounded.
+proc place_table_macros {path} {
+  set orients {N R0 S R180 W R90 E R270 FN MY FS MX FW MXR90 FE MYR90}
+  set block [ord::get_db_block]
+  set rows [read_macro_table $path]
+  set listed {}
+  foreach row $rows {
+    lassign $row name master x y orient
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "$path: macro $name is not in the design"
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+      error "$path: macro $name is a [[$inst getMaster] getName], the table gives $master"
+    }
+    place_macro -macro_name $name -location [list $x $y] -orientation [dict get $orients $orient] -exact
+    $inst setPlacementStatus FIRM
+    lappend listed $name
   }
-  if {$y + $height > [$core yMax] / 1000.0} {
-    set y [expr {$y - $pitch}]
+
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst getName] ni $listed} {
+      error "$path: the design has the macro [$inst getName] ([[$inst getMaster] getName]), which the table does not list"
+    }
   }
-  set x [expr {round($x * 1000.0) / 1000.0}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
-  $inst setPlacementStatus FIRM
+
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  foreach row $rows {
+    lassign $row name master x y orient
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] placed_x placed_y
+    set placed_orient [lindex $orients [expr {[lsearch -exact $orients [$inst getOrient]] - 1}]]
+    if {abs($placed_x - $x * $dbu) > 0.001 || abs($placed_y - $y * $dbu) > 0.001 || $placed_orient ne $orient} {
+      error [format "macro %s placed at (%.3f, %.3f) %s, %s gives (%s, %s) %s" $name \
+        [expr {double($placed_x) / $dbu}] [expr {double($placed_y) / $dbu}] $placed_orient $path $x $y $orient]
+    }
+  }
+  puts "floorplan: [llength $rows] macros placed from $path"
 }
 
 # The clock gate in front of a macro's clock pin

@@ -23,33 +23,8 @@ set signal_layers M2-M5
 set clock_layers M4-M5
 set top_routing_layer M5
 
-# Banks in one row between the two bands, in back-to-back pairs. Even banks
-# are drawn as is (pins west), odd banks mirrored (pins east), so an inner
-# gap holds two pin fields and is twice as wide as an edge gap, which holds
-# one. The read pins sit at the bottom of each bank, so the byte selects,
-# the bank merge and the reorder buffers of lanes 0 and 1 take the south
-# band. The address, enable and clock pins sit at the top, beside the
-# arbiter, write staging register and queues in the north band.
+# Banks, placed from flow/pins/pcc_frontend.macros
 set macro_halo 0.5
-set south_band 13.0
-set bank_orients {R0 MY R0 MY R0 MY R0 MY}
-set bank_gap_weights {1 0 2 0 2 0 2 0 1}
-
-proc place_level_macros {} {
-  set banks [sort_by_name [find_macros_of fakeram_256x128]]
-  set core [ord::get_db_core]
-  set x [expr {[$core xMin] / 1000.0}]
-  set bottom [expr {[$core yMin] / 1000.0 + $::south_band}]
-  set core_width [expr {([$core xMax] - [$core xMin]) / 1000.0}]
-  lassign [macro_size [lindex $banks 0]] width height
-  set gap_total [expr {$core_width - [llength $banks] * $width}]
-  set gap_unit [expr {$gap_total / [tcl::mathop::+ {*}$::bank_gap_weights]}]
-  foreach bank $banks orient $::bank_orients weight [lrange $::bank_gap_weights 0 end-1] {
-    set x [expr {$x + $weight * $gap_unit}]
-    place_snapped $bank $x $bottom $orient
-    set x [expr {$x + $width}]
-  }
-}
 
 # The gaps beside the write and address pins are kept for wires. Cells that
 # the placer spread there from the bands took the vertical tracks that the

@@ -18,26 +18,8 @@ set signal_layers M2-M5
 set clock_layers M4-M5
 set top_routing_layer M5
 
-# Macros, both flush with the north edge of the core. Coefficient macro 0
-# stands near the west end mirrored, so that its pins face east into the
-# logic, and macro 1 at the east end as drawn, pins facing west. The slots
-# of macro 0 are scored in the west half and those of macro 1 in the east
-# half, next to the minimum search and the result register. The west column
-# holds the port registers of the 120 or so west pins, which do not fit in
-# the band under the macros.
+# Macros, placed from flow/pins/pcc_lane.macros
 set macro_halo 1.0
-set west_column 15.0
-
-proc place_level_macros {} {
-  set macros [sort_by_name [find_macros_of fakeram7_64x256]]
-  set core [ord::get_db_core]
-  set top [expr {[$core yMax] / 1000.0}]
-  set west [expr {[$core xMin] / 1000.0}]
-  set east [expr {[$core xMax] / 1000.0}]
-  lassign [macro_size [lindex $macros 0]] width height
-  place_snapped [lindex $macros 0] [expr {$west + $::west_column}] [expr {$top - $height}] MY
-  place_snapped [lindex $macros 1] [expr {$east - $width}] [expr {$top - $height}] R0
-}
 
 # Taps and power
 set tap_master TAPCELL_ASAP7_75t_L

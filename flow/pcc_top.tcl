@@ -20,30 +20,8 @@ set top_routing_layer M7
 set keepout {78.0 117.0 156.0 195.0}
 set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
 
-# Partitions. The front end spans x 12 to 204 and y 4.032 to 115.032, 1.968
-# um below the keep-out, so that the top's wires reach its load-port pins on
-# the north edge from M4, M5 and M6 in the band between; with its north edge
-# on the keep-out's south edge only one M6 track reached those pins and the
-# route failed with 186 markers there (run 6). A 12 um channel puts
-# the lane column at 216 to 376. The lanes are 55 um tall with 11.96 um
-# channels. The west strip beside the front end holds the input skid, and
-# the east strip from 376 the output FIFO and the counters. Every block
-# origin is a multiple of 48 nm, the M4 and M5 track pitch, so that the
-# blocks' pins fall on the top's tracks.
+# Partitions, placed from flow/pins/pcc_top.macros
 set macro_halo 1.0
-set frontend_origin {12.0 4.032}
-set lane_column 216.0
-set lane_rows {2.016 68.976 135.936 202.896}
-
-proc place_level_macros {} {
-  set frontend [find_macros_of pcc_frontend]
-  place_macro -macro_name [$frontend getName] -location $::frontend_origin -orientation R0 -exact
-  $frontend setPlacementStatus FIRM
-  foreach lane [sort_by_name [find_macros_of pcc_lane]] y $::lane_rows {
-    place_macro -macro_name [$lane getName] -location [list $::lane_column $y] -orientation R0 -exact
-    $lane setPlacementStatus FIRM
-  }
-}
 
 # The keep-out takes a placement blockage, obstructions on the routing
 # layers, and no rows, so that neither taps nor rails reach into it
@@ -163,14 +141,86 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
 set block_gds [list build/layout/pcc_lane/final.gds build/layout/pcc_frontend/final.gds]
 
 # Spare cells
-# Ten clusters of 25 cells, 250 in all: one each beside u_apb, u_command
-# and u_output, and seven spread over the strips. The channels between
-# partitions, at 12 um, are left to the wires. Clusters in the north-west
-# quarter are clocked by pclk and go on its chain.
-set spare_clusters 10
-set spare_beside {u_apb u_command u_output}
+# The clusters stand beside the cells that a change of the output rule or
+# the command path touches, sized by a trial mapping of the class remap
+# onto the spare cell types on the placed top (flow/eco2_trial.tcl). At the
+# buffer's head the remap missed setup by about 250 ps, so it goes where
+# each lane's result enters the buffer: a select cluster by each lane's
+# result pins, the FLOOR fields and their readback by u_command, a copy of
+# the fields in the east strip, and buffers along the route between them
+# in the channel above lane 0. The output cluster holds the XOR2 and AOI22
+# gates for a change at the head. One cluster each by u_apb (pclk), the
+# input buffer and the counters take the rest. The top's own cells stand in
+# the channels between the partitions, so its spares may too.
+set spare_clusters 11
+set spare_beside {}
+set spare_anchors {
+  command  command  {cells u_command.command_data* u_command.response_data*}
+  output   output   {cells u_output.res_data*}
+  lane0    select   {pins u_lane0 res_data*}
+  lane1    select   {pins u_lane1 res_data*}
+  lane2    select   {pins u_lane2 res_data*}
+  lane3    select   {pins u_lane3 res_data*}
+  route0   route    {between command output 0.33}
+  route1   route    {between command output 0.67}
+  apb      standard {cells u_apb.*}
+  input    standard {cells u_input.*}
+  counters standard {cells u_counters.*}
+}
+set spare_mixes {
+  command {
+    inv  INVx2   3
+    buf  BUFx2   12
+    nand NAND2x1 3
+    nor  NOR2x1  20
+    and  AND2x2  2
+    or   OR2x2   9
+    flop SDFHx1  9
+    gate ICGx1   1
+  }
+  output {
+    inv  INVx2   16
+    buf  BUFx2   26
+    nand NAND2x1 4
+    nor  NOR2x1  4
+    and  AND2x2  2
+    or   OR2x2   2
+    xor  XOR2x1  16
+    aoi  AOI22x1 16
+    oai  OAI22x1 2
+    flop SDFHx1  8
+    gate ICGx1   1
+  }
+  select {
+    inv  INVx2   9
+    buf  BUFx2   5
+    nand NAND2x1 2
+    nor  NOR2x1  2
+    or   OR2x2   2
+    xor  XOR2x1  4
+    oai  OAI22x1 4
+  }
+  route {
+    inv  INVx2   2
+    buf  BUFx2   8
+    bufx BUFx4   2
+  }
+  standard {
+    inv  INVx2   4
+    buf  BUFx2   3
+    nand NAND2x1 2
+    nor  NOR2x1  2
+    and  AND2x2  2
+    or   OR2x2   2
+    xor  XOR2x1  1
+    aoi  AOI22x1 1
+    oai  OAI22x1 1
+    flop SDFHx1  4
+    gate ICGx1   1
+  }
+}
 set spare_clock_regions {pclk north-west}
 set spare_margin 2.0
 set spare_pin_room 0.0
-set spare_channel_width 13.0
+set spare_channel_width 0.0
 set spare_pin_clearance 3.0

@@ -43,8 +43,7 @@ step placement make place-pcc_frontend
 step layout-checks-bad make check-layout-bad
 step equivalence make equiv-frontend EQUIV_NETLIST_frontend=build/layout/pcc_frontend/place.v
 step floorplan-check make check-floorplan-pcc_frontend
-step pins make pin-assign-check check-pins-bad
-step pins-placed python3 scripts/check_pins.py build/layout/pcc_frontend/place.def flow/pins/pcc_frontend.def
+step pins make pin-assign-check pin-assign-check-bad
 step floorplan-check-bad make check-floorplan-bad
 step early-frontend signoff run signoff/pcc_frontend.toml --early build/layout/pcc_frontend/place.def --out build/ci/early_frontend
 step early-lane signoff run signoff/pcc_lane.toml --early build/synth/lane/pcc_lane.v --out build/ci/early_lane

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Write each level's pin table and start DEF from its ordered port list."""
+"""Write each level's pin table and start DEF from its ordered port list and macro table."""
 
 import argparse
+import difflib
 import fnmatch
 import json
 import re
@@ -13,7 +14,6 @@ ROOT = Path(__file__).resolve().parent.parent
 LEVELS = ("pcc_lane", "pcc_frontend", "pcc_top")
 RTL = {"pcc_lane": "rtl/lane/pcc_lane.sv", "pcc_frontend": "rtl/frontend/pcc_frontend.sv",
        "pcc_top": "rtl/top/pcc_top.sv"}
-PARTITION_ORIGIN = {"pcc_frontend": "frontend_origin", "pcc_lane": "lane_column"}
 
 # Geometry in nm
 TRACK_OFFSET = 12
@@ -26,6 +26,7 @@ ROW_HEIGHT = 270
 SITE = "asap7sc7p5t"
 EDGE_LAYER = {"west": "M4", "east": "M4", "south": "M5", "north": "M5"}
 EDGES = ("west", "south", "east", "north")
+ORIENTATIONS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
 
 # M5 straps as the grid scripts draw them: pairs from the core edge plus an
 # offset, the second strap of a pair 72 nm beyond the first. A strap is wider
@@ -41,14 +42,9 @@ SETTINGS_DUMP = r"""
 package require json::write
 source [lindex $argv 0]
 set fields {}
-foreach name {die_width die_height core_margin power_strap_width power_strap_offset lane_column} {
+foreach name {die_width die_height core_margin power_strap_width power_strap_offset} {
   if {[info exists $name]} {
     lappend fields $name [set $name]
-  }
-}
-foreach name {frontend_origin lane_rows} {
-  if {[info exists $name]} {
-    lappend fields $name [json::write array {*}[set $name]]
   }
 }
 set sides {}
@@ -114,6 +110,29 @@ def expand(word):
     return [f"{name}[{bit}]" for bit in range(first, last + step, step)]
 
 
+def read_macros(path):
+    """Rows of instance, master, x and y in nm, and orientation, in the order of the file."""
+    macros = []
+    for number, raw in enumerate(path.read_text().splitlines(), 1):
+        words = raw.split("#", 1)[0].split()
+        if not words:
+            continue
+        where = f"{path.name}:{number}"
+        if len(words) != 5 or words[4] not in ORIENTATIONS:
+            raise PinError(f"{where}: cannot read '{raw.strip()}'")
+        name, master, x, y, orientation = words
+        try:
+            location = (float(x) * 1000, float(y) * 1000)
+        except ValueError:
+            raise PinError(f"{where}: cannot read '{raw.strip()}'") from None
+        if any(abs(value - round(value)) > 1e-6 for value in location):
+            raise PinError(f"{where}: {name} is off the 1 nm grid")
+        if any(name == macro[0] for macro in macros):
+            raise PinError(f"{where}: {name} has two rows")
+        macros.append((name, master, round(location[0]), round(location[1]), orientation))
+    return macros
+
+
 def read_order(path):
     """Groups as dictionaries, in the order of the file."""
     groups = []
@@ -167,9 +186,10 @@ def read_order(path):
 
 
 class Level:
-    def __init__(self, design, settings):
+    def __init__(self, design, settings, macros):
         self.design = design
         self.settings = settings
+        self.macros = macros
         self.die = (0, 0, nm(settings["die_width"]), nm(settings["die_height"]))
         margin = nm(settings["core_margin"])
         self.sites = (self.die[2] - 2 * margin) // SITE_WIDTH
@@ -209,9 +229,10 @@ def assign(level, groups, tables, notes):
             partition = tables.get(group["level"])
             if partition is None:
                 raise PinError(f"{where}: no table of {group['level']} yet")
-            origin = level.settings[PARTITION_ORIGIN[group["level"]]]
-            origin = (nm(origin[0]), nm(origin[1])) if isinstance(origin, list) else \
-                (nm(origin), nm(level.settings["lane_rows"][0]))
+            instances = [macro for macro in level.macros if macro[1] == group["level"]]
+            if not instances:
+                raise PinError(f"{where}: the macro table of {level.design} has no {group['level']}")
+            origin = instances[0][2:4]
             for port, source in group["ports"]:
                 if source not in partition:
                     raise PinError(f"{where}: {group['level']} has no pin {source}")
@@ -312,7 +333,7 @@ def ordered(placed):
     return sorted(placed.items(), key=lambda item: (EDGES.index(item[1][0]), item[1][2]))
 
 
-def write_table(path, header, level, ports, placed, supply):
+def table_text(header, level, ports, placed, supply):
     rows = [["pin", port, ports[port], edge, layer, um(rectangle(level, edge, along)[0][0]),
              um(rectangle(level, edge, along)[0][1]), um(PIN_WIDTH), um(PIN_DEPTH)]
             for port, (edge, layer, along) in ordered(placed)]
@@ -326,10 +347,10 @@ def write_table(path, header, level, ports, placed, supply):
              "core " + " ".join(um(value) for value in level.core),
              "supply " + " ".join(supply)]
     lines += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
-    path.write_text("\n".join(lines) + "\n")
+    return "\n".join(lines) + "\n"
 
 
-def write_def(path, header, level, ports, placed):
+def def_text(header, level, ports, placed):
     lines = [header, "VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;',
              f"DESIGN {level.design} ;", "UNITS DISTANCE MICRONS 1000 ;",
              f"DIEAREA ( {level.die[0]} {level.die[1]} ) ( {level.die[2]} {level.die[3]} ) ;"]
@@ -337,7 +358,10 @@ def write_def(path, header, level, ports, placed):
         orientation = "N" if row % 2 == 0 else "FS"
         lines.append(f"ROW ROW_{row} {SITE} {level.core[0]} {level.core[1] + row * ROW_HEIGHT} "
                      f"{orientation} DO {level.sites} BY 1 STEP {SITE_WIDTH} 0 ;")
-    lines.append(f"PINS {len(placed)} ;")
+    lines.append(f"COMPONENTS {len(level.macros)} ;")
+    for name, master, x, y, orientation in level.macros:
+        lines.append(f"    - {name} {master} + FIXED ( {x} {y} ) {orientation} ;")
+    lines += ["END COMPONENTS", f"PINS {len(placed)} ;"]
     for port, (edge, layer, along) in sorted(placed.items()):
         (x, y), (width, height) = rectangle(level, edge, along)
         lines += [f"    - {port} + NET {port} + DIRECTION {ports[port].upper()} + USE SIGNAL",
@@ -345,33 +369,60 @@ def write_def(path, header, level, ports, placed):
                   f"        + LAYER {layer} ( {-width // 2} {-height // 2} ) ( {width // 2} {height // 2} )",
                   f"        + FIXED ( {x} {y} ) N ;"]
     lines += ["END PINS", "END DESIGN"]
-    path.write_text("\n".join(lines) + "\n")
+    return "\n".join(lines) + "\n"
+
+
+def compare(path, text):
+    """Lines that tell how the committed file at path differs from text, or none."""
+    if not path.is_file():
+        return [f"{path} is missing"]
+    committed = path.read_text()
+    if committed == text:
+        return []
+    diff = difflib.unified_diff(committed.splitlines(), text.splitlines(), str(path), "generated", lineterm="", n=0)
+    return list(diff)[2:12] + [f"{path} is not what scripts/pin_assign.py writes"]
+
+
+def header_line(sources):
+    return f"# Generated by scripts/pin_assign.py from {', '.join(sources)}. Do not edit."
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--output", type=Path, default=ROOT / "flow" / "pins",
                         help="folder of the tables and DEFs (flow/pins)")
+    parser.add_argument("--check", type=Path, metavar="DIR",
+                        help="write nothing, and fail unless the tables and DEFs in DIR are what would be written")
     arguments = parser.parse_args()
-    arguments.output.mkdir(parents=True, exist_ok=True)
+    if not arguments.check:
+        arguments.output.mkdir(parents=True, exist_ok=True)
 
     tables = {}
     notes = []
+    differences = []
     try:
         for design in LEVELS:
             order = ROOT / "flow" / "pins" / f"{design}.order"
             groups, supply = read_order(order)
-            level = Level(design, read_settings(design))
+            macros = ROOT / "flow" / "pins" / f"{design}.macros"
+            level = Level(design, read_settings(design), read_macros(macros))
             ports = read_ports(design)
             placed = assign(level, groups, tables, notes)
             check(level, ports, groups, placed)
             tables[design] = placed
+            # The macro table is a source of the pin table only where partition pins follow it
             sources = [f"flow/pins/{design}.order", RTL[design], f"flow/{design}.tcl"]
-            sources += [f"flow/pins/{group['level']}.pins" for group in groups if group["kind"] == "from"]
-            sources = list(dict.fromkeys(sources))
-            header = f"# Generated by scripts/pin_assign.py from {', '.join(sources)}. Do not edit."
-            write_table(arguments.output / f"{design}.pins", header, level, ports, placed, supply)
-            write_def(arguments.output / f"{design}.def", header, level, ports, placed)
+            partitions = list(dict.fromkeys(f"flow/pins/{group['level']}.pins"
+                                            for group in groups if group["kind"] == "from"))
+            def_sources = sources + [f"flow/pins/{design}.macros"] + partitions
+            table_sources = def_sources if partitions else sources
+            texts = {"pins": table_text(header_line(table_sources), level, ports, placed, supply),
+                     "def": def_text(header_line(def_sources), level, ports, placed)}
+            for kind, text in texts.items():
+                if arguments.check:
+                    differences += compare(arguments.check / f"{design}.{kind}", text)
+                else:
+                    (arguments.output / f"{design}.{kind}").write_text(text)
             counts = ", ".join(f"{sum(side == edge for side, _, _ in placed.values())} {edge}" for edge in EDGES)
             print(f"pin-assign: {design}: {len(placed)} pins ({counts})")
     except (PinError, OSError, KeyError) as error:
@@ -381,6 +432,10 @@ def main():
         return 1
     for line in notes:
         print(line)
+    if differences:
+        for line in differences:
+            print(f"pin-assign: {line}", file=sys.stderr)
+        return 1
     return 0
 
 

@@ -45,9 +45,10 @@ min = 0.003
 figure = "hold_slack_ns"
 min = 0.003
 
-# Pins, their order and the outline are frozen from release 1.3 on, and
-# compared with the start that the pin table's generator writes
+# Pins, their order, the outline and the hard macros are frozen from
+# release 1.3.1 on, and compared with the start that the pin table's
+# generator writes from the pin and macro tables
 [frozen]
 start = "flow/pins/pcc_top.def"
-keep = ["pins", "pin_order", "outline"]
-reason = "the pin table is the source of every signal pin, and integration keeps the pins from release to release"
+keep = ["pins", "pin_order", "outline", "placement"]
+reason = "the pin and macro tables are the source of every signal pin and hard macro, and integration keeps them from release to release"

@@ -235,6 +235,8 @@ proc unit_clock {module} {
 set anchor_clocks {}
 set cluster_gap [expr {2 * $spare_margin + 3.0}]
 set anchors {}
+set spare_anchor_list [expr {[info exists spare_anchors] ? $spare_anchors : {}}]
+set spare_mix_of {}
 foreach module $spare_beside {
   set count 0
   set sum_x 0.0
@@ -253,6 +255,94 @@ foreach module $spare_beside {
   set spot [nearest_spot [expr {$sum_x / $count}] [expr {$sum_y / $count}] [lmap anchor $anchors {lrange $anchor 1 2}]]
   lappend anchors [list [string map {u_ {}} $module] {*}$spot]
   dict set anchor_clocks [string map {u_ {}} $module] [unit_clock $module]
+}
+
+# Clusters at the cells, pins or route of a change
+# Each entry names the cluster, its mix and its place: the mean place of
+# the cells whose names match, of a macro's pins, or a point on the line
+# between two clusters named before it. A cluster at a unit's cells takes
+# that unit's clock, any other the clock of its region.
+proc mean_of_insts {patterns} {
+  set count 0
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        set box [$inst getBBox]
+        set sum_x [expr {$sum_x + [um [expr {[$box xMin] + [$box xMax]}]] / 2.0}]
+        set sum_y [expr {$sum_y + [um [expr {[$box yMin] + [$box yMax]}]] / 2.0}]
+        incr count
+        break
+      }
+    }
+  }
+  if {$count == 0} {
+    error "spare cells: no cell matches $patterns"
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+proc mean_of_pins {inst_name pattern} {
+  set inst [$::block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "spare cells: no instance $inst_name"
+  }
+  set count 0
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm [$inst getITerms] {
+    if {[string match $pattern [[$iterm getMTerm] getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        set sum_x [expr {$sum_x + [um $x]}]
+        set sum_y [expr {$sum_y + [um $y]}]
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    error "spare cells: no pin of $inst_name matches $pattern"
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+set anchor_points {}
+foreach {name mix place} $spare_anchor_list {
+  set args [lassign $place kind]
+  set unit {}
+  switch $kind {
+    cells {
+      set point [mean_of_insts $args]
+      set unit [lindex [split [lindex $args 0] .] 0]
+    }
+    pins {
+      set point [mean_of_pins {*}$args]
+    }
+    between {
+      lassign $args first second fraction
+      lassign [dict get $anchor_points $first] x0 y0
+      lassign [dict get $anchor_points $second] x1 y1
+      set point [list [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}]]
+    }
+    default {
+      error "spare cells: cluster $name has no place of kind $kind"
+    }
+  }
+  set spot [nearest_spot {*}$point [lmap anchor $anchors {lrange $anchor 1 2}]]
+  dict set anchor_points $name $point
+  lappend anchors [list $name {*}$spot]
+  if {$unit ne {}} {
+    dict set anchor_clocks $name [unit_clock $unit]
+  }
+  if {![dict exists $spare_mixes $mix]} {
+    error "spare cells: cluster $name names no mix $mix"
+  }
+  dict set spare_mix_of $name [dict get $spare_mixes $mix]
+  puts [format "spare cluster %s wanted at (%.2f, %.2f), mix %s" $name {*}$point $mix]
 }
 
 # The other clusters, spread evenly
@@ -443,7 +533,8 @@ foreach cluster $clusters {
   set cells [list $high_cell $low_cell]
   set kept [list $high_cell $low_cell]
 
-  foreach {kind base count} $spare_mix {
+  set mix [expr {[dict exists $spare_mix_of $name] ? [dict get $spare_mix_of $name] : $spare_mix}]
+  foreach {kind base count} $mix {
     for {set n 0} {$n < $count} {incr n} {
       set inst [odb::dbInst_create $block [spare_master $base $flavour] ${prefix}_$kind$n]
       lappend cells $inst
@@ -475,7 +566,7 @@ foreach cluster $clusters {
   }
 
   # A small block of rows at the spot, for detailed placement to legalize
-  set rows_used 4
+  set rows_used [expr {max(4, int(ceil([llength $cells] / 12.0)))}]
   set row_y [row_base [expr {$y - $rows_used * $row_height / 2.0}]]
   set row_width 0
   foreach inst $cells {
