@@ -26,7 +26,7 @@ LAYOUT_SDC_$(1) := constraints/$(1)_func.sdc
 LAYOUT_ENV_$(1) = DESIGN=$(1) RESULTS=$(LAYOUT_DIR)/$(1) NETLIST=$$(LAYOUT_NETLIST_$(1)) SDC=$$(LAYOUT_SDC_$(1))
 LAYOUT_SETTINGS_$(1) := flow/$(1).tcl $(LAYOUT_SCRIPTS) $$(LAYOUT_SDC_$(1)) $(wildcard constraints/pcc_partition_budget.sdc)
 
-FLOORPLAN_INPUTS_$(1) = $$(LAYOUT_SETTINGS_$(1)) flow/floorplan.tcl flow/pins/$(1).pins $$(LAYOUT_GRID_$(1)) \
+FLOORPLAN_INPUTS_$(1) = $$(LAYOUT_SETTINGS_$(1)) flow/floorplan.tcl flow/pins/$(1).pins flow/pins/$(1).macros $$(LAYOUT_GRID_$(1)) \
 	flow/scripts/scan_swap.tcl $$(LAYOUT_NETLIST_$(1)) $$(LAYOUT_BLOCKS_$(1))
 FLOORPLAN_COMMAND_$(1) = $$(LAYOUT_ENV_$(1)) $(LAYPNR) flow/floorplan.tcl
 $$(eval $$(call content_stamp,floorplan-$(1),$$(FLOORPLAN_INPUTS_$(1)),$$(FLOORPLAN_COMMAND_$(1))))
