@@ -197,28 +197,17 @@ foreach net $field_inverted {
 }
 
 # Output side
-# The floor is nonzero when any floor_level bit is set (the flops give QN).
-# Its gates stand by the FLOOR register.
-set level_names [lmap bit {0 1 2 3} {string cat "u_output.floor_level\[$bit\]\$_DFF_P_"}]
-set floor_place [mean_place $level_names]
-set level_n [lmap name $level_names {pin_net $name QN}]
-set low_pair [output_net [add_cell floor AND2x2 $floor_place [list A [lindex $level_n 0] B [lindex $level_n 1] Y new]] Y]
-set high_pair [output_net [add_cell floor AND2x2 $floor_place [list A [lindex $level_n 2] B [lindex $level_n 3] Y new]] Y]
-set floor_set [output_net [add_cell floor NAND2x1 $floor_place [list A $low_pair B $high_pair Y new]] Y]
-
 # far-end repeaters, all eight bits still inverted
 set field_east [lmap net $field_far {output_net [add_cell route_east BUFx2 $output_place [list A $net Y new]] Y}]
 
-# Local copies for a select: from stays inverted for the compare, to is
-# restored
-proc field_copies {group place {inverted 1}} {
+# Local copies of from and to for a select, through the cells given: the
+# compare takes from inverted, and the select to as its form needs it
+proc field_copies {group place from_cell to_cell} {
   set ::from_n {}
   set ::to_bits {}
-  set keep [expr {$inverted ? "BUFx2" : "INVx2"}]
-  set flip [expr {$inverted ? "INVx2" : "BUFx2"}]
   for {set bit 0} {$bit < 4} {incr bit} {
-    lappend ::from_n [output_net [add_cell $group $keep $place [list A [lindex $::field_east $bit] Y new]] Y]
-    lappend ::to_bits [output_net [add_cell $group $flip $place [list A [lindex $::field_east [expr {4 + $bit}]] Y new]] Y]
+    lappend ::from_n [output_net [add_cell $group $from_cell $place [list A [lindex $::field_east $bit] Y new]] Y]
+    lappend ::to_bits [output_net [add_cell $group $to_cell $place [list A [lindex $::field_east [expr {4 + $bit}]] Y new]] Y]
   }
 }
 
@@ -239,11 +228,20 @@ proc class_select {group place old keep_n} {
     set select [output_net [add_cell $group AND2x2 $place [list A $match B $keep_n Y new]] Y]
     set select_n [output_net [add_cell $group NAND2x1 $place [list A $match B $keep_n Y new]] Y]
   }
+  # At the head the select is an AOI22 on the inverted class and to, so
+  # that the class's last step is one gate; at the write side an OAI22 and
+  # an inverter
   set bits {}
   for {set bit 0} {$bit < 4} {incr bit} {
-    set merged [output_net [add_cell $group OAI22x1 $place [list A1 $select_n A2 [lindex $::to_bits $bit] \
-      B1 $select B2 [lindex $old $bit] Y new]] Y]
-    lappend bits [add_cell $group INVx2 $place [list A $merged Y new]]
+    if {$keep_n eq {}} {
+      set merged [output_net [add_cell $group OAI22x1 $place [list A1 $select_n A2 [lindex $::to_bits $bit] \
+        B1 $select B2 [lindex $old $bit] Y new]] Y]
+      lappend bits [add_cell $group INVx2 $place [list A $merged Y new]]
+    } else {
+      set old_n [output_net [add_cell $group INVx2 $place [list A [lindex $old $bit] Y new]] Y]
+      lappend bits [add_cell $group AOI22x1 $place [list A1 $select A2 [lindex $::to_bits $bit] \
+        B1 $select_n B2 $old_n Y new]]
+    }
   }
   return $bits
 }
@@ -253,7 +251,15 @@ if {$variant eq "head"} {
   # At the buffer's head, after the floor's select: a result whose
   # confidence left as 0 under a nonzero floor was replaced and is never
   # remapped.
-  field_copies output $output_place
+  # The floor is nonzero when any floor_level bit is set (the flops give QN).
+  # Its gates stand by the FLOOR register.
+  set level_names [lmap bit {0 1 2 3} {string cat "u_output.floor_level\[$bit\]\$_DFF_P_"}]
+  set floor_place [mean_place $level_names]
+  set level_n [lmap name $level_names {pin_net $name QN}]
+  set low_pair [output_net [add_cell floor AND2x2 $floor_place [list A [lindex $level_n 0] B [lindex $level_n 1] Y new]] Y]
+  set high_pair [output_net [add_cell floor AND2x2 $floor_place [list A [lindex $level_n 2] B [lindex $level_n 3] Y new]] Y]
+  set floor_set [output_net [add_cell floor NAND2x1 $floor_place [list A $low_pair B $high_pair Y new]] Y]
+  field_copies output $output_place BUFx2 BUFx2
   for {set slot 0} {$slot < 4} {incr slot} {
     set names {}
     for {set bit 0} {$bit < 8} {incr bit} {
@@ -322,7 +328,7 @@ if {$variant eq "head"} {
       set y [expr {$y + $pin_y / 4.0}]
     }
     set field_east [dict get $trunks [expr {$lane < 2 ? "south" : "north"}]]
-    field_copies $group [list $x $y] 0
+    field_copies $group [list $x $y] INVx2 BUFx2
     foreach net $loads cell [class_select $group [list $x $y] $old {}] {
       set driver [$cell findITerm Y]
       set spare [$driver getNet]
