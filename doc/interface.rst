@@ -1,13 +1,18 @@
 Interface of the pixel color classification engine
 ===================================================
 
-This document specifies release 1.2. Its function at the ports is release
-1.1's, which is release 1.0 with one functional change, the confidence floor
-(register ``FLOOR`` and the section "Confidence floor" below). In release 1.0
-the offset 0x018 is unlisted, so a transfer to it ends with ``apb_pslverr``,
-and results leave as the lanes give them. Release 1.2 changes only what the
+This document specifies release 1.4. Its function at the ports is release
+1.1's with one more functional change, the class remap (fields ``from`` and
+``to`` of register ``FLOOR``, in the section "Confidence floor" below).
+Release 1.1 is release 1.0 with the confidence floor (fields ``floor`` and
+``code`` of the same register). In release 1.0 the offset 0x018 is unlisted,
+so a transfer to it ends with ``apb_pslverr``, and results leave as the lanes
+give them. From release 1.1 to release 1.3, bits 23:16 of ``FLOOR`` are
+ignored on write and read 0. Software written for those releases must
+therefore write 0 there, or it sets a remap. Release 1.2 changes only what the
 partitions do inside to save power (see "Macro clocks and coefficient reuse"
-at the end), and nothing that the top's ports show.
+at the end), and release 1.3 changes only the layout, so neither shows at the
+top's ports.
 
 The engine classifies four pixels per cycle on the core clock ``clk``. Pixels
 arrive on a 128-bit valid/ready stream, each result leaves on a 32-bit
@@ -224,8 +229,9 @@ Offset   Name           Type  Function
 0x00C    SNAPSHOT       W     Command: copy all class counters; bit 0 set also clears them
 0x010    COMMIT         W     Command: write the staged word. Bits 3:0 target, bits 15:8 word
 0x014    READ_SEL       R/W   Readback target: bits 3:0 target, bits 15:8 word, bits 17:16 lane
-0x018    FLOOR          R/W   Command, both ways: bits 3:0 ``floor``, bits 11:8 ``code``; other
-                              bits are ignored on write and read 0 (release 1.1)
+0x018    FLOOR          R/W   Command, both ways: bits 3:0 ``floor``, bits 11:8 ``code``, bits
+                              19:16 ``from`` and bits 23:20 ``to`` (see Confidence floor). Other
+                              bits are ignored on write and read 0
 0x020    SLICE0..7      W     Command: stage slice ``i`` (at 0x020 + 4i), bits ``32i+31:32i`` of the word
 0x040    READ0..7       R     Command: read slice ``i`` (at 0x040 + 4i) of the word chosen by READ_SEL
 0x100    COUNT_LO0..15  R     Command: bits 31:0 of counter snapshot ``k``, at 0x100 + 8k
@@ -291,56 +297,103 @@ snapshot. Counters and snapshots are cleared by a core reset.
 Confidence floor
 ~~~~~~~~~~~~~~~~
 
-The ejector controller must not act on weak decisions. ``FLOOR`` holds a
-confidence floor ``floor`` (0 to 15) and a replacement class ``code`` (0 to
-15), which the SoC treats as "no decision".
+The ejector controller must not act on weak decisions, and after a product
+changeover a line may have to eject two trained classes as one without
+retraining. ``FLOOR`` serves both with four fields:
 
-Rule. Each of the four results of a beat with confidence ``c < floor`` leaves
-on ``res_data`` as class ``code`` with confidence 0; every other result leaves
-unchanged. With ``floor`` at 0 nothing is replaced, which is release 1.0's
-behaviour, and ``floor`` resets to 0. With ``floor`` of 1 or more, confidence 0
-on ``res_data`` marks exactly the replaced results, since a result whose own
-confidence is 0 is replaced too. The output buffer holds the lanes' results
-unchanged: the rule is applied as a beat moves from the buffer into the output
-register, so a beat waiting while ``res_ready`` is low is judged when it is
-first presented.
+=======  ========  =======  ====================================================
+Bits     Field     Release  Meaning
+=======  ========  =======  ====================================================
+3:0      floor     1.1      Confidence floor, 0 to 15
+11:8     code      1.1      Replacement class, which the SoC treats as "no
+                            decision"
+19:16    from      1.4      Class to be remapped
+23:20    to        1.4      Class reported in place of ``from``
+=======  ========  =======  ====================================================
 
-Write and read. Both are core commands (see Commands). A write takes bits 3:0
-and 11:8 of ``apb_pwdata`` together; a read returns ``floor`` in bits 3:0 and
-``code`` in bits 11:8 from the core's register, and 0 in the other bits.
+Rule. Each of the four results of a beat, with class ``k`` (bits 3:0) and
+confidence ``c`` (bits 7:4), leaves on ``res_data`` as follows:
+
+- if ``c < floor``, as class ``code`` with confidence 0 (release 1.1's rule),
+- otherwise, if ``k = from``, as class ``to`` with confidence ``c``,
+- otherwise unchanged.
+
+A replaced result is never remapped, even when ``code`` equals ``from``. With
+``floor`` at 0 nothing is replaced, and with ``from`` equal to ``to`` nothing
+is remapped. All four fields reset to 0, so after a reset results leave as
+the lanes give them, as in release 1.0. With ``floor`` of 1 or more,
+confidence 0 on ``res_data``
+marks exactly the replaced results, since a result whose own confidence is 0
+is replaced too.
+
+The two parts of the rule are applied at different places. The remap is
+applied as a beat's results are written into the 32-beat output buffer, and
+the floor as a beat moves from the buffer's head into the output register. A
+beat waiting while ``res_ready`` is low is therefore judged by the floor when
+it is first presented, but it already carries the remap that was in force
+when it was written.
+
+Examples, with results written as bytes (confidence, then class):
+
+- ``0x0052_0000`` (from 2, to 5): ``0x92`` leaves as ``0x95`` and ``0x73``
+  leaves unchanged.
+- ``0x0052_0908`` (floor 8, code 9, from 2, to 5): ``0x92`` leaves as
+  ``0x95``, and ``0x73`` is replaced and leaves as ``0x09``.
+- ``0x0052_0208`` (floor 8, code 2, from 2, to 5): ``0x73`` is replaced and
+  leaves as ``0x02``, not as class 5.
+
+Write and read. Both are core commands (see Commands). A write takes bits 3:0,
+11:8 and 23:16 of ``apb_pwdata`` together. A read returns ``floor`` in bits
+3:0, ``code`` in bits 11:8, ``from`` in bits 19:16 and ``to`` in bits 23:20
+from the core's registers, and 0 in the other bits.
 
 Window of a write, in port events. Let a FLOOR write have its setup cycle
 (``apb_psel`` high, ``apb_penable`` low) at ``pclk`` edge ``S`` and end with
 ``apb_pready`` high at ``pclk`` edge ``E``. A beat is presented at the first
-``clk`` edge at which it stands on ``res_data`` with ``res_valid`` high.
+``clk`` edge at which it stands on ``res_data`` with ``res_valid`` high. The
+value by which a beat is judged depends on when it is presented:
 
-- A beat presented before ``S`` is judged by the old value.
-- A beat presented after ``E`` is judged by the new value.
-- A beat presented between ``S`` and ``E`` is judged by either value.
-- Each beat is judged wholly by one value, and along the stream the value
-  changes once: once a beat is judged by the new value, every later beat is.
+==============================  =====================  =====================
+Beat presented                  ``floor``, ``code``    ``from``, ``to``
+==============================  =====================  =====================
+before ``S``                    old                    old
+between ``S`` and ``E``         old or new             old or new
+among the first 32 after ``E``  new                    old or new
+after those                     new                    new
+==============================  =====================  =====================
+
+The remap's window is wider by the buffer's depth, because a beat written
+into the buffer before the write took effect keeps the old remap. Each beat
+is judged wholly by one value of ``floor`` and ``code`` and wholly by one
+value of ``from`` and ``to``. Along the stream each of the two pairs changes
+once, so once a beat is judged by a new value, every later beat is. The two
+pairs may change at different beats, and a beat can be judged by the new
+floor and the old remap.
 
 Example: the floor is 0, the stream runs at one beat a cycle with
 ``res_ready`` high, and software writes ``0x0000_0F05`` (floor 5, code 15).
 Beats presented up to ``S`` leave as the lanes gave them. From some beat
 presented between ``S`` and ``E`` on, every result with confidence 0 to 4
-leaves as class 15, confidence 0; a result of class 3 with confidence 5 leaves
+leaves as class 15, confidence 0. A result of class 3 with confidence 5 leaves
 unchanged. If ``res_ready`` was low from before ``S`` to after ``E``, the beat
 standing on ``res_data`` during the write was presented before ``S`` and
-leaves judged by the old value; every beat behind it in the buffer is
-presented after ``E`` and is judged by the new value.
+leaves judged by the old value. Every beat behind it in the buffer is
+presented after ``E`` and is judged by the new floor. Had the write set a
+remap instead, those buffered beats would leave with the old remap, and only
+beats written into the buffer after the write would carry the new one.
 
 Class counters. The counters count the classes as they leave on ``res_*``, so
-a replaced result counts under ``code``. A ``code`` that no slot or table
-cell uses makes its counter the count of replaced results; a ``code`` equal to
-a trained class makes that counter count both.
+a replaced result counts under ``code`` and a remapped result under ``to``. A
+``code`` that no slot or table cell uses makes its counter the count of
+replaced results. A ``code`` or ``to`` equal to a trained class makes that
+counter count both.
 
-Resets. ``rst_n`` clears ``FLOOR`` (``floor`` and ``code`` to 0). ``presetn``
-alone leaves it. A FLOOR write or read while the core is in reset, or while
+Resets. ``rst_n`` clears all four fields of ``FLOOR``, and ``presetn`` alone
+leaves them. A FLOOR write or read while the core is in reset, or while
 ``core_reset_seen`` is set, ends with ``apb_pslverr`` and does nothing, as
 every command does. A write cut short by ``presetn`` has either taken effect
-or not; a read after the reset, once software has cleared
-``core_reset_seen``, tells which.
+in all four fields or in none. A read after the reset, once software has
+cleared ``core_reset_seen``, tells which.
 
 Resets
 ------
@@ -356,7 +409,7 @@ Core reset alone (``rst_n``):
 
 - Every core register returns to its reset value: input buffer, credits,
   front end and lanes, output buffer (``res_valid`` low), staged word,
-  counters and snapshots, and ``FLOOR`` (release 1.1). The core leaves
+  counters and snapshots, and all four fields of ``FLOOR``. The core leaves
   reset in load mode with ``pix_ready`` low. Beats in flight are lost.
 - The contents of the table and coefficient macros are undefined after a
   core reset. Software reloads them before leaving load mode.
