@@ -434,6 +434,36 @@ typical-only views are estimates.
      - 0
      - 0 beyond stock
      - 2,296
+   * - 19
+     - 9ef403e, clean checkout (release 1.3.1)
+     - lane, 160 x 55 um
+     - GDS, whole sign-off: SIGNOFF PASS (29 checks, record written), layout as run 18
+     - +9.5
+     - 0
+     - +10.7
+     - 0
+     - 0 beyond stock
+     - 3,207
+   * - 19
+     - 9ef403e, clean checkout (release 1.3.1)
+     - front end, 192 x 111 um
+     - GDS, whole sign-off: SIGNOFF PASS (29 checks, record written), layout as run 18
+     - +8.2
+     - 0
+     - +7.5
+     - 0
+     - 0 beyond stock
+     - 2,532
+   * - 19
+     - 9ef403e, clean checkout (release 1.3.1)
+     - top, 390 x 260 um
+     - GDS, whole sign-off: SIGNOFF PASS (30 checks, record written), spares in 11 clusters from the trial
+     - +84.1
+     - 0
+     - +5.2
+     - 0
+     - 0 beyond stock
+     - 2,321
 
 Records of the runs that decided something:
 
@@ -469,3 +499,7 @@ Records of the runs that decided something:
   chains at fixed pins and the scan budget, the spare cells and their
   congestion, the cause of the front end's drop, and the figures before
   and after (runs 17 and 18).
+- Release 1.3.1: the start with the macros and the frozen check, the
+  trial of release 1.4's remap at the buffer's head and at its write side,
+  the top's spares from it, the cause of ``pclk``'s late arrival, and the
+  figures against run 18 (run 19).

@@ -29,16 +29,16 @@ pcc_lane,timed_endpoints,15370
 pcc_lane,wire_length_um,124691
 pcc_top,bench_latency_cycles,21
 pcc_top,bench_pixels_per_cycle,3.809
-pcc_top,cell_area_um2,2296.15
+pcc_top,cell_area_um2,2321.27
 pcc_top,core_area_um2,100595
 pcc_top,die_area_um2,101400
 pcc_top,excepted_endpoints,324
 pcc_top,exceptions,22
-pcc_top,hold_slack_ns,0.011638
+pcc_top,hold_slack_ns,0.005189
 pcc_top,max_delays_ns,10.943
 pcc_top,period_ns,0.943
-pcc_top,power_mw,64.6614
-pcc_top,setup_slack_ns,0.105559
+pcc_top,power_mw,64.6532
+pcc_top,setup_slack_ns,0.084075
 pcc_top,synth_cells,9057
-pcc_top,timed_endpoints,14564
-pcc_top,wire_length_um,120954
+pcc_top,timed_endpoints,14542
+pcc_top,wire_length_um,118628
