@@ -414,3 +414,96 @@ release 1.3.
        pin moved by one track. The sign-off's own frozen check, pointed at
        the table's DEF, stops before it compares (``start.v holds no cell``),
        and stays pending with a ``tool:`` reason.
+
+Release 1.3.1 and release 1.4: the start, the top's spares and the class remap
+------------------------------------------------------------------------------
+
+The plans of release 1.3.1 and release 1.4 (the plan's sections "Release
+1.3.1" and "Release 1.4") were reviewed through ordinary operation, the
+resets and the mode changes, and the budgets of the spares and the clock.
+C1 to C3 close with release 1.4; the outcome of release 1.3.1's part comes
+from run 19, its clean sign-off run, and the trial on run 19's top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, outcome
+   * - C1
+     - The remap's compare and select, in series after the floor's select,
+       add about six unsized cells to the head path (``read_pointer``
+       through the 32-entry multiplexer into ``res_data``). ECO 1's select
+       added 224 ps there in release 1.1, and without sizing a class equal
+       to ``from`` would miss setup by about 100 ps.
+     - serious
+     - Each class bit is one select among ``code``, ``to`` and the class; a
+       trial on release 1.3.1's placed top first; if the head path cannot
+       close with 3 ps, the remap goes where each lane's result is written
+       into the buffer and the specification states the wider window.
+     - The trial's head path in the record "Release 1.3.1", and the
+       sign-off of ``pcc_top_eco2``. Release 1.3.1's part: on run 19's top
+       after its clock tree, with placement parasitics at SS, the head path
+       reads +55.2 ps before the remap and -160.6 ps with it (XOR2, NAND2,
+       NOR2, AND2 and AOI22 after the floor's select, 186 ps on the worst
+       path). At the buffer's write side the entries read +57.8 ps with the
+       remap (+332.9 before). Release 1.4 therefore remaps at the write
+       side.
+   * - C2
+     - Release 1.3's top has ten XOR2, ten AOI22 and ten OAI22 in all, from
+       clusters 100 to 380 um from the output register. Four 4-bit compares
+       and sixteen selects need about 32 of them.
+     - serious
+     - Size the top's spares from a trial mapping of release 1.4's logic.
+     - The count and mix per cluster and the trial in the record
+       "Release 1.3.1". Release 1.3.1's part: 383 spares in 11 clusters
+       (plan, "Release 1.3.1"), with 16 XOR2, 16 AOI22 and 16 inverters
+       beside the output register, 4 XOR2 and 4 OAI22 beside each lane's
+       result pins, 9 flops, a clock gate, 20 NOR2 and 9 OR2 for the data
+       and the readback beside ``u_command``'s registers, and 20 buffers
+       in two clusters along the route, with 12 more at its west end and
+       26 at its east end.
+       The trial takes 185 cells at the write side, each from its own
+       cone's cluster.
+   * - C3
+     - New bits behind a spare clock gate enabled by the FLOOR write alone
+       see no edge in a core reset, and spare flops have no reset: after
+       FLOOR = 0x0052_0000 and ``rst_n`` low, class 2 still leaves as 5 and
+       a read returns 0x0052_0000. At power-up ``from`` and ``to`` are
+       random.
+     - serious
+     - The new bits' gate takes FLOOR's own enable (the write or the core
+       reset), and their data pins are gated by the core reset; hold of
+       their inputs at FF in both modes.
+     - Directed runs of each reset with a remap set, scan shift through the
+       chain with the new flops, hold of the new paths. Release 1.3.1's
+       part: the command cluster holds the clock gate and the NOR2 gates
+       for it; the trial's new flops read -2.3 ps of hold at FF on
+       placement parasitics, so release 1.4 must repair that hold with
+       spare buffers.
+   * - C4
+     - Holding ``from`` and ``to`` by ``u_output`` puts sixteen nets of
+       about 233 um across the die, where no spare buffer stands.
+     - serious
+     - Hold them beside ``u_command``, so that only their eight outputs
+       cross, with buffers at both ends of the route.
+     - The wire length, setup and hold of each new net in the release 1.4
+       record. Release 1.3.1's part: ``u_command``'s command and response
+       registers stand in the channel beside the front end (211, 37), and
+       the route to the east strip has spare buffers at both ends and at
+       two points in the channel between lanes 0 and 1. The trial's eight
+       fields reach the copy in the east strip with +703.4 ps of setup.
+   * - C5
+     - "The clock of most flops within its reach" would put the cluster
+       beside ``u_apb``, 9 um from ``u_command``'s, on ``clk``, which was
+       run 17's failure.
+     - serious
+     - Keep release 1.3's rule: a cluster beside a unit takes the clock of
+       most of that unit's flops, any other that of its region.
+     - The clock of each top cluster, and scan shift through chain 15.
+       Outcome in run 19: the cluster beside ``u_apb`` is on ``pclk`` with
+       its four flops on chain 15 (105 flops), every other cluster on
+       ``clk``, and scan shift passes through all 22 chains.

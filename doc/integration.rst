@@ -87,9 +87,13 @@ change of a table is an interface change, listed here with its reason.
 Each table (``flow/pins/LEVEL.pins``) is written by ``scripts/pin_assign.py``
 from an ordered list of ports (``flow/pins/LEVEL.order``), together with a
 DEF of the level's die, core rows and pin rectangles
-(``flow/pins/LEVEL.def``). The floorplan places each pin from its table and
-the pin placer places none; ``make check-pins`` compares every level's
-final layout with its table's DEF. ``make pin-tables`` writes one page per
+(``flow/pins/LEVEL.def``). From release 1.3.1 that DEF also holds every
+hard macro of the level, fixed where its macro table
+(``flow/pins/LEVEL.macros``) puts it: the lane's two coefficient macros, the
+front end's eight banks and the top's five partitions. The floorplan places
+each pin and each macro from its table and stops on any difference, and the
+sign-off's frozen check compares every level's final pins, pin order,
+outline and macros with that DEF. ``make pin-tables`` writes one page per
 level from the tables:
 
 ================  ===========================  =======  ====================
@@ -161,18 +165,20 @@ The arrivals at the top's own registers of the routed and extracted top,
 with the sign-off's 5% OCV, as the constraints' helper takes the mean that
 the port delays count from (``make clock-arrivals-pcc_top``):
 
-=======  ====================  ====================
-Clock    Release 1.2, SS / FF  Release 1.3, SS / FF
-=======  ====================  ====================
-clk      495.7 / 301.5 ps      464.7 / 285.7 ps
-pclk     79.7 / 47.8 ps        200.2 / 130.1 ps
-=======  ====================  ====================
+=======  ====================  ====================  ======================
+Clock    Release 1.2, SS / FF  Release 1.3, SS / FF  Release 1.3.1, SS / FF
+=======  ====================  ====================  ======================
+clk      495.7 / 301.5 ps      464.7 / 285.7 ps      465.9 / 283.3 ps
+pclk     79.7 / 47.8 ps        200.2 / 130.1 ps      90.2 / 52.6 ps
+=======  ====================  ====================  ======================
 
-Release 1.3's are run 18's. The mean arrival of ``pclk`` rose by 120 ps
-at SS. Its tree now also reaches the 20 spare flops on ``pclk``, four of
-their five clusters in the north-west, far from the APB registers at the
-channel junction, which is the likely cause; the tree was not traced
-further. The APB ports keep their 4 ns budgets of the 10 ns period.
+Release 1.2's are run 16's, release 1.3's run 18's and release 1.3.1's
+run 19's. In release 1.3 the tree of ``pclk`` also reached 20 spare flops
+and four spare clock gates in the north-west, up to 390 um from the
+``pclk`` pin, and balanced the APB registers beside the pin to them. In
+release 1.3.1 the only spares on ``pclk`` stand beside the APB registers,
+and the mean is back within 11 ps of release 1.2's (record "Release
+1.3.1"). The APB ports keep their 4 ns budgets of the 10 ns period.
 
 They move with every rebuild of the top's clock tree, so the SoC takes them
 from the release it integrates. The hand-off constraints below name the
@@ -332,10 +338,10 @@ Hand-off views
 
 ``make handoff`` gathers the views of every level into
 ``build/handoff/LEVEL/`` and checks them. Nothing there is committed. The
-top's views are those of release 1.1, from the database of ECO 1 and with
-its functional constraints, on the partitions of release 1.0; the ECO keeps
-every port and pin of the released top, which ``make handoff`` checks
-against the released top's pin table.
+top's views are those of release 1.4, from the database of ECO 2 with the
+top's own constraints, on the partitions of release 1.3.1; the ECO keeps
+every port and pin of release 1.3.1's top, which ``make handoff`` checks
+against that top's pin table.
 
 =============  ==========================  ==================================================
 View           File                        Source
@@ -396,6 +402,19 @@ that is 80 ns. Either may be asserted alone or with the other, at any time. Afte
 core reset the engine is in load mode with undefined tables, and software
 must load the table and coefficients before it leaves load mode. The
 interface specification, section Resets, gives what each reset does alone.
+
+FLOOR from release 1.4
+----------------------
+
+Release 1.4 gives bits 19:16 (``from``) and 23:20 (``to``) of ``FLOOR`` a
+meaning: a result of class ``from`` that the floor does not replace leaves
+as class ``to`` (interface specification, "Confidence floor"). Up to
+release 1.3.1 those bits were ignored, so software written for those
+releases must write 0 there, or write ``from`` equal to ``to``, to keep
+their behaviour. A remap takes effect at the buffer's write side: up to 32
+beats presented after the write ends may still carry the old remap, while
+the floor keeps its narrower window. The ports, pins, pin order and
+outline are release 1.3.1's.
 
 Scan
 ----

@@ -506,3 +506,133 @@ a clock gate and logic on both clocks): its 40 spare flops, ten clock gates
 and 180 gates cover that, with 20 flops on ``pclk``. Starting utilization is
 measured before the spares, and the SLVT and hold-buffer shares are given
 without them, so that the spares dilute neither.
+
+Release 1.3.1: the start signed off, and the top's spares beside its logic
+---------------------------------------------------------------------------
+
+Release 1.3.1 keeps release 1.3's function, RTL, bench, pins and
+partitions. It changes two things: the start that the sign-off compares
+each level with, and the top's spare cells.
+
+In release 1.3 the sign-off's frozen check could not read a start of die,
+rows and pins alone, since it writes the start out as a netlist and a
+netlist without cells stops it. A start that holds the level's hard macros
+is the floorplan that integration gets anyway. Each level now has a macro
+table (``flow/pins/LEVEL.macros``) with every hard macro's place and
+orientation: the lane's two coefficient macros, the front end's eight banks
+and the top's five partitions. The floorplan places the macros from it and
+stops on any difference, and the pin table's generator writes them into
+the start DEF, fixed, beside the die, the rows and the pins. The values are
+release 1.3's, so the floorplans come out unchanged. Each configuration's
+``[frozen]`` section keeps ``pins``, ``pin_order``, ``outline`` and
+``placement`` against that start, and ``make check-pins``, which stood in
+for the comparison, is retired. ``make pin-assign-check`` still holds the
+committed tables and start DEFs to their generator and fails on a copy with
+one macro moved by a site.
+
+The top's spares were spread evenly in release 1.3. Four of its ten
+clusters stood in the north-west on ``pclk``, far from every cell that a
+change would touch, and ``pclk``'s tree, which reached their flops and
+gates, balanced the APB registers beside the ``pclk`` pin to them: the mean
+arrival rose from 79.7 to 200.2 ps at SS. The clusters beside ``u_apb`` and
+``u_command`` stood at the channel junction, 60 to 100 um from those units,
+whose registers sit in the channel beside the APB pins, because the
+channels were closed to spares.
+
+The top's spares now follow a trial. Release 1.4's class remap (section
+"Release 1.4" of the design plan) is mapped onto the spare cell types on
+the top after its clock tree, each new cell beside the cells of its cone,
+and timed (``make trial-remap``, ``flow/eco2_trial.tcl``). At the buffer's
+head the remap's compare and select come after the floor's select and add
+about 240 ps, so the head path misses setup by about 180 ps; where each
+lane's result enters the buffer it holds with about 60 ps, with a copy of
+``from`` and ``to`` in the east strip a cycle behind u_command's register
+(record "Release 1.3.1"). The clusters are sized and placed for that:
+
+=========  ===========================================  =====  =======================================
+Cluster    Beside                                       Cells  Mix
+=========  ===========================================  =====  =======================================
+command    ``u_command``'s command and response         61     9 scan flops, a clock gate, 20 NOR2,
+           registers (channel beside the front end)            9 OR2, 12 buffers, NAND2, AND2, INV
+output     the output register and the head mux         99     16 XOR2, 16 AOI22, 16 INV, 26 buffers,
+                                                               8 scan flops, a clock gate, others
+lane0-3    each lane's result pins (east strip)         30     4 XOR2, 4 OAI22, 9 INV, 5 buffers,
+                                                               NAND2, NOR2, OR2
+route0, 1  the route from u_command to the east strip,  14     8 BUFx2, 2 BUFx4, 2 INV
+           in the channel between lanes 0 and 1
+apb        ``u_apb`` (``pclk``)                         25     release 1.3's mix
+input      the input buffer (west strip)                25     release 1.3's mix
+counters   the counters (channel junction)              25     release 1.3's mix
+=========  ===========================================  =====  =======================================
+
+Each count includes the two tie cells. 383 cells in all, about 130 more
+than release 1.3's 250, because the trial takes 188 of them and the output
+cluster keeps the XOR2 and AOI22 gates that a change at the head would
+need. The top's own cells stand in the channels between the partitions, so
+at the top the spares may stand there too; the partitions keep release
+1.3's rules and spares. A cluster beside a unit takes the clock of most of
+that unit's flops and every other the clock of its region, as in release
+1.3, so only the cluster beside ``u_apb`` is on ``pclk`` and chain 15.
+
+Release 1.4: the class remap (ECO 2)
+-------------------------------------
+
+Release 1.4 adds two fields to ``FLOOR``, ``from`` (bits 19:16) and ``to``
+(bits 23:20): a result of class ``from`` whose confidence is not below the
+floor leaves as class ``to`` (interface specification, "Confidence
+floor"). The change is made in metal alone on release 1.3.1's routed,
+filled top: its cells are the top's spares, and no cell is added, moved,
+resized or removed. The partitions are release 1.3.1's.
+
+The RTL, model and bench changes are patches in ``eco/`` that ``make
+eco2-source`` applies to a copy, since ``rtl/`` and ``tb/`` stay release
+1.2's in the lock. The trial of release 1.3.1 put the remap at the
+buffer's write side, so the RTL is:
+
+================  ==========================================================
+Unit              Change
+================  ==========================================================
+``u_command``     ``remap_value``, eight bits behind a clock gate with
+                  FLOOR's own enable (the FLOOR write or the core reset),
+                  loaded from ``command_data[23:16]`` and cleared by the core
+                  reset through its data; a FLOOR read returns it in bits
+                  23:16
+``u_output``      ``remap_copy``, a copy that loads on every clock edge, and
+                  for each result of the beat written into the buffer a
+                  4-bit compare of its class with ``from`` and one select
+                  between ``to`` and the class
+``pcc_top``       the wiring
+================  ==========================================================
+
+The copy lets a change of the fields cross the die in a cycle of its own,
+so that the compare and select see their fields from a few microns away.
+It clears a cycle after its source and needs no reset of its own.
+
+The metal-only stage (``flow/eco2.tcl``) reads the patch as a list of
+cells in the spare types (``flow/eco2_patch.tcl``), each in a group that
+names the cells of its cone: ``u_command``'s command and response
+registers, the route's two points in the channel above lane 0, the output
+register, and each lane's result pins. Each cell takes the free spare of
+its type nearest its group's place. The stage cuts the spare's inputs from
+their tie cells, joins them to the patch's nets, moves the lanes' class
+pins and the response bits onto nets of their own, takes the spare flops'
+clocks off the tree where the patch gates them, and routes only the nets
+that changed, incrementally. A spare flop keeps its scan chain on its
+output. The hold repair (``flow/eco2_repair.tcl``) then puts the nearest
+free spare buffer in front of every pin of the patch that misses 5 ps of
+hold at FF in either mode, in up to three rounds, and the release's own
+finish writes the GDS without adding fill. No cell is freed: every cut
+net keeps its driver and gains the patch as its load.
+
+The configuration ``pcc_top_eco2`` takes the top's locked limits and its
+common settings, the patched copy as its design and bench, the patched
+copy's synthesis as the netlist to prove the layout equal to, and a
+``[frozen]`` section against release 1.3.1's routed top as the same
+checkout builds it, keeping ``base_layers``, ``pins``, ``pin_order`` and
+``outline``. Its goals are the top's power of 80.0 mW, 3 ps of setup and
+hold, no cell added, moved, resized or removed, and at most 320 nets
+rerouted: the patch's 193 spares and up to three hold buffers each bring
+one or two new nets and cut one or two tie nets, the lanes' class pins and
+the response bits move to nets of their own and the new flops' clocks
+leave their leaf nets, about 260 nets, with a fifth in hand. The top's
+hand-off views come from the ECO's layout.

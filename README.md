@@ -11,34 +11,32 @@ identical lane partitions (two coefficient macros and the distance pipelines
 each), with an APB slave for loading tables and coefficients and for reading
 per-class pixel counters.
 
-![The routed top of release 1.3: front end bottom left under the monitor keep-out, four lanes on the right (run 18)](runs/pictures/pcc_top_final.png)
+![The routed top of release 1.3.1: front end bottom left under the monitor keep-out, four lanes on the right (run 19)](runs/pictures/pcc_top_final.png)
 
-Releases 1.0, 1.1 and 1.2 are signed off by the sign-off command at every
-level; 1.1 added a confidence floor, and 1.2 put every SRAM macro behind a
-clock gate. Release 1.3 has release 1.2's function, RTL and bench and a new
-base for its layout: every signal pin of every level stands where a
-committed pin table puts it, and every level carries spare cells for a
-later change in metal alone. In run 18, `make signoff` from a clean
-checkout of commit 8207a8c, the lane, the front end and the top give
-SIGNOFF OPEN (28 checks passed at each level). The item open at every
-level is the sign-off's frozen comparison of pins and outline, which
-cannot read the pin table's start (a `tool:` row; the project's own `make
-check-pins` stands in and finds every pin on its table); at the top the
-levels check is open too, since it takes the partitions' OPEN verdicts.
-Every own check passes.
-`signoff run --release` therefore fails on that item at every level (29
-checks passed at each, the record check among them), and at the top on
-the levels check with it, so release 1.3 is not signed off by the
-command. One target of the
-project's own floorplan check is missed in every release: the front end's
-starting utilization is 22.0% against 50%, pending after three attempts.
+Releases 1.0, 1.1, 1.2 and 1.3.1 are signed off by the sign-off command
+at every level; 1.1 added a confidence floor, 1.2 put every SRAM macro
+behind a clock gate, and 1.3 gave every level a written pin table and spare
+cells. Release 1.3.1 has release 1.3's function, RTL, bench, pins and
+partitions. Each level's start now holds its hard macros beside its die,
+rows and pins, so the sign-off's frozen check compares pins, pin order,
+outline and macros at every level, and the top's spare cells stand beside
+the logic that the next change touches, sized by a trial of that change.
+In run 19, `make signoff` from a clean checkout of commit 9ef403e, the
+lane, the front end and the top give SIGNOFF PASS (29, 29 and 30 checks),
+and `signoff run --release` passes on all three. Release 1.4, the class
+remap of `FLOOR` made in metal alone on release 1.3.1's routed top, is in
+the tree (`eco/`, `flow/eco2*.tcl`, configuration `pcc_top_eco2`) and not
+yet signed off. One target of the project's own floorplan check is missed
+in every release: the front end's starting utilization is 22.0% against
+50%, pending after three attempts.
 
 ## Status
 
-Figures come from run 18, the build that `make -j3 signoff` made in a clean
-checkout of commit 8207a8c, with the figures recorded (see
-[Runs](runs/runs.rst) and the record "Release 1.3"); release 1.2's, where
-given, from run 16. Flat timing, tap spread, the shares, the pin check and
+Figures come from run 19, the build that `make -j3 signoff` made in a clean
+checkout of commit 9ef403e, with the figures recorded (see
+[Runs](runs/runs.rst) and the record "Release 1.3.1"); release 1.3's, where
+given, from run 18. The partitions' layouts are run 18's byte for byte
+(their GDS apart from its dates). Flat timing, tap spread, the shares and
 the hand-off views are the project's own checks on those layouts. Bench
 figures come from the sign-off command's bench runs.
 
@@ -46,21 +44,21 @@ figures come from the sign-off command's bench runs.
 | --- | --- | --- | --- |
 | Throughput on the product-image workload | at least 3.8 pixels per cycle | 3.809 at floor 0 and at floor 9 (3.726 at twice the object density, release 1.0) | bench, workload runs |
 | Latency, pixel to result, no conflicts | at most 26 cycles | 21 at floor 0 and at floor 9 | bench, latency runs |
-| Power on the workload at TT (release 1.2's goals) | lane 9.5 mW, front end 40.0 mW, top 80.0 mW with the partitions | lane 8.59 mW, front end 28.68 mW, top 64.66 mW (release 1.2: 8.36, 28.36, 63.27) | sign-off power, goals |
-| Setup and hold at SS and FF, routed, extracted, 5% OCV | no negative slack; goals of this release at least 3 ps | lane +9.5 / +10.7 ps, front end +8.2 / +7.5 ps, top +105.6 / +11.6 ps (release 1.2: front end +0.6 / +3.5 ps) | sign-off, each level |
-| Setup of every `scan_in` path in `func` | no negative slack | lane +20.9 ps, front end +21.9 ps, top +119.0 ps at the worst, from the routed repair (release 1.2: front end +0.6 ps at sign-off) | routed repair, record "Release 1.3" |
+| Power on the workload at TT (release 1.2's goals) | lane 9.5 mW, front end 40.0 mW, top 80.0 mW with the partitions | lane 8.59 mW, front end 28.68 mW, top 64.65 mW (release 1.3: top 64.66) | sign-off power, goals |
+| Setup and hold at SS and FF, routed, extracted, 5% OCV | no negative slack; goals of this release at least 3 ps | lane +9.5 / +10.7 ps, front end +8.2 / +7.5 ps, top +84.1 / +5.2 ps (release 1.3: top +105.6 / +11.6 ps) | sign-off, each level |
+| Setup of every `scan_in` path in `func` | no negative slack | lane +20.9 ps, front end +21.9 ps, top +102.9 ps at the worst, from the routed repair (release 1.3: top +119.0 ps) | routed repair, record "Release 1.3" |
 | Hold between each gated macro and its neighbours at FF | no negative slack | lane +22.6 ps into a macro, +157.6 ps out; front end +18.8 and +202.7 ps (release 1.2: +24.5 / +165.2 and +11.1 / +203.4 ps) | macro timing report |
 | Flat timing of all levels, register to register | no negative slack | setup +11.6 ps (SS), hold +7.6 ps (FF) (release 1.2: +16.2 / +8.5 ps) | flat timing |
 | Partition budgets (review finding R9) | add up to the 943 ps period | 180 + 370 + 180 + 30 + 40 + 143 = 943 ps | flat timing |
-| Clock insertion | 595 ps | 503.0 ps at SS, 313.0 ps at FF, from the `clk` pin (release 1.2: 514.1 / 310.5 ps) | flat timing |
-| Skew across both levels | 100 ps | 56.3 ps at SS, 41.6 ps at FF (release 1.2: 45.0 / 39.1 ps) | flat timing |
-| H-tree tap spread at SS | 15 ps | 6.4 ps (6.1 ps at FF), routed and extracted (release 1.2: 5.8 / 5.6 ps) | tap-spread check |
+| Clock insertion | 595 ps | 503.6 ps at SS, 313.3 ps at FF, from the `clk` pin (release 1.3: 503.0 / 313.0 ps) | flat timing |
+| Skew across both levels | 100 ps | 55.7 ps at SS, 38.5 ps at FF (release 1.3: 56.3 / 41.6 ps) | flat timing |
+| H-tree tap spread at SS | 15 ps | 6.7 ps (6.3 ps at FF), routed and extracted (release 1.3: 6.4 / 6.1 ps) | tap-spread check |
 | Lane size (sets `CLASSES`) | nearest 24,000 cells | 17,911 cells with `CLASSES` = 4 | synthesis |
-| SLVT share of cells, without the spares | at most 25% | lane 9.85%, front end 9.61%, top 7.69% (with the spares 9.68%, 9.48%, 7.55%) | share check |
-| Hold buffers, share of cell area, without the spares | 8% lanes and top, 10% front end | lane 2.37%, front end 4.21%, top 3.54% (with the spares 2.33%, 4.16%, 3.49%) | share check |
+| SLVT share of cells, without the spares | at most 25% | lane 9.85%, front end 9.61%, top 6.59% (with the spares 9.68%, 9.48%, 6.42%) | share check |
+| Hold buffers, share of cell area, without the spares | 8% lanes and top, 10% front end | lane 2.37%, front end 4.21%, top 3.83% (with the spares 2.33%, 4.16%, 3.76%) | share check |
 | Starting utilization, before the spares | lanes 54%, front end 50% | lane 54.3%, front end 22.0% (pending: the banks' pin fields set its area; best attempt 28.1%) | floorplan check |
-| Pins against the pin tables | every signal pin at its table's place, layer and size; die and core as the table's | 0 differences at every level (138, 380 and 282 pins) | pin check (stands in for the sign-off's frozen item) |
-| Spare cells | about 350 per lane, 200 in the front end, 250 at the top | 350, 200 and 250 in clusters of 25, on every scan chain of their clock | placement logs, scan shift |
+| Pins, pin order, outline and macros against the start | every signal pin and hard macro at its table's place; die and core as the start's | 0 changes in each of the four items at every level (138, 380 and 282 pins; 2, 8 and 5 macros) | sign-off, frozen check |
+| Spare cells | about 350 per lane, 200 in the front end, about 250 at the top or what the trial of the next change needs | 350, 200 and 383 (the top's in 11 clusters sized by the trial), on every scan chain of their clock | placement logs, scan shift, record "Release 1.3.1" |
 | Top outline | 3:2, frozen at RTL freeze, at most 101,400 um2 | 390 x 260 um, 101,400 um2 | floorplan check, sign-off goal |
 | Monitor keep-out | 6% of the outline at 30% and 60%, no cells or signal routing on M1 to M7 | 78 x 78 um at (78, 117), free of cells, blocked on M1 to M7 | floorplan check, routing |
 | Channels between partitions | at most 12 um | 12 um and 11.96 um | floorplan check |
@@ -68,7 +66,7 @@ figures come from the sign-off command's bench runs.
 | DRC, LVS | no marker beyond a stock block's | every level passes, the top with the partitions' GDS merged | sign-off, each level |
 | RTL coverage by the bench | 90% of lines and branches | 99.7% of lines, 99.0% of branches (top); 100% and 100% (lane, front end) | sign-off coverage, CI |
 | Mutants of the macro gates and reuse | every mutant caught | 15 of 15 by both benches, 11 of 15 by the released bench alone | gating mutants |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | 28 checks passed at each level, the frozen item open (tool) and at the top the levels check: SIGNOFF OPEN (run 18); with `--release` 29 passed at each level, SIGNOFF FAIL on the frozen item (and the top's levels check) | sign-off, each level |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | SIGNOFF PASS at every level: 29, 29 and 30 checks (run 19); with `--release` 30, 30 and 31 | sign-off, each level |
 
 The project's own checks run in `make signoff`, and each is also run on a
 planted bad input that it must fail: floorplan and scan (utilization,
@@ -78,33 +76,27 @@ output is unknown after reset, the counter carry, the SLVT and hold-buffer
 shares of every level, the H-tree tap spread, the layout stop-checks, flat
 timing at SS and FF, the agreement of every level's hand-off views, their
 units included, the directed tests of the macro gates and coefficient
-reuse with strict macro models, with their mutants, and every level's pins
-against its pin table (with the tables against their generator). The
-sign-off's own frozen comparison of the pins cannot read the table's start
-(see below), so this pin check stands in for it. The static drop and the
+reuse with strict macro models, with their mutants, and the committed pin
+tables, macro tables and start DEFs against their generator (on a copy with
+one macro moved). The sign-off's frozen check compares every level's final
+pins, pin order, outline and macros with its start. The static drop and the
 SRAMs' power are measured by the sign-off command at each level, so no own
 script repeats them. No constraint limits the slew of a clock path, so there
 is no clock-slew check of our own.
 
-Power on the workload is 64.66 mW for the whole top, 8.59 mW per lane and
+Power on the workload is 64.65 mW for the whole top, 8.59 mW per lane and
 28.68 mW for the front end, against 107.68, 14.04 and 50.07 mW in release
 1.1 before the SRAMs' clock gates. Of what is left, 3 mW per macro is the
 specification's allowance, which the estimate keeps. These figures rest on
 the SRAMs' typical-only views and are estimates.
 
 Open items are listed in the pending list `tb/pending`, each with its
-figure and cause; the bench's own items never stand there. Besides the
-front end's utilization it holds one row whose reason starts with `tool:`.
-The sign-off's frozen check, which each level's configuration points at
-its pin table's DEF (die, core rows and every pin's rectangle), stops with
-"start.v holds no cell" before it compares anything: it writes its start
-out as a netlist and refuses one without cells. With the lane's macros
-added to such a start it compared the pins, their order and the outline,
-so its reader of the start is at fault, not the design. The project's own
-`make check-pins` compares every final layout with its table's DEF in the
-check's place, and fails on a copy with one pin moved by one track. Until
-the command takes such a start, every level stays SIGNOFF OPEN on that
-item and `--release` fails on it.
+figure and cause; the bench's own items never stand there. It holds one
+row, the front end's utilization. Release 1.3's row whose reason started
+with `tool:` is gone: the sign-off's frozen check could not read a start of
+die, rows and pins alone, and reads the start with the level's macros in
+it, which is the floorplan that integration gets anyway. `make check-pins`,
+which stood in for it, is retired.
 
 Known weaknesses:
 
@@ -121,12 +113,17 @@ Known weaknesses:
   partition's scan pin 30%; release 1.2 gave the partition a quarter.
 - The top's own scan chains end 15 to 80 um from their pins, since its
   registers stand in the strips and none near the south edge.
-- The spare cells have not been used: release 1.4's metal-only change is
-  the first test of their number, mix and places. The cluster beside
-  `u_apb` stands at the channel junction where `u_apb`'s cells gather at
-  the APB pins, not in the north-west. The spare flops and gate are left
-  free for the tree builder and repair, which may resize them or change
-  their flavour.
+- The top's spares are sized for release 1.4's remap where each lane's
+  result enters the buffer. The trial that chose that place timed the
+  remap at the buffer's head on the layout before the routing stage's
+  repair (-160.6 ps); from the sign-off's reading of the head path
+  (+207.5 ps) it would have landed near 0 ps, still under the 3 ps goal,
+  but it was never routed and timed. The output cluster has the 16 XOR2,
+  16 AOI22 and 16 inverters that a change at the head needs, but only 4
+  NAND2, 4 NOR2 and 2 AND2 of the 16, 12 and 8 that its mapping takes.
+  The partitions' spares have not been used, and the spare flops and
+  gates are left free for the tree builder and repair, which may resize
+  them or change their flavour.
 - The spares moved each level's placement, and their tie nets and flops
   took room: the lane needed 1 um more room beside its macros' pin fields
   before its router closed, and its scan enable tree needed one more slew
@@ -134,12 +131,12 @@ Known weaknesses:
 - The front end's M5 straps now start 3.468 um into the core, so each net
   has 35 straps instead of 36; its drop fell from 0.44% to 0.22%, and the
   top's via stacks onto the front end are one pair fewer.
-- The mean arrival of `pclk` at the top's registers rose from 79.7 to
-  200.2 ps at SS, which the SoC's APB clock must follow (integration
-  notes); the likely cause is the tree's reach to the spare flops on
-  `pclk` in the north-west, which was not traced further. The front end's
-  hold-buffer share rose from 2.52% to 4.21% (limit 10%) and the skew
-  across both levels from 45.0 to 56.3 ps (limit 100).
+- The mean arrival of `pclk` at the top's registers is 90.2 ps at SS,
+  10.5 ps over release 1.2's (release 1.3: 200.2 ps, from spare flops on
+  `pclk` in the north-west, now gone); the rest was not traced. The
+  front end's hold-buffer share rose from 2.52% to 4.21% in release 1.3
+  (limit 10%), and the top's worst hold at sign-off is +5.2 ps, on a scan
+  input at FF.
 - The released bench and the sign-off run the SRAMs' models, which keep
   their read data while their clock is stopped. Only the directed bench's
   strict models show a word taken from a stopped macro, and the directed
@@ -235,14 +232,31 @@ table's start (`tool:` row; `make check-pins` stands in), and `--release`
 fails on that item (at the top also on the levels check, which reads the
 partitions' verdicts). The figures are recorded in commit 6451dd8, and the
 commits after 8207a8c change only documents, pictures, the pin pages and
-the check that holds them to their tables.
+the check that holds them to their tables. To rebuild it:
+
+    git clone REPOSITORY pcc-1.3 && cd pcc-1.3 && git checkout 8207a8c
+    make -j3 signoff
+
+Release 1.3.1 is release 1.3 with the hard macros in every level's start
+and the top's spare cells beside the logic of the next change (design
+plan, "Release 1.3.1"). Its layouts of the partitions are release 1.3's.
+Its clean `make signoff` is run 19, from commit 9ef403e: SIGNOFF PASS for
+the lane, the front end and the top (29, 29 and 30 checks), and
+`--release` passes on all three (30, 30 and 31). Its figures are recorded in
+the record "Release 1.3.1" and the commit that adds it. To rebuild it:
+
+    git clone REPOSITORY pcc-1.3.1 && cd pcc-1.3.1 && git checkout 9ef403e
+    make -j3 signoff
+
+The lock check of a release 1.3 or 1.3.1 checkout compares it with the
+present lock, as for the earlier releases.
 
 ## RTL changes
 
 The RTL was frozen at commit e634000 for release 1.0. Release 1.2 changes
 it for the reasons in run 14's power report (record "Release 1.2") and folds
-in ECO 1; each change gives its reason in its commit message. Release 1.3
-keeps release 1.2's RTL. The outline
+in ECO 1; each change gives its reason in its commit message. Releases 1.3
+and 1.3.1 keep release 1.2's RTL. The outline
 is frozen as before: the die is 390 x 260 um (101,400 um2, 3:2), the front
 end 192 x 111 um and each lane 160 x 55 um, as the design plan derives
 them.
@@ -257,7 +271,7 @@ specific to them lives in `tools/`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: the bench and the directed bench with mutants and coverage through sign-off, the four-state check after reset, the counter unit test, synthesis of every level, floorplan and placement of the front end with its checks and its pins against their table, the pin tables against their generator, equivalence of the placed front end with its RTL, early sign-off of every level, the floorplan checks, and the directed bench with strict macro models and its bad case. It prints `N passed, N failed`. |
+| `make ci` | The test command: the bench and the directed bench with mutants and coverage through sign-off, the four-state check after reset, the counter unit test, synthesis of every level, floorplan and placement of the front end with its checks, the pin tables and start DEFs against their generator and its bad case, equivalence of the placed front end with its RTL, early sign-off of every level, the floorplan checks, the directed bench with strict macro models and its bad case, and release 1.4's patched copy: its synthesis, bench lines, mutants and coverage. It prints `N passed, N failed`. |
 | `make sim` | Every bench run in the simulator |
 | `make synth` | Synthesis of every level |
 | `make signoff` | Every level rebuilt to GDS, the sign-off command on each, and every own check below; `make -k signoff SIGNOFF_KEEP_GOING=1` runs all of them before it fails |
@@ -266,7 +280,8 @@ specific to them lives in `tools/`.
 | `make abstract-LEVEL` | Abstract of a routed level for the level above: LEF, Liberty at SS, TT and FF |
 | `make handoff`, `handoff-bad` | Hand-off views of every level under `build/handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner and SDC per mode, and the check that they agree |
 | `make pin-tables` | The pin order of every level, written under `doc/pins` from its pin table |
-| `make check-pins`, `check-pins-bad`, `pin-assign-check` | Every level's final pins, die and core against its pin table's DEF; the same on a copy with one pin moved; the committed tables against their generator, `scripts/pin_assign.py` |
+| `make pin-assign-check`, `pin-assign-check-bad` | The committed pin tables, start DEFs (die, rows, macros and pins from the pin and macro tables) and pin pages against their generators; the same on a copy with one macro moved by a site |
+| `make trial-remap` | The trial of release 1.4's remap in spare cell types on the top after its clock tree, at the buffer's head and at its write side, at SS and FF |
 | `make htree-pcc_top`, `check-tap-spread` | The top's H-tree, and its tap spread on the routed and extracted top |
 | `make flat-timing`, `flat-timing-bad` | Flat timing of all levels at SS and FF: slack, insertion, skew across both levels and the partition budgets |
 | `make scan-sim`, `xcheck`, `unit`, `check-shares-LEVEL` | Scan shift through every chain, control outputs known after reset, counter carry, SLVT and hold-buffer shares |
