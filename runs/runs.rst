@@ -464,6 +464,26 @@ typical-only views are estimates.
      - 0
      - 0 beyond stock
      - 2,321
+   * - 20
+     - c14dfb3, clean checkout (release 1.4)
+     - lane, front end and top
+     - GDS, whole sign-off of each: SIGNOFF PASS (29, 29 and 30 checks), layouts as run 19
+     - as run 19
+     - 0
+     - as run 19
+     - 0
+     - 0 beyond stock
+     - as run 19
+   * - 20
+     - c14dfb3, clean checkout (release 1.4)
+     - top with ECO 2, 390 x 260 um
+     - ECO 2 in the spares, GDS, whole sign-off: SIGNOFF PASS (30 checks, record written)
+     - +82.5
+     - 0
+     - +4.5
+     - 0
+     - 0 beyond stock
+     - 2,321
 
 Records of the runs that decided something:
 
@@ -503,3 +523,8 @@ Records of the runs that decided something:
   trial of release 1.4's remap at the buffer's head and at its write side,
   the top's spares from it, the cause of ``pclk``'s late arrival, and the
   figures against run 18 (run 19).
+- Release 1.4: ECO 2 in the top's spares, the spares taken, the hold
+  repair, every new net's length and slack, the frozen check and the
+  figures against release 1.3.1 (run 20).
+- ECO 2's spares and nets: the tables that ``make record-eco2-tables``
+  writes from run 20's ECO.

@@ -42,3 +42,18 @@ pcc_top,setup_slack_ns,0.084075
 pcc_top,synth_cells,9057
 pcc_top,timed_endpoints,14542
 pcc_top,wire_length_um,118628
+pcc_top_eco2,bench_latency_cycles,21
+pcc_top_eco2,bench_pixels_per_cycle,3.809
+pcc_top_eco2,cell_area_um2,2321.27
+pcc_top_eco2,core_area_um2,100595
+pcc_top_eco2,die_area_um2,101400
+pcc_top_eco2,excepted_endpoints,324
+pcc_top_eco2,exceptions,22
+pcc_top_eco2,hold_slack_ns,0.0045
+pcc_top_eco2,max_delays_ns,10.943
+pcc_top_eco2,period_ns,0.943
+pcc_top_eco2,power_mw,64.6415
+pcc_top_eco2,setup_slack_ns,0.082537
+pcc_top_eco2,synth_cells,9018
+pcc_top_eco2,timed_endpoints,14576
+pcc_top_eco2,wire_length_um,122820
