@@ -421,8 +421,9 @@ Release 1.3.1 and release 1.4: the start, the top's spares and the class remap
 The plans of release 1.3.1 and release 1.4 (the plan's sections "Release
 1.3.1" and "Release 1.4") were reviewed through ordinary operation, the
 resets and the mode changes, and the budgets of the spares and the clock.
-C1 to C3 close with release 1.4; the outcome of release 1.3.1's part comes
-from run 19, its clean sign-off run, and the trial on run 19's top.
+C1 to C4 close with release 1.4. The outcome of release 1.3.1's part comes
+from run 19, its clean sign-off run, and the trial on run 19's top;
+release 1.4's from run 20.
 
 .. list-table::
    :header-rows: 1
@@ -451,7 +452,9 @@ from run 19, its clean sign-off run, and the trial on run 19's top.
        NOR2, AND2 and AOI22 after the floor's select, 186 ps on the worst
        path). At the buffer's write side the entries read +57.8 ps with the
        remap (+332.9 before). Release 1.4 therefore remaps at the write
-       side.
+       side. Release 1.4: ``pcc_top_eco2`` signs off with +82.5 ps of setup,
+       the remapped write into the entries at +115.4 ps, and the head path
+       untouched at +207.5 ps; every new net's slack is in the record.
    * - C2
      - Release 1.3's top has ten XOR2, ten AOI22 and ten OAI22 in all, from
        clusters 100 to 380 um from the output register. Four 4-bit compares
@@ -467,7 +470,9 @@ from run 19, its clean sign-off run, and the trial on run 19's top.
        in two clusters along the route, with 12 more at its west end and
        26 at its east end.
        The trial takes 185 cells at the write side, each from its own
-       cone's cluster.
+       cone's cluster. Release 1.4 took 193 spares and 3 spare hold buffers,
+       each from its group's own cluster but one inverter of lane 1's
+       select, from the output cluster 5.8 um away.
    * - C3
      - New bits behind a spare clock gate enabled by the FLOOR write alone
        see no edge in a core reset, and spare flops have no reset: after
@@ -483,7 +488,12 @@ from run 19, its clean sign-off run, and the trial on run 19's top.
        part: the command cluster holds the clock gate and the NOR2 gates
        for it; the trial's new flops read -2.3 ps of hold at FF on
        placement parasitics, so release 1.4 must repair that hold with
-       spare buffers.
+       spare buffers. Release 1.4: the gate takes the net of FLOOR's own
+       gate enable, the data the core reset through a buffer, and
+       ``remap_resets`` passes (after FLOOR = 0x0052_0000 and ``rst_n``
+       low, a read returns 0 and class 2 leaves as 2). Three spare buffers
+       took the new flops' hold at FF to +6.3 ps in both modes (+4.5 ps at
+       sign-off), and scan shift passes through the ECO's 16 chains.
    * - C4
      - Holding ``from`` and ``to`` by ``u_output`` puts sixteen nets of
        about 233 um across the die, where no spare buffer stands.
@@ -496,6 +506,9 @@ from run 19, its clean sign-off run, and the trial on run 19's top.
        the route to the east strip has spare buffers at both ends and at
        two points in the channel between lanes 0 and 1. The trial's eight
        fields reach the copy in the east strip with +703.4 ps of setup.
+       Release 1.4: the eight fields run 83, 58 and 70 um between their
+       buffers and the copy's trunks 74 and about 135 um; the fields, copy
+       and gate hold +437.2 ps of setup and +6.3 ps of hold.
    * - C5
      - "The clock of most flops within its reach" would put the cluster
        beside ``u_apb``, 9 um from ``u_command``'s, on ``clk``, which was

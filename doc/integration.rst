@@ -178,7 +178,11 @@ and four spare clock gates in the north-west, up to 390 um from the
 ``pclk`` pin, and balanced the APB registers beside the pin to them. In
 release 1.3.1 the only spares on ``pclk`` stand beside the APB registers,
 and the mean is back within 11 ps of release 1.2's (record "Release
-1.3.1"). The APB ports keep their 4 ns budgets of the 10 ns period.
+1.3.1"). Release 1.4's top, which ECO 2 made on release 1.3.1's, moves
+the sign-off's mean arrivals by under 0.3 ps (``clk`` 486.9 against 486.7
+ps, ``pclk`` 92.3 against 92.4 ps at SS, taken over every register of the
+top, so above the table's). The APB ports keep their 4 ns budgets of the
+10 ns period.
 
 They move with every rebuild of the top's clock tree, so the SoC takes them
 from the release it integrates. The hand-off constraints below name the

@@ -13,39 +13,40 @@ per-class pixel counters.
 
 ![The routed top of release 1.3.1: front end bottom left under the monitor keep-out, four lanes on the right (run 19)](runs/pictures/pcc_top_final.png)
 
-Releases 1.0, 1.1, 1.2 and 1.3.1 are signed off by the sign-off command
-at every level; 1.1 added a confidence floor, 1.2 put every SRAM macro
-behind a clock gate, and 1.3 gave every level a written pin table and spare
-cells. Release 1.3.1 has release 1.3's function, RTL, bench, pins and
-partitions. Each level's start now holds its hard macros beside its die,
-rows and pins, so the sign-off's frozen check compares pins, pin order,
-outline and macros at every level, and the top's spare cells stand beside
-the logic that the next change touches, sized by a trial of that change.
-In run 19, `make signoff` from a clean checkout of commit 9ef403e, the
-lane, the front end and the top give SIGNOFF PASS (29, 29 and 30 checks),
-and `signoff run --release` passes on all three. Release 1.4, the class
-remap of `FLOOR` made in metal alone on release 1.3.1's routed top, is in
-the tree (`eco/`, `flow/eco2*.tcl`, configuration `pcc_top_eco2`) and not
-yet signed off. One target of the project's own floorplan check is missed
-in every release: the front end's starting utilization is 22.0% against
-50%, pending after three attempts.
+Releases 1.0, 1.1, 1.2, 1.3.1 and 1.4 are signed off by the sign-off
+command at every level; 1.1 added a confidence floor, 1.2 put every SRAM
+macro behind a clock gate, 1.3 gave every level a written pin table and
+spare cells, and 1.3.1 put the hard macros into every level's start and the
+top's spares beside the logic of the next change. Release 1.4 adds a class
+remap to `FLOOR`: software names one trained class to be reported as
+another (interface specification, "Confidence floor"). It is made in metal
+alone on release 1.3.1's routed top: its 196 new cells are the top's
+spares, and no cell is added, moved, resized or removed. In run 20, `make
+signoff` from a clean checkout of commit c14dfb3, the lane, the front end,
+release 1.3.1's top and the ECO's top give SIGNOFF PASS (29, 29, 30 and 30
+checks), and `signoff run --release` passes on all four (30, 30, 31 and 31 checks). One
+target of the project's own floorplan check is missed in every release:
+the front end's starting utilization is 22.0% against 50%, pending after
+three attempts.
 
 ## Status
 
-Figures come from run 19, the build that `make -j3 signoff` made in a clean
-checkout of commit 9ef403e, with the figures recorded (see
-[Runs](runs/runs.rst) and the record "Release 1.3.1"); release 1.3's, where
-given, from run 18. The partitions' layouts are run 18's byte for byte
-(their GDS apart from its dates). Flat timing, tap spread, the shares and
-the hand-off views are the project's own checks on those layouts. Bench
+Figures come from run 20, the build that `make -j2 signoff` made in a clean
+checkout of commit c14dfb3, with the figures recorded (see
+[Runs](runs/runs.rst) and the records "Release 1.4" and "Release 1.3.1").
+The top's figures are those of release 1.4's top, ECO 2's, where they
+differ from release 1.3.1's (given as "release 1.3.1"). The partitions'
+layouts and release 1.3.1's top are run 19's byte for byte, and the
+partitions' are run 18's. Flat timing, tap spread, the shares and the
+hand-off views are the project's own checks on those layouts. Bench
 figures come from the sign-off command's bench runs.
 
 | Target | Limit | Measured | Where |
 | --- | --- | --- | --- |
-| Throughput on the product-image workload | at least 3.8 pixels per cycle | 3.809 at floor 0 and at floor 9 (3.726 at twice the object density, release 1.0) | bench, workload runs |
-| Latency, pixel to result, no conflicts | at most 26 cycles | 21 at floor 0 and at floor 9 | bench, latency runs |
-| Power on the workload at TT (release 1.2's goals) | lane 9.5 mW, front end 40.0 mW, top 80.0 mW with the partitions | lane 8.59 mW, front end 28.68 mW, top 64.65 mW (release 1.3: top 64.66) | sign-off power, goals |
-| Setup and hold at SS and FF, routed, extracted, 5% OCV | no negative slack; goals of this release at least 3 ps | lane +9.5 / +10.7 ps, front end +8.2 / +7.5 ps, top +84.1 / +5.2 ps (release 1.3: top +105.6 / +11.6 ps) | sign-off, each level |
+| Throughput on the product-image workload | at least 3.8 pixels per cycle | 3.809 at floor 0, at floor 9 and at floor 9 with class 2 remapped to 5 (3.726 at twice the object density, release 1.0) | bench, workload runs |
+| Latency, pixel to result, no conflicts | at most 26 cycles | 21 at floor 0, at floor 9 and with a remap set | bench, latency runs |
+| Power on the workload at TT (release 1.2's goals) | lane 9.5 mW, front end 40.0 mW, top 80.0 mW with the partitions | lane 8.59 mW, front end 28.68 mW, top 64.64 mW (release 1.3.1: 64.65) | sign-off power, goals |
+| Setup and hold at SS and FF, routed, extracted, 5% OCV | no negative slack; goals of this release at least 3 ps | lane +9.5 / +10.7 ps, front end +8.2 / +7.5 ps, top +82.5 / +4.5 ps (release 1.3.1: +84.1 / +5.2 ps) | sign-off, each level |
 | Setup of every `scan_in` path in `func` | no negative slack | lane +20.9 ps, front end +21.9 ps, top +102.9 ps at the worst, from the routed repair (release 1.3: top +119.0 ps) | routed repair, record "Release 1.3" |
 | Hold between each gated macro and its neighbours at FF | no negative slack | lane +22.6 ps into a macro, +157.6 ps out; front end +18.8 and +202.7 ps (release 1.2: +24.5 / +165.2 and +11.1 / +203.4 ps) | macro timing report |
 | Flat timing of all levels, register to register | no negative slack | setup +11.6 ps (SS), hold +7.6 ps (FF) (release 1.2: +16.2 / +8.5 ps) | flat timing |
@@ -64,9 +65,10 @@ figures come from the sign-off command's bench runs.
 | Channels between partitions | at most 12 um | 12 um and 11.96 um | floorplan check |
 | Static IR drop | 0.5% in each partition, 2.5% at the top, 3 mW per SRAM | lane 0.16% on VDD, 0.17% on VSS, front end 0.22% and 0.21% (release 1.2: 0.34% and 0.44%); top 1.07% and 1.02% (release 1.2: 1.04% and 0.99%) | sign-off, each level |
 | DRC, LVS | no marker beyond a stock block's | every level passes, the top with the partitions' GDS merged | sign-off, each level |
-| RTL coverage by the bench | 90% of lines and branches | 99.7% of lines, 99.0% of branches (top); 100% and 100% (lane, front end) | sign-off coverage, CI |
-| Mutants of the macro gates and reuse | every mutant caught | 15 of 15 by both benches, 11 of 15 by the released bench alone | gating mutants |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | SIGNOFF PASS at every level: 29, 29 and 30 checks (run 19); with `--release` 30, 30 and 31 | sign-off, each level |
+| RTL coverage by the bench | 90% of lines and branches | 99.7% of lines, 99.0% of branches (the top's patched copy, as release 1.3.1's top); 100% and 100% (lane, front end) | sign-off coverage, CI |
+| Mutants of the macro gates and reuse, and of the remap | every mutant caught | 15 of 15 by both benches, 11 of 15 by the released bench alone; 27 of 27 of the remap by the patched bench | gating mutants, `eco2-mutants` |
+| ECO 2 in metal alone | no cell added, moved, resized or removed; base layers, pins and outline as release 1.3.1's | 0 cells added, moved, resized or removed; 193 spares and 3 spare hold buffers rewired; 253 nets rerouted (goal 320); frozen: 0 changes in base layers, pins, pin order and outline; equivalent to the patched copy's synthesis | sign-off of `pcc_top_eco2` |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | SIGNOFF PASS at every level and on the ECO's top: 29, 29, 30 and 30 checks (run 20); with `--release` 30, 30, 31 and 31 checks | sign-off, each level |
 
 The project's own checks run in `make signoff`, and each is also run on a
 planted bad input that it must fail: floorplan and scan (utilization,
@@ -78,13 +80,15 @@ timing at SS and FF, the agreement of every level's hand-off views, their
 units included, the directed tests of the macro gates and coefficient
 reuse with strict macro models, with their mutants, and the committed pin
 tables, macro tables and start DEFs against their generator (on a copy with
-one macro moved). The sign-off's frozen check compares every level's final
+one macro moved), and for release 1.4 the scan shift through every chain
+of the ECO's top, the timing of the ECO's new paths at SS and FF in both
+modes and the 27 mutants of the remap. The sign-off's frozen check compares every level's final
 pins, pin order, outline and macros with its start. The static drop and the
 SRAMs' power are measured by the sign-off command at each level, so no own
 script repeats them. No constraint limits the slew of a clock path, so there
 is no clock-slew check of our own.
 
-Power on the workload is 64.65 mW for the whole top, 8.59 mW per lane and
+Power on the workload is 64.64 mW for the whole top, 8.59 mW per lane and
 28.68 mW for the front end, against 107.68, 14.04 and 50.07 mW in release
 1.1 before the SRAMs' clock gates. Of what is left, 3 mW per macro is the
 specification's allowance, which the estimate keeps. These figures rest on
@@ -100,6 +104,18 @@ which stood in for it, is retired.
 
 Known weaknesses:
 
+- Release 1.4 applies the remap where each lane's result enters the
+  output buffer, since the trial put it 160 ps short at the buffer's head
+  (about 0 ps taken from the sign-off's reading, under the 3 ps goal), so
+  up to 32 beats presented after a FLOOR write may carry the old remap
+  while the floor keeps its narrower window (interface specification).
+  The ECO's top holds with +4.5 ps at FF, on the scan hop into one of the
+  new flops, whose clock the new gate delays; the hold repair can only add
+  spare buffers.
+- The power-up value of `from` and `to` before any reset is not
+  simulated, six of the remap's 27 mutants are caught by a single run with
+  one seed, and four are caught through unknown values at power-up rather
+  than by the reset test.
 - The throughput margin is thin: 3.809 pixels per cycle against 3.8, and
   3.726 at twice the object density. A bank conflict costs a lane a cycle
   that it never makes up.
@@ -251,12 +267,27 @@ the record "Release 1.3.1" and the commit that adds it. To rebuild it:
 The lock check of a release 1.3 or 1.3.1 checkout compares it with the
 present lock, as for the earlier releases.
 
+Release 1.4 is release 1.3.1 with ECO 2, the class remap of `FLOOR`
+(design plan, "Release 1.4"). Its RTL, model and bench changes are the
+patches `eco/rtl.patch` and `eco/tb.patch`, applied to a copy; the stage
+`flow/eco2.tcl` maps the patch onto the top's spares in release 1.3.1's
+routed database and `flow/eco2_repair.tcl` repairs hold with spare
+buffers. Its clean `make signoff` is run 20, from commit c14dfb3: SIGNOFF
+PASS for the lane, the front end, release 1.3.1's top and the ECO's top
+(29, 29, 30 and 30 checks), and `--release` passes on all four
+(30, 30, 31 and 31 checks). The top's hand-off views come from the ECO's database. To
+rebuild it:
+
+    git clone REPOSITORY pcc-1.4 && cd pcc-1.4 && git checkout c14dfb3
+    make -j3 signoff
+
 ## RTL changes
 
 The RTL was frozen at commit e634000 for release 1.0. Release 1.2 changes
 it for the reasons in run 14's power report (record "Release 1.2") and folds
 in ECO 1; each change gives its reason in its commit message. Releases 1.3
-and 1.3.1 keep release 1.2's RTL. The outline
+and 1.3.1 keep release 1.2's RTL, and release 1.4's change is the patch
+`eco/rtl.patch` to a copy, since the lock holds `rtl/` at release 1.2. The outline
 is frozen as before: the die is 390 x 260 um (101,400 um2, 3:2), the front
 end 192 x 111 um and each lane 160 x 55 um, as the design plan derives
 them.
@@ -281,6 +312,9 @@ specific to them lives in `tools/`.
 | `make handoff`, `handoff-bad` | Hand-off views of every level under `build/handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner and SDC per mode, and the check that they agree |
 | `make pin-tables` | The pin order of every level, written under `doc/pins` from its pin table |
 | `make pin-assign-check`, `pin-assign-check-bad` | The committed pin tables, start DEFs (die, rows, macros and pins from the pin and macro tables) and pin pages against their generators; the same on a copy with one macro moved by a site |
+| `make eco2-source`, `eco2-synth`, `eco2-sim`, `eco2-mutants` | Release 1.4's patched copy under `build/eco2/src`, its synthesis, its bench lines in the simulator, and the mutants of the remap |
+| `make eco2-layout`, `eco2-timing`, `scan-sim-eco2` | ECO 2 in the spares of release 1.3.1's routed top, with its hold repair and finish; the timing of its new paths at SS and FF in both modes; scan shift through its chains |
+| `make record-eco2-tables`, `record-pictures-eco2` | The record's tables of the spares taken and every changed net, and the pictures of the ECO's top |
 | `make trial-remap` | The trial of release 1.4's remap in spare cell types on the top after its clock tree, at the buffer's head and at its write side, at SS and FF |
 | `make htree-pcc_top`, `check-tap-spread` | The top's H-tree, and its tap spread on the routed and extracted top |
 | `make flat-timing`, `flat-timing-bad` | Flat timing of all levels at SS and FF: slack, insertion, skew across both levels and the partition budgets |
