@@ -29,28 +29,6 @@ $(STAMP_DIR)/$(1).sha: FORCE
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
 endef
 
-# Release 1.4 (ECO 2)
-# The released RTL and bench stay locked. The change's synthesis, bench and
-# layout read a copy with every patch of eco/ applied, which is made anew
-# whenever a source or a patch changes. A patch that does not apply exactly
-# (no fuzz) stops the build.
-ECO2_DIR := $(BUILD)/eco2
-ECO2_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO2_SOURCE_INPUTS := $(sort $(shell find rtl tb constraints -type f)) $(ECO2_PATCHES)
-$(eval $(call content_stamp,eco2-source,$(ECO2_SOURCE_INPUTS),copy rtl tb constraints and patch -p1 -F0 $(ECO2_PATCHES)))
-$(ECO2_DIR)/src/applied: $(STAMP_DIR)/eco2-source.sha
-	@test -n "$(ECO2_PATCHES)" || { echo "no patch in eco/"; exit 1; }
-	@rm -rf $(@D) && mkdir -p $(@D)
-	@cp -r rtl tb constraints $(@D)/
-	@for patch in $(ECO2_PATCHES); do \
-	  patch -s -p1 -F0 -N --no-backup-if-mismatch -d $(@D) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
-	done
-	@touch $@
-	@echo "ECO 2 sources in $(@D): $(ECO2_PATCHES) applied"
-
-.PHONY: eco2-source
-eco2-source: $(ECO2_DIR)/src/applied
-
 include tools/tools.mk
 
 # Continuous integration, the README's test command
@@ -81,11 +59,11 @@ check-shares-bad: $(BUILD)/layout/pcc_lane/final.def
 # the project's own checks. It stops at the first failure, which is the next
 # work; make -k signoff SIGNOFF_KEEP_GOING=1 runs every step and fails at the
 # end.
-SIGNOFF_LEVELS := pcc_lane pcc_frontend pcc_top pcc_top_eco2
+SIGNOFF_LEVELS := pcc_lane pcc_frontend pcc_top
 SIGNOFF_OWN := unit xcheck xcheck-bad scan-sim scan-sim-bad check-shares-pcc_lane check-shares-pcc_frontend \
 	check-shares-pcc_top check-shares-bad check-floorplan check-tap-spread check-tap-spread-bad check-layout-bad \
 	flat-timing flat-timing-bad gating-strict gating-strict-bad gating-mutants handoff handoff-bad \
-	pin-assign-check pin-assign-check-bad scan-sim-eco2 eco2-timing eco2-mutants
+	pin-assign-check pin-assign-check-bad remap-mutants
 .PHONY: signoff signoff-own $(addprefix signoff-,$(SIGNOFF_LEVELS))
 signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS)) signoff-own
 
@@ -98,14 +76,9 @@ signoff-pcc_lane signoff-pcc_frontend: signoff-%: finish-%
 signoff-pcc_top: finish-pcc_top | signoff-pcc_lane signoff-pcc_frontend
 	signoff run signoff/pcc_top.toml -j 5 --out $(BUILD)/signoff/pcc_top $(SIGNOFF_FLAGS)
 
-# Release 1.4's top: ECO 2 in the spares of release 1.3.1's routed top,
-# whose partitions' sign-off runs give the static drop their power
-signoff-pcc_top_eco2: eco2-layout eco2-source eco2-synth | signoff-pcc_lane signoff-pcc_frontend
-	signoff run signoff/pcc_top_eco2.toml -j 5 --out $(BUILD)/signoff/pcc_top_eco2 $(SIGNOFF_FLAGS)
-
 # Under make -j the own checks run beside the sign-off runs, in a make of
 # their own, so the layouts that they share are finished first.
-signoff-own: finish-pcc_lane finish-pcc_frontend finish-pcc_top eco2-layout eco2-abstract
+signoff-own: finish-pcc_lane finish-pcc_frontend finish-pcc_top
 	$(MAKE) $(if $(SIGNOFF_KEEP_GOING),-k) $(SIGNOFF_OWN)
 
 # Pin tables and start DEFs

@@ -3,7 +3,7 @@ source /opt/signoff/sdc.tcl
 source [file join [file dirname [info script]] pcc_partition_budget.sdc]
 
 # clk
-create_clock -name clk -period 943 [get_ports clk]
+create_clock -name clk -period 870 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -33,12 +33,14 @@ set_output_delay {*}$outside -min 0 $data_outputs
 
 # Scan ports
 # The chains are idle in this mode, but their ends are still timed through the
-# top, whose ports take 40% of the period outside. The partition keeps 30% of
-# the period between its pin and the first or last flop of a chain, which
-# leaves the top 30% for the wire to its south edge. With a quarter, as up to
-# release 1.2, the hold cells that a scan input needs at FF, where its
-# minimum delay is 0, left the front end's scan_in[2] 0.6 ps of setup at SS.
-set scan_outside [expr {0.70 * 943}]
+# top, whose ports take 40% of the period outside. The partition keeps a fixed
+# 283 ps (32.5% of 870 ps) between its pin and the first or last flop of a
+# chain, and the top's wire to its south edge gets the other 27.5%. A scan
+# input's minimum delay is 0, so the hold cells that it needs at FF set its
+# delay at SS whatever the period. At 30% of 870 ps, as at 943 ps, two chains
+# would miss setup.
+set scan_inside 283
+set scan_outside [expr {870 - $scan_inside}]
 set_input_delay {*}$outside -max $scan_outside [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max $scan_outside [get_ports scan_out*]

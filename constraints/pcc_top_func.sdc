@@ -2,7 +2,7 @@
 source /opt/signoff/sdc.tcl
 
 # clk
-create_clock -name clk -period 943 [get_ports clk]
+create_clock -name clk -period 870 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -52,9 +52,9 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
 set core_scan_inputs [get_ports [concat scan_en [lmap chain $core_chains {format {scan_in[%d]} $chain}]]]
 set core_scan_outputs [get_ports [lmap chain $core_chains {format {scan_out[%d]} $chain}]]
-set_input_delay {*}$core_outside -max [expr {0.4 * 943}] $core_scan_inputs
+set_input_delay {*}$core_outside -max [expr {0.4 * 870}] $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
-set_output_delay {*}$core_outside -max [expr {0.4 * 943}] $core_scan_outputs
+set_output_delay {*}$core_outside -max [expr {0.4 * 870}] $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 set_input_delay {*}$apb_outside -max 4000 [get_ports {scan_in[15]}]
 set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[15]}]
@@ -72,7 +72,7 @@ set_input_delay {*}$apb_outside 0 [get_ports presetn]
 # Every crossing is a synchronizer or a payload that a synchronized toggle
 # qualifies. Its wire is bounded to one period of clk, the faster clock, and
 # hold is left unchecked because the capturing side samples at no fixed phase.
-set crossing_bound 943
+set crossing_bound 870
 set first_stages [get_cells -hierarchical *sync_stage1*]
 set core_first_stages [get_cells -hierarchical {u_command?*sync_stage1* u_core_reset_sync?sync_stage1*}]
 set apb_first_stages [get_cells -hierarchical {u_apb?*sync_stage1*}]

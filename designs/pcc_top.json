@@ -24,8 +24,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.943,
-      "target_ns": 0.943
+      "period_ns": 0.87,
+      "target_ns": 0.87
     },
     {
       "port": "pclk",
@@ -57,18 +57,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=selftest +seed=1",
+      "+test=selftest,latency +seed=1",
       "+test=workload +seed=1",
-      "+test=latency +seed=1",
       "+test=conflict +seed=2",
       "+test=backpressure +seed=3",
       "+test=registers +seed=4",
       "+test=load_drain +seed=5",
       "+test=core_reset +seed=6",
-      "+test=apb_reset +seed=7",
-      "+test=both_resets +seed=8",
+      "+test=apb_reset,both_resets +seed=7",
       "+test=floor_window,floor_levels,floor_readback,floor_reject,floor_full +seed=9",
-      "+test=workload,latency +seed=1 +floor=9 +code=15"
+      "+test=workload,latency +seed=1 +floor=9 +code=15",
+      "+test=remap_window,remap_same,remap_zero,remap_code,remap_counters,remap_readback,remap_resets,remap_reject,remap_full +seed=11",
+      "+test=workload,latency +seed=1 +floor=9 +code=15 +from=2 +to=5"
     ]
   },
   "spec": "doc/interface.rst",

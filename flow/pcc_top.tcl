@@ -142,8 +142,8 @@ set block_gds [list build/layout/pcc_lane/final.gds build/layout/pcc_frontend/fi
 
 # Spare cells
 # The clusters stand beside the cells that a change of the output rule or
-# the command path touches, sized by a trial mapping of the class remap
-# onto the spare cell types on the placed top (flow/eco2_trial.tcl). At the
+# the command path touches, sized by release 1.3.1's trial mapping of the
+# class remap onto the spare cell types on the placed top. At the
 # buffer's head the remap missed setup by about 250 ps, so it goes where
 # each lane's result enters the buffer: a select cluster by each lane's
 # result pins, the FLOOR fields and their readback by u_command, a copy of

@@ -45,38 +45,6 @@ if {$stage eq "spares"} {
   exit
 }
 
-# ECO 2: the finished top with only the spares that the patch took and the
-# wires of the nets that it changed
-if {$stage eq "ecospares"} {
-  read_def $results/final.def
-  set used {}
-  foreach file {eco2_spares.txt eco2_repair.txt} {
-    set handle [open $results/$file]
-    foreach line [split [read $handle] \n] {
-      if {[regexp {^\s*\d+\s+\S+\s+\S+\s+(spare_\S+)} $line -> name] || [regexp {^\S+ \S+ (spare_\S+) } $line -> name]} {
-        dict set used $name 1
-      }
-    }
-    close $handle
-  }
-  set handle [open $results/eco2_nets_all.txt]
-  set changed [split [string trim [read $handle]] \n]
-  close $handle
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock] && ![dict exists $used [$inst getName]]} {
-      odb::dbInst_destroy $inst
-    }
-  }
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getName] ni $changed && [$net getWire] ne "NULL" && ![$net isSpecial]} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    $results/ecospares.png
-  exit
-}
-
 read_def $results/$stage.def
 
 save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \

@@ -55,12 +55,8 @@ record bench $? $((SECONDS - bench_start))
 # The directed bench with the strict macro models, and its bad case
 step gating-strict make gating-strict gating-strict-bad
 
-# Release 1.4's patched copy: its synthesis, its bench lines and the mutants
-# of the class remap
-step eco2-synthesis make eco2-synth
-step eco2-bench make eco2-sim
-step eco2-mutants make eco2-mutants
-step eco2-coverage signoff run signoff/pcc_top_eco2.toml -j 6 --only lock,design,bench,coverage --out build/ci/signoff_eco2
+# The mutants of the class remap
+step remap-mutants make remap-mutants
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

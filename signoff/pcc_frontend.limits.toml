@@ -16,7 +16,7 @@ macro_mw.fakeram_256x128 = 3.0
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 0.943
+period_ns = 0.870
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]

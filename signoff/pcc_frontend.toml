@@ -28,14 +28,14 @@ model = ["tb/models/fakeram7_64x256.sv"]
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_pct = [0.0, 70.0]
-output_pct = [0.0, 70.0]
+input_pct = [0.0, 67.5]
+output_pct = [0.0, 67.5]
 
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.693]
-output_ns = [0.0, 0.733]
+input_ns = [0.0, 0.620]
+output_ns = [0.0, 0.660]
 
 [[timing.port]]
 name = ["*"]
@@ -93,10 +93,11 @@ plusargs = [
 
 # Power on the workload at TT. Release 1.1's front end draws 50.07 mW (run
 # 14), 22.8 mW of it its eight banks' clock edges; with the banks gated, a
-# bank stays idle in about 56% of cycles, which gives about 37.3 mW.
+# bank stays idle in about 56% of cycles, which gives about 37.3 mW. That
+# goal of 40.0 mW scales with the clock to 43.4 mW at 870 ps.
 [[goal]]
 figure = "power_mw"
-max = 40.0
+max = 43.4
 
 # Margins that the routed repair aims for, so that every level signs off
 # with at least 3 ps of setup and of hold at both corners

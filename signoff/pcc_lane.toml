@@ -28,14 +28,14 @@ model = ["tb/models/fakeram7_64x256.sv"]
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_pct = [0.0, 70.0]
-output_pct = [0.0, 70.0]
+input_pct = [0.0, 67.5]
+output_pct = [0.0, 67.5]
 
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.693]
-output_ns = [0.0, 0.733]
+input_ns = [0.0, 0.620]
+output_ns = [0.0, 0.660]
 
 [[timing.port]]
 name = ["*"]
@@ -94,10 +94,11 @@ plusargs = [
 # Power on the workload at TT. Release 1.1's lane draws 14.04 mW (run 14),
 # 5.70 mW of it its two macros' clock edges; with the macros gated and the
 # coefficient word reused, a lane sees a new zone once in eight beats, which
-# gives about 9.05 mW.
+# gives about 9.05 mW. That goal of 9.5 mW scales with the clock to 10.3 mW
+# at 870 ps (9.5 x 943 / 870).
 [[goal]]
 figure = "power_mw"
-max = 9.5
+max = 10.3
 
 # Margins that the routed repair aims for, so that every level signs off
 # with at least 3 ps of setup and of hold at both corners

@@ -14,7 +14,7 @@ top_supply_layer = "M9"
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 0.943
+period_ns = 0.870
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]

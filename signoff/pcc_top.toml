@@ -30,10 +30,11 @@ plusargs = [
 ]
 
 # Power on the workload at TT, the partitions included: four lanes at 9.5,
-# the front end at 40.0 and the top's own 1.45 mW (run 14) add up to 79.45 mW.
+# the front end at 40.0 and the top's own 1.45 mW (run 14) add up to 79.45 mW,
+# against a goal of 80.0 mW at 943 ps, which scales to 86.7 mW at 870 ps.
 [[goal]]
 figure = "power_mw"
-max = 80.0
+max = 86.7
 
 # Margins that the routed repair aims for, so that every level signs off
 # with at least 3 ps of setup and of hold at both corners

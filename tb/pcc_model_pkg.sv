@@ -19,7 +19,9 @@ package pcc_model_pkg;
   localparam logic [11:0] ADDR_COUNT    = 12'h100;
 
   localparam logic [31:0] READ_SEL_MASK = 32'h0003_FF0F;
-  localparam logic [31:0] FLOOR_MASK    = 32'h0000_0F0F;
+  localparam logic [31:0] FLOOR_MASK    = 32'h00FF_0F0F;
+  localparam logic [31:0] FLOOR_FIELDS  = 32'h0000_0F0F;
+  localparam logic [31:0] REMAP_FIELDS  = 32'h00FF_0000;
   localparam longint unsigned COUNT_MASK = (64'd1 << 48) - 1;
 
   // register kinds
@@ -227,13 +229,16 @@ package pcc_model_pkg;
     return {4'(confidence), 4'(best_code)};
   endfunction
 
-  // Confidence floor on the four results of a beat. The FLOOR word holds the
-  // floor in bits 3:0 and the replacement class in bits 11:8.
+  // Confidence floor and class remap on the four results of a beat. The FLOOR
+  // word holds the floor in bits 3:0, the replacement class in bits 11:8, and
+  // the remap's from and to classes in bits 19:16 and 23:20. A replaced result
+  // is never remapped.
   function automatic logic [31:0] apply_floor(logic [31:0] results, logic [31:0] floor_word);
     /* verilator no_inline_task */
     logic [31:0] judged = results;
     for (int slot = 0; slot < 4; slot++) begin
       if (results[8*slot+4 +: 4] < floor_word[3:0]) judged[8*slot +: 8] = {4'b0, floor_word[11:8]};
+      else if (results[8*slot +: 4] == floor_word[19:16]) judged[8*slot +: 4] = floor_word[23:20];
     end
     return judged;
   endfunction
@@ -550,6 +555,13 @@ package pcc_model_pkg;
     if (apply_floor(32'h0453_5300, 32'hFFFF_F0F0) !== 32'h0453_5300) errors++;
     if (apply_floor(32'hF1E2_0F10, 32'h0000_0C0F) !== 32'hF10C_0C0C) errors++;
     if (apply_floor(32'h10F3_0F01, 32'h0000_0201) !== 32'h10F3_0202) errors++;
+
+    // class remap: alone, under a floor whose code is the remapped class, and
+    // with from equal to to
+    if (apply_floor(32'h0453_5302, 32'h0052_0000) !== 32'h0453_5305) errors++;
+    if (apply_floor(32'h0452_5302, 32'h0052_0201) !== 32'h0255_5302) errors++;
+    if (apply_floor(32'h0453_5302, 32'h0033_0000) !== 32'h0453_5302) errors++;
+    if (apply_floor(32'hF0E0_0010, 32'h00F0_0F01) !== 32'hFFEF_0F1F) errors++;
 
     return errors;
   endfunction

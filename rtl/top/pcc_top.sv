@@ -221,6 +221,7 @@ module pcc_top (
   logic       floor_write;
   logic [7:0] floor_data;
   logic [7:0] floor_value;
+  logic [7:0] remap_value;
 
   assign result_write = result_valid[0];
 
@@ -236,7 +237,8 @@ module pcc_top (
     .credit_return (credit_return),
     .floor_write   (floor_write),
     .floor_data    (floor_data),
-    .floor_value   (floor_value)
+    .floor_value   (floor_value),
+    .remap_value   (remap_value)
   );
 
   // class counters
@@ -290,9 +292,11 @@ module pcc_top (
     .snapshot_clear  (snapshot_clear),
     .count_index     (count_index),
     .count_word      (count_word),
+    .floor_reset_n   (core_reset_n),
     .floor_write     (floor_write),
     .floor_data      (floor_data),
     .floor_value     (floor_value),
+    .remap_value     (remap_value),
     .ld_valid        (ld_valid),
     .ld_op           (ld_op),
     .ld_sel          (ld_sel),

@@ -3,6 +3,8 @@
 // payload is then captured from the APB side's held registers. The command
 // acts on the core's own state or on the partitions' load port, and the
 // acknowledge toggle with its response is held until the next command ends.
+// The class remap fields of FLOOR (from and to) are held here, and its floor
+// and code in u_output beside the output register.
 module pcc_top_command (
   input  logic             clk,
   input  logic             rst_n,
@@ -31,10 +33,12 @@ module pcc_top_command (
   output logic [3:0]       count_index,
   input  logic [47:0]      count_word,
 
-  // confidence floor
+  // FLOOR register
+  input  logic             floor_reset_n,
   output logic             floor_write,
   output logic [7:0]       floor_data,
   input  logic [7:0]       floor_value,
+  output logic [7:0]       remap_value,
 
   // load port
   output logic             ld_valid,
@@ -210,7 +214,7 @@ module pcc_top_command (
           end
           COMMAND_FLOOR_READ: begin
             finish = 1'b1;
-            finish_data = {20'b0, floor_value[7:4], 4'b0, floor_value[3:0]};
+            finish_data = {8'b0, remap_value, 4'b0, floor_value[7:4], 4'b0, floor_value[3:0]};
           end
         endcase
       end
@@ -287,6 +291,27 @@ module pcc_top_command (
       snapshot <= snapshot_next;
       snapshot_clear <= snapshot_next & command_data[0];
       floor_write <= floor_write_next;
+    end
+  end
+
+  // class remap fields
+  // Bits 3:0 hold from and bits 7:4 hold to. They take u_output's core reset,
+  // a cycle ahead of rst_n here, through both gate and data, so that rst_n
+  // clears all four fields of FLOOR on the same edge.
+  logic remap_clk;
+
+  pcc_clock_gate u_remap_gate (
+    .clk         (clk),
+    .enable      (floor_write | ~floor_reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (remap_clk)
+  );
+
+  always_ff @(posedge remap_clk) begin
+    if (!floor_reset_n) begin
+      remap_value <= '0;
+    end else begin
+      remap_value <= command_data[23:16];
     end
   end
 

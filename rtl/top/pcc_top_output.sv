@@ -2,9 +2,11 @@
 // four lanes' results of one beat are written as one entry, and the head entry
 // moves into the output register whenever it is empty or being taken. Every
 // beat that leaves returns one credit to the input side, a cycle later. The
-// FLOOR register is applied as the head entry moves into the output register:
-// each result whose confidence lies below the floor leaves as the replacement
-// class with confidence 0, so that every beat is judged by one FLOOR value.
+// class remap of FLOOR is applied as a beat is written: each class equal to
+// from is stored as to. The floor and code of FLOOR are applied as the head
+// entry moves into the output register: each result whose confidence lies
+// below the floor leaves as the replacement class with confidence 0, so that a
+// replaced result is never remapped.
 module pcc_top_output #(
   parameter int DEPTH = 32
 ) (
@@ -21,7 +23,10 @@ module pcc_top_output #(
   // FLOOR register: bits 3:0 floor, bits 7:4 replacement class
   input  logic        floor_write,
   input  logic [7:0]  floor_data,
-  output logic [7:0]  floor_value
+  output logic [7:0]  floor_value,
+
+  // class remap, held in u_command: bits 3:0 from, bits 7:4 to
+  input  logic [7:0]  remap_value
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
@@ -54,6 +59,25 @@ module pcc_top_output #(
     end
   end
 
+  // class remap on the written beat
+  // The fields come from u_command, far from the buffer in the layout, so a
+  // local copy loads on every edge. It has no reset and follows its source a
+  // cycle later, so it also clears a cycle after the source.
+  logic [7:0]  remap_copy;
+  logic [31:0] write_remapped;
+
+  always_ff @(posedge clk) begin
+    remap_copy <= remap_value;
+  end
+
+  for (genvar slot = 0; slot < 4; slot++) begin : g_remap
+    logic match;
+
+    assign match = write_data[8*slot +: 4] == remap_copy[3:0];
+    assign write_remapped[8*slot +: 4] = match ? remap_copy[7:4] : write_data[8*slot +: 4];
+    assign write_remapped[8*slot+4 +: 4] = write_data[8*slot+4 +: 4];
+  end
+
   // storage
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic        entry_clk;
@@ -67,7 +91,7 @@ module pcc_top_output #(
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_data <= write_data;
+      entry_data <= write_remapped;
     end
 
     assign entries[entry] = entry_data;

@@ -13,7 +13,7 @@ module pcc_gating_tb;
   localparam int  EMPTY_ZONE = 40;
 
   // clocks and resets
-  real  period_ns = 0.943;
+  real  period_ns = 0.870;
   real  reset_ns;
   logic clk = 1'b0;
   logic pclk = 1'b0;
@@ -103,7 +103,7 @@ module pcc_gating_tb;
   initial begin
     real high_ns;
     real low_ns;
-    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.943;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.870;
     high_ns = real'($rtoi(period_ns * 500.0)) / 1000.0;
     low_ns = period_ns - high_ns;
     forever begin
@@ -894,7 +894,7 @@ module pcc_gating_tb;
     int start;
     if (!$value$plusargs("test=%s", test_name)) test_name = "first";
     void'($value$plusargs("seed=%d", seed));
-    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.943;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.870;
     reset_ns = (64.0 * period_ns > 8.0 * PCLK_NS) ? 64.0 * period_ns : 8.0 * PCLK_NS;
     start = 0;
     for (int i = 0; i <= test_name.len(); i++) begin

@@ -15,7 +15,7 @@ fi
 
 root=$(pwd)
 build=$(realpath -m "$1")
-period=0.943
+period=0.870
 
 # Four variants at a time with two jobs each stay within eight cores
 variants_at_once=4

@@ -16,7 +16,7 @@ root=$(pwd)
 build=$(realpath -m "$1")
 bad=${2:-}
 jobs=4
-period=0.943
+period=0.870
 export TMPDIR=/tmp
 mkdir -p "$build"
 source tests/gating/bench_lib.sh

@@ -27,10 +27,10 @@ module pcc_xcheck_tb;
   wire          apb_pslverr;
   wire  [15:0]  scan_out;
 
-  // 943 ps core clock, 10 ns APB clock
+  // 870 ps core clock, 10 ns APB clock
   always begin
-    #0.471 clk = 1'b1;
-    #0.472 clk = 1'b0;
+    #0.435 clk = 1'b1;
+    #0.435 clk = 1'b0;
   end
   always #5 pclk = ~pclk;
 

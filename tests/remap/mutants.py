@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Mutants of release 1.4's class remap, each run on the remap bench lines."""
+"""Mutants of the class remap, each run on the remap bench lines."""
 
 import argparse
 import glob
@@ -51,7 +51,7 @@ def select_runs(design):
     return sorted(runs)
 
 
-# Copies the patched source and plants one change. Returns an error text when
+# Copies the source and plants one change. Returns an error text when
 # the change cannot be planted.
 def plant(source, copy, file, old, new):
     shutil.rmtree(copy, ignore_errors=True)
@@ -60,7 +60,7 @@ def plant(source, copy, file, old, new):
         return None
     path = os.path.join(copy, file)
     if not os.path.isfile(path):
-        return f"{file} is not in the patched copy"
+        return f"{file} is not in the copy"
     with open(path) as handle:
         text = handle.read()
     count = text.count(old)
@@ -104,19 +104,17 @@ def run_variant(name, arguments, runs, files):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--source", required=True, help="patched copy, as named in the design's file list")
+    parser.add_argument("--source", required=True, help="copy of rtl/ and tb/, which each mutant copies again")
     parser.add_argument("--design", required=True)
     parser.add_argument("--list", required=True)
     parser.add_argument("--work", required=True)
-    parser.add_argument("--run", default=os.environ.get("ECO2_MUTANT_RUN"),
+    parser.add_argument("--run", default=os.environ.get("REMAP_MUTANT_RUN"),
                         help="shell command of one run with {files} {args} {log} {cache}; exits 0 on a pass")
     parser.add_argument("--timeout", type=float, default=600)
     arguments = parser.parse_args()
     sys.stdout.reconfigure(line_buffering=True)
     if not arguments.run:
-        sys.exit("no run command (--run or ECO2_MUTANT_RUN)")
-    if not os.path.isfile(os.path.join(arguments.source, "applied")):
-        sys.exit(f"{arguments.source} holds no patched copy")
+        sys.exit("no run command (--run or REMAP_MUTANT_RUN)")
 
     with open(arguments.design) as handle:
         design = json.load(handle)
@@ -125,16 +123,13 @@ def main():
     for index, args in runs:
         print(f"run {index}: {args}")
 
-    # bench files in the order of the patched copy's own bench
+    # bench files in the order of the design's own bench, each from the copy
     source = os.path.normpath(arguments.source)
-    models = sorted(glob.glob(os.path.join(source, "tb/models/*.sv")))
-    listed = models + design["files"] + design["bench"]["files"]
-    relative = []
-    for file in listed:
-        file = os.path.normpath(file)
-        if not file.startswith(source + os.sep):
-            sys.exit(f"{file} is not in the patched copy")
-        relative.append(os.path.relpath(file, source))
+    models = sorted(glob.glob("tb/models/*.sv"))
+    relative = [os.path.normpath(file) for file in models + design["files"] + design["bench"]["files"]]
+    for file in relative:
+        if not os.path.isfile(os.path.join(source, file)):
+            sys.exit(f"{file} is not in the copy {source}")
 
     os.makedirs(arguments.work, exist_ok=True)
     files = {}
