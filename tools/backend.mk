@@ -96,18 +96,3 @@ $(addprefix clock-arrivals-,$(BACKEND_LEVELS)): clock-arrivals-%: $(BACKEND_DIR)
 	@DESIGN=$* RESULTS=$(BACKEND_DIR)/$* SDC=constraints/$*_func.sdc $(BACKEND_LAYPNR) flow/clock_arrivals.tcl \
 		> $(BACKEND_DIR)/$*/clock_arrivals.log 2>&1 || { tail -20 $(BACKEND_DIR)/$*/clock_arrivals.log; exit 1; }
 	@grep '^clock arrival' $(BACKEND_DIR)/$*/clock_arrivals.log
-
-# Trial of the class remap on the top after its clock tree, at the buffer's
-# head and where the lanes' results enter the buffer, at SS and FF
-TRIAL_DIR := $(BUILD)/trial
-.PHONY: trial-remap
-trial-remap: $(BACKEND_DIR)/pcc_top/cts.odb
-	@mkdir -p $(TRIAL_DIR)
-	@for variant in head write; do for corner in SS FF; do \
-	  DESIGN=pcc_top RESULTS=$(BACKEND_DIR)/pcc_top SDC=constraints/pcc_top_func.sdc OUTPUT=$(TRIAL_DIR) \
-	    CORNER=$$corner VARIANT=$$variant $(BACKEND_LAYPNR) flow/eco2_trial.tcl \
-	    > $(TRIAL_DIR)/trial_$${variant}_$$corner.log 2>&1 \
-	    || { tail -20 $(TRIAL_DIR)/trial_$${variant}_$$corner.log; exit 1; }; \
-	  echo "trial of the remap, $$variant, $$corner"; \
-	  grep -E '^(trial (before|setup|hold|cells:|group))' $(TRIAL_DIR)/trial_$${variant}_$$corner.log; \
-	done; done

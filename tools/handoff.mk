@@ -13,11 +13,10 @@ HANDOFF_LAYPNR := TMPDIR=/tmp FLOW_HOME=$(FLOW_HOME) laypnr -threads 4 -no_splas
 HANDOFF_BLOCKS_pcc_top := $(foreach level,pcc_lane pcc_frontend,$(HANDOFF_LAYOUT)/$(level)/$(level).lef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LAYOUT)/$(level)/$(level)_$(corner).lib))
 
-# Layout folder of each level. The top is handed off from ECO 2, on the
-# released partitions.
+# Layout folder of each level
 HANDOFF_LAYOUT_pcc_lane := $(HANDOFF_LAYOUT)/pcc_lane
 HANDOFF_LAYOUT_pcc_frontend := $(HANDOFF_LAYOUT)/pcc_frontend
-HANDOFF_LAYOUT_pcc_top := $(ECO2_DIR)/layout
+HANDOFF_LAYOUT_pcc_top := $(HANDOFF_LAYOUT)/pcc_top
 
 .PHONY: handoff handoff-top-pins handoff-bad handoff-units-bad pin-tables abstract-order
 

@@ -3,7 +3,7 @@
 
 SIM_BUILD   ?= build/tb
 SIM_THREADS ?= 4
-SIM_PERIOD  ?= 0.943
+SIM_PERIOD  ?= 0.870
 
 SIM_RTL   = $(wildcard rtl/common/*.sv) $(wildcard rtl/frontend/*.sv) \
             $(wildcard rtl/lane/*.sv) $(wildcard rtl/top/*.sv)
