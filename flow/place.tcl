@@ -29,6 +29,9 @@ source $flow_dir/scripts/spare_cells.tcl
 source $flow_dir/scripts/sync_pairs.tcl
 source $flow_dir/scripts/scan_stitch.tcl
 
+# The placed netlist before any repair, for the trial of a new clock
+write_db $results/unrepaired.odb
+
 # Repair and legalize. A setup pass mends the port registers that the
 # placer pulled away from their pins, which drive the pin through an
 # inverter because the scan flop has only QN.

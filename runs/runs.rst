@@ -484,6 +484,36 @@ typical-only views are estimates.
      - 0
      - 0 beyond stock
      - 2,321
+   * - 21
+     - 01a21e5 (trial at 870 ps)
+     - lane
+     - placement, then clock tree, routing and routed repair
+     - +25.9 placed, +8.9 routed
+     - 0
+     - +6.3 routed
+     - n/a
+     - 0 router markers
+     - 2,728 synthesized
+   * - 21
+     - 01a21e5 (trial at 870 ps)
+     - front end
+     - placement, then clock tree, routing and routed repair
+     - +40.6 placed, +7.4 routed
+     - 0
+     - +4.5 routed
+     - n/a
+     - 0 router markers
+     - 1,875 synthesized
+   * - 21
+     - 01a21e5 (trial at 870 ps)
+     - top
+     - placement on the trial's partitions
+     - +74.6
+     - 0
+     - +0.5 (no hold repair yet)
+     - n/a
+     - n/a
+     - 1,542 synthesized
 
 Records of the runs that decided something:
 
@@ -527,4 +557,8 @@ Records of the runs that decided something:
   repair, every new net's length and slack, the frozen check and the
   figures against release 1.3.1 (run 20).
 - ECO 2's spares and nets: the tables that ``make record-eco2-tables``
-  writes from run 20's ECO.
+  wrote from run 20's ECO at commit c14dfb3, where that target and its
+  script live.
+- Speed grade trial: release 1.4's function synthesized and placed at
+  870 ps, every unit's worst path before and after the placement's repair
+  and after the clock tree, and what it decided for the RTL (run 21).
