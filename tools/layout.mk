@@ -129,3 +129,16 @@ record-pictures: $(foreach level,$(LAYOUT_LEVELS),$(LAYOUT_DIR)/$(level)/final.g
 	  convert $(LAYOUT_DIR)/$$level/$$stage.png -resize 1400x $$picture || exit 1; \
 	  echo "picture: $$picture"; \
 	done
+
+# Trial of a new clock: the worst setup path of each unit and kind on a
+# placed level, before and after the placement's repair, and after the
+# clock tree where it exists
+TRIAL_DIR := $(BUILD)/trial
+.PHONY: $(addprefix trial-,$(LAYOUT_LEVELS))
+$(addprefix trial-,$(LAYOUT_LEVELS)): trial-%: $(LAYOUT_DIR)/%/place.odb
+	@mkdir -p $(TRIAL_DIR)
+	@for stage in unrepaired place $(if $(wildcard $(LAYOUT_DIR)/$*/cts.odb),cts); do \
+	  DESIGN=$* STAGE=$$stage RESULTS=$(LAYOUT_DIR)/$* OUTPUT=$(TRIAL_DIR) SDC=constraints/$*_func.sdc \
+	    $(LAYPNR) flow/trial.tcl > $(TRIAL_DIR)/$*_$$stage.log 2>&1 || { tail -20 $(TRIAL_DIR)/$*_$$stage.log; exit 1; }; \
+	  echo "trial of $*, $$stage"; cat $(TRIAL_DIR)/$*_$${stage}_groups.txt; \
+	done
