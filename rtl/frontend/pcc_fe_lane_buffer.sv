@@ -2,7 +2,8 @@
 // beat writes its pixel into the entry at the write pointer, and the color
 // bits of the entries between the lookup pointer and the write pointer are the
 // lane's queued requests. The head register holds the oldest request not yet
-// granted, and the label that comes back is stored in the request's own entry.
+// granted, and the label that comes back is stored in the request's own entry,
+// where the retire finds it through flags registered a cycle ahead.
 module pcc_fe_lane_buffer (
   input  logic        clk,
   input  logic        reset_n,
@@ -19,15 +20,20 @@ module pcc_fe_lane_buffer (
   input  logic        label_valid,
   input  logic [3:0]  label_index,
   input  logic [7:0]  label,
+  // label of the next cycle
+  input  logic        select_valid,
+  input  logic [3:0]  select_index,
   input  logic [3:0]  read_pointer,
   input  logic [15:0] read_slot,
-  output logic        read_ready,
+  input  logic        retired,
+  output logic        ready_kept,
+  output logic        ready_advanced,
   output logic [37:0] read_data
 );
 
   logic [15:0][29:0] entry_pixel;
   logic [15:0][7:0]  entry_label;
-  logic [15:0]       entry_labeled;
+  logic [15:0]       entry_labeled_next;
   logic [15:0][14:0] entry_request;
 
   // Bank, word and byte of a pixel's table cell, from the low and high halves
@@ -79,7 +85,7 @@ module pcc_fe_lane_buffer (
     assign entry_pixel[entry] = pixel;
     assign entry_request[entry] = color_request(pixel);
     assign entry_label[entry] = stored_label;
-    assign entry_labeled[entry] = labeled;
+    assign entry_labeled_next[entry] = label_write || (labeled && !allocate);
   end
 
   // request queue head
@@ -116,10 +122,32 @@ module pcc_fe_lane_buffer (
   end
 
   // retire read, with the label that is being written
-  logic label_hit;
+  // Whether the head entry has its label is registered a cycle ahead, once for
+  // the slot at the head now and once for the slot after it, and the retire
+  // picks one. Decoding the merged label's index in the retire's own cycle
+  // made the retire miss the clock.
+  logic [15:0] advanced_slot;
+  logic        hit_kept;
+  logic        hit_advanced;
+  logic        label_hit;
 
-  assign label_hit = label_valid && read_slot[label_index];
-  assign read_ready = |(entry_labeled & read_slot) || label_hit;
+  assign advanced_slot = {read_slot[14:0], read_slot[15]};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      hit_kept <= 1'b0;
+      hit_advanced <= 1'b0;
+      ready_kept <= 1'b0;
+      ready_advanced <= 1'b0;
+    end else begin
+      hit_kept <= select_valid && read_slot[select_index];
+      hit_advanced <= select_valid && advanced_slot[select_index];
+      ready_kept <= |(entry_labeled_next & read_slot) || (select_valid && read_slot[select_index]);
+      ready_advanced <= |(entry_labeled_next & advanced_slot) || (select_valid && advanced_slot[select_index]);
+    end
+  end
+
+  assign label_hit = retired ? hit_advanced : hit_kept;
   assign read_data[29:0] = entry_pixel[read_pointer];
   assign read_data[37:30] = label_hit ? label : entry_label[read_pointer];
 

@@ -157,18 +157,54 @@ module pcc_frontend (
   logic [3:0]       read_pointer;
   logic [DEPTH-1:0] read_slot;
   logic [4:0]       occupancy;
+  logic [4:0]       occupancy_kept;
+  logic [4:0]       occupancy_retired;
   logic [4:0]       occupancy_next;
   logic [DEPTH-1:0] live;
-  logic [LANES-1:0] lane_ready;
+  logic [DEPTH-1:0] live_written;
+  logic [DEPTH-1:0] advanced_slot;
+  logic             live_kept;
+  logic             live_advanced;
+  logic [LANES-1:0] ready_kept;
+  logic [LANES-1:0] ready_advanced;
+  logic             retired;
   logic             retire;
   logic             pix_ready_q;
 
-  // The retire decision runs from a one-hot copy of the read pointer, which
-  // keeps the binary pointer's large fan-out to the data multiplexers off it.
-  assign retire = |(live & read_slot) && &lane_ready;
-  assign occupancy_next = occupancy + 5'(pixel_valid_q) - 5'(retire);
+  // The retire is decided from registers. For the entry at the head and the
+  // one after it, we register a cycle ahead whether it is live and labeled in
+  // every lane, and the registered retire picks one. Only the one-hot copy of
+  // the read pointer feeds these terms, which keeps the binary pointer's
+  // fan-out off them.
+  always_comb begin
+    live_written = live;
+    if (pixel_valid_q) begin
+      live_written[write_pointer[3:0]] = 1'b1;
+    end
+  end
 
-  // These registers load without a clock gate because retire settles late.
+  assign advanced_slot = {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      live_kept <= 1'b0;
+      live_advanced <= 1'b0;
+      retired <= 1'b0;
+    end else begin
+      live_kept <= |(live_written & read_slot);
+      live_advanced <= |(live_written & advanced_slot);
+      retired <= retire;
+    end
+  end
+
+  assign retire = retired ? live_advanced && &ready_advanced : live_kept && &ready_kept;
+
+  // The count is summed both ways ahead of the retire, which then only picks
+  // one of two values.
+  assign occupancy_kept = occupancy + 5'(pixel_valid_q);
+  assign occupancy_retired = occupancy_kept - 5'd1;
+  assign occupancy_next = retire ? occupancy_retired : occupancy_kept;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_pointer <= '0;
@@ -197,7 +233,11 @@ module pcc_frontend (
     if (!reset_n) begin
       pix_ready_q <= 1'b0;
     end else begin
-      pix_ready_q <= (occupancy_next <= 5'(DEPTH - 3));
+      if (retire) begin
+        pix_ready_q <= occupancy_retired <= 5'(DEPTH - 3);
+      end else begin
+        pix_ready_q <= occupancy_kept <= 5'(DEPTH - 3);
+      end
     end
   end
 
@@ -211,29 +251,35 @@ module pcc_frontend (
   logic [LANES-1:0]       merge_valid;
   logic [LANES-1:0][3:0]  merge_index;
   logic [LANES-1:0][7:0]  merge_label;
+  logic [LANES-1:0]       select_valid;
+  logic [LANES-1:0][3:0]  select_index;
   logic [LANES-1:0][37:0] retire_data;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : lane_column
     pcc_fe_lane_buffer u_buffer (
-      .clk           (clk),
-      .reset_n       (reset_n),
-      .scan_en       (scan_en),
-      .write_valid   (pixel_valid_q),
-      .write_pointer (write_pointer),
-      .write_pixel   (pixel_q[lane]),
-      .head_grant    (lane_grant[lane]),
-      .head_valid    (head_valid[lane]),
-      .head_bank     (head_bank[lane]),
-      .head_word     (head_word[lane]),
-      .head_byte     (head_byte[lane]),
-      .head_index    (head_index[lane]),
-      .label_valid   (merge_valid[lane]),
-      .label_index   (merge_index[lane]),
-      .label         (merge_label[lane]),
-      .read_pointer  (read_pointer),
-      .read_slot     (read_slot),
-      .read_ready    (lane_ready[lane]),
-      .read_data     (retire_data[lane])
+      .clk            (clk),
+      .reset_n        (reset_n),
+      .scan_en        (scan_en),
+      .write_valid    (pixel_valid_q),
+      .write_pointer  (write_pointer),
+      .write_pixel    (pixel_q[lane]),
+      .head_grant     (lane_grant[lane]),
+      .head_valid     (head_valid[lane]),
+      .head_bank      (head_bank[lane]),
+      .head_word      (head_word[lane]),
+      .head_byte      (head_byte[lane]),
+      .head_index     (head_index[lane]),
+      .label_valid    (merge_valid[lane]),
+      .label_index    (merge_index[lane]),
+      .label          (merge_label[lane]),
+      .select_valid   (select_valid[lane]),
+      .select_index   (select_index[lane]),
+      .read_pointer   (read_pointer),
+      .read_slot      (read_slot),
+      .retired        (retired),
+      .ready_kept     (ready_kept[lane]),
+      .ready_advanced (ready_advanced[lane]),
+      .read_data      (retire_data[lane])
     );
   end
 
@@ -390,8 +436,6 @@ module pcc_frontend (
   // which comes too late for a clock gate's enable.
   logic [LANES-1:0]      grant_valid;
   logic [LANES-1:0][3:0] grant_index;
-  logic [LANES-1:0]      select_valid;
-  logic [LANES-1:0][3:0] select_index;
   logic                  grant_clk;
   logic                  select_clk;
 
