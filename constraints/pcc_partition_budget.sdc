@@ -6,9 +6,10 @@
 # for skew and OCV between the two partitions' clock trees. Of the remaining
 # 655 ps the launching partition gets 180, the top's wire 295 and the capturing
 # partition 180. The partitions keep their 180 ps from the 943 ps grade,
-# because their port paths are the tight ones, and the top's wire gives up the
-# 73 ps. Both delays below count from the mean clock arrival at this
-# partition's port registers, so the skew between the trees is carried outside.
+# because their port paths are the tight ones, and the top's wire gives up
+# 75 ps (73 from the period and 2 to the larger skew share). Both delays below
+# count from the mean clock arrival at this partition's port registers, so the
+# skew between the trees is carried outside.
 # The minimum delays are 0, because hold between partitions is closed on the
 # flat design at the fast corner.
 set launch_share 180
