@@ -1,8 +1,9 @@
 // Squared Mahalanobis distance of the pixel from one class ellipsoid. The
 // slot is registered from the macro, the difference from the class mean is
-// multiplied by the factor U, summed, scaled, squared and summed again, one
-// step per stage from stage 3 to stage 9. Stage 10 compares the distance with
-// the slot's limit and derives the confidence from the same limit.
+// multiplied by the factor U, and stage 6 compresses each row of products to
+// a sum and a carry vector without a carry chain. Stage 7 adds each row's two
+// vectors before the scale and clamp, and stages 8 to 10 square, sum and
+// compare the distance with the slot's limit, which also gives the confidence.
 module pcc_lane_distance (
   input  logic         clk,
   input  logic         scan_en,
@@ -129,21 +130,43 @@ module pcc_lane_distance (
     product22 <= delta_blue * u22_4;
   end
 
-  // stage 6: row sums
-  logic signed [21:0] sum0;
-  logic signed [20:0] sum1;
+  // stage 6: row sums in carry-save form
+  // Row 0 passes one full adder per bit, and the carry-propagate adds of all
+  // rows wait for stage 7, which has the slack for them. Bits 21:19 of the
+  // three products are copies of the sign, so the sum vector keeps bits 19:0
+  // and the carry vector bits 20:1, to avoid equal and constant registers.
+  logic signed [21:0] row0_a;
+  logic signed [21:0] row0_b;
+  logic signed [21:0] row0_c;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [21:0] row0_save;
+  logic signed [21:0] row0_carry;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign row0_a = 22'(product00);
+  assign row0_b = 22'(product01);
+  assign row0_c = 22'(product02);
+  assign row0_save = row0_a ^ row0_b ^ row0_c;
+  assign row0_carry = (row0_a & row0_b | row0_a & row0_c | row0_b & row0_c) << 1;
+
+  logic signed [19:0] sum0_save;
+  logic signed [20:1] sum0_carry;
+  logic signed [19:0] sum1_green;
+  logic signed [19:0] sum1_blue;
   logic signed [19:0] sum2;
 
   always_ff @(posedge stage_clk[6]) begin
     limit_6 <= limit_5;
     code_6 <= code_5;
     enabled_6 <= enabled_5;
-    sum0 <= 22'(product00) + 22'(product01) + 22'(product02);
-    sum1 <= 21'(product11) + 21'(product12);
+    sum0_save <= row0_save[19:0];
+    sum0_carry <= row0_carry[20:1];
+    sum1_green <= product11;
+    sum1_blue <= product12;
     sum2 <= product22;
   end
 
-  // stage 7: scale by 1/16 and clamp
+  // stage 7: row adds, scale by 1/16 and clamp
   // The arithmetic shift rounds towards minus infinity, as floor() asks.
   function automatic logic signed [12:0] clamp(input logic signed [17:0] value);
     if (value > 18'sd4095) begin
@@ -154,6 +177,12 @@ module pcc_lane_distance (
       clamp = value[12:0];
     end
   endfunction
+
+  logic signed [21:0] sum0;
+  logic signed [20:0] sum1;
+
+  assign sum0 = 22'(sum0_save) + 22'($signed({sum0_carry, 1'b0}));
+  assign sum1 = 21'(sum1_green) + 21'(sum1_blue);
 
   logic signed [12:0] y0;
   logic signed [12:0] y1;
