@@ -53,12 +53,10 @@ set groups {
     {difference          *                 *u_distance.delta* }
     {products            *                 *u_distance.product* }
     {row_sums            *                 *u_distance.sum* }
-    {scale               *                 *u_distance.y* }
+    {row_adds_and_scale  *                 *u_distance.y* }
     {squares             *                 *u_distance.square* }
     {distance_sum        *                 *u_distance.distance_9* }
     {limit_compare       *                 *u_distance.confidence* }
-    {limit_compare       *                 *u_distance.reached* }
-    {limit_multiple      *                 *u_distance.triple_9* }
     {limit_compare       *                 *u_distance.candidate* }
     {select              *                 u_select.* }
     {load_port           port:ld_*         * }

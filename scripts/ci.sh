@@ -30,11 +30,15 @@ step() {
 }
 
 # The bench (the released one and the directed tests of the macro gates and
-# coefficient reuse), its mutants and the lock run beside the flow
+# coefficient reuse), its mutants and the lock, and the mutants of the macro
+# gates and coefficient reuse, run beside the flow
 bench_start=$SECONDS
 signoff run signoff/pcc_top.toml -j 6 --only lock,design,bench,mutants,coverage --out build/ci/signoff_top \
   > build/ci/bench.log 2>&1 &
 bench_pid=$!
+mutants_start=$SECONDS
+make gating-mutants > build/ci/gating-mutants.log 2>&1 &
+mutants_pid=$!
 
 step unit make unit
 step synthesis make synth
@@ -42,6 +46,8 @@ step xcheck make xcheck xcheck-bad
 step placement make place-pcc_frontend
 step layout-checks-bad make check-layout-bad
 step equivalence make equiv-frontend EQUIV_NETLIST_frontend=build/layout/pcc_frontend/place.v
+step equivalence-lane make equiv-lane
+step equivalence-top make equiv-top
 step floorplan-check make check-floorplan-pcc_frontend
 step pins make pin-assign-check pin-assign-check-bad
 step floorplan-check-bad make check-floorplan-bad
@@ -52,11 +58,14 @@ step early-top signoff run signoff/pcc_top.toml --early build/synth/top/pcc_top.
 wait $bench_pid
 record bench $? $((SECONDS - bench_start))
 
-# The directed bench with the strict macro models, and its bad case
+# The directed bench with the strict macro models and its bad case
 step gating-strict make gating-strict gating-strict-bad
 
-# The mutants of the class remap
+# The mutants of the class remap, then those of the macro gates and
+# coefficient reuse, which ran beside the flow
 step remap-mutants make remap-mutants
+wait $mutants_pid
+record gating-mutants $? $((SECONDS - mutants_start))
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
