@@ -93,8 +93,9 @@ it stands in the commit named in the README's status table.
      - Partition SDC port budgets; the flat timing script at SS and FF, which
        also adds the parts up. Outcome: the first flat run found that the
        parts came to 945 ps, since the 215 ps set aside left 728 ps and not
-       730. The skew share is now 143 ps, and the partition constraints take
-       693 ps on inputs and 733 ps on outputs.
+       730. The skew share became 143 ps, and the partition constraints
+       took 693 ps on inputs and 733 ps on outputs. At 870 ps in release
+       2.0 they take 620 and 660 ps (D3).
    * - R10
      - The front end was sized at 0.14 um2 a cell, though it is mostly flops.
      - moderate
@@ -455,6 +456,7 @@ release 1.4's from run 20.
        side. Release 1.4: ``pcc_top_eco2`` signs off with +82.5 ps of setup,
        the remapped write into the entries at +115.4 ps, and the head path
        untouched at +207.5 ps; every new net's slack is in the record.
+       Release 2.0 folds the write-side remap into the RTL.
    * - C2
      - Release 1.3's top has ten XOR2, ten AOI22 and ten OAI22 in all, from
        clusters 100 to 380 um from the output register. Four 4-bit compares
@@ -472,7 +474,9 @@ release 1.4's from run 20.
        The trial takes 185 cells at the write side, each from its own
        cone's cluster. Release 1.4 took 193 spares and 3 spare hold buffers,
        each from its group's own cluster but one inverter of lane 1's
-       select, from the output cluster 5.8 um away.
+       select, from the output cluster 5.8 um away. In release 2.0 the
+       remap is placed as ordinary logic and takes no spares, and the
+       clusters stay for a later change.
    * - C3
      - New bits behind a spare clock gate enabled by the FLOOR write alone
        see no edge in a core reset, and spare flops have no reset: after
@@ -494,6 +498,8 @@ release 1.4's from run 20.
        low, a read returns 0 and class 2 leaves as 2). Three spare buffers
        took the new flops' hold at FF to +6.3 ps in both modes (+4.5 ps at
        sign-off), and scan shift passes through the ECO's 16 chains.
+       Release 2.0's RTL keeps the gate's enable and the reset through the
+       data, and ``remap_resets`` runs on it.
    * - C4
      - Holding ``from`` and ``to`` by ``u_output`` puts sixteen nets of
        about 233 um across the die, where no spare buffer stands.
@@ -509,6 +515,8 @@ release 1.4's from run 20.
        Release 1.4: the eight fields run 83, 58 and 70 um between their
        buffers and the copy's trunks 74 and about 135 um; the fields, copy
        and gate hold +437.2 ps of setup and +6.3 ps of hold.
+       Release 2.0's RTL keeps them beside ``u_command``, with the copy
+       beside the buffer.
    * - C5
      - "The clock of most flops within its reach" would put the cluster
        beside ``u_apb``, 9 um from ``u_command``'s, on ``clk``, which was
@@ -519,4 +527,106 @@ release 1.4's from run 20.
      - The clock of each top cluster, and scan shift through chain 15.
        Outcome in run 19: the cluster beside ``u_apb`` is on ``pclk`` with
        its four flops on chain 15 (105 flops), every other cluster on
-       ``clk``, and scan shift passes through all 22 chains.
+       ``clk``, and scan shift passes through all 22 chains. The clusters
+       and their clocks stay in release 2.0.
+
+Release 2.0: 1.15 GHz speed grade
+---------------------------------
+
+The plan of release 2.0 (the plan's section "Release 2.0: 1.15 GHz speed
+grade") was reviewed through ordinary operation, limits and mode changes,
+and the budgets at 870 ps, with the released design's documents, records
+and RTL at hand. The outcomes so far come from the trial at 870 ps (record
+"Speed grade trial"). The layout and sign-off runs of release 2.0 are still
+to come, and the rows say which part is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, outcome
+   * - D1
+     - The plan's fallback for a slow grant registered it beside each bank,
+       but the grant is a loop of one cycle: a lane's head and the
+       priority, the pairwise compares, the winner, the grant, the head's
+       load and the head again. With a register in the loop a lane sees its
+       grant a cycle late (h1 granted in cycle 3, masked in cycle 4, h2 out
+       in cycle 5), so a lane looks up every other cycle at best, 2 pixels
+       per cycle against 3.8.
+     - serious
+     - The loop stays one cycle. If it cannot close, the compares of each
+       lane pair's next-cycle candidates are registered a cycle early with
+       a one-hot priority (look-ahead), so that only the winner, the grant
+       and a small select stay in the loop. Only the macro's address and
+       enable may be registered, outside the loop.
+     - The loop's timing at 870 ps; the workload run at 3.8 pixels per
+       cycle or more; the bank-conflict runs. Outcome so far: after the
+       front end's clock tree the loop closes at 870 ps with +48.8 ps in
+       the trial and +73.7 ps with release 2.0's RTL (run 22), so the
+       look-ahead is not built and no register is put in the loop. The
+       workload (3.809 pixels per cycle) and the conflict runs pass on
+       release 2.0's RTL. Sign-off of the routed front end is still to
+       come (open).
+   * - D2
+     - A carry-save cut of the lane's 24 products adds about 500 flops
+       (about 180 um2): (2,945 + 180) / 5,424 um2 = 57.7%. The plan widened
+       the lane at the front end's expense, but no front end narrower than
+       192 um has closed timing (run 10: 3.0 ps short at 172.8 um in
+       another arrangement, overflow with the committed one), bank 7 ends
+       3 um from the east edge, and the front end's new registers need the
+       pin-field gaps that narrowing shrinks.
+     - serious
+     - The lane's new registers are kept to the paths that need them. The
+       width comes from a routed 870 ps trial of the front end's committed
+       row at the narrower width, with its new registers in, before any pin
+       table is rewritten. Without it the lane keeps its outline and its
+       utilization stands with its figure and cause.
+     - The front end's width trial; the floorplan check of the lane's
+       utilization; the integration notes if a pin table changes. Outcome
+       so far: no width trial of the front end was run, so the lane keeps
+       160 x 55 um and no pin table changes. Release 2.0's lane adds 176
+       flops (row sums in carry-save form) and stands at 56.7% at the
+       floorplan and 58.2% after placement, inside the floorplan check's 5
+       points; the two cuts of the products that were measured took it to
+       60.6% and 61.8% and were not taken (run 22).
+   * - D3
+     - A first cut gave each partition 160 ps at its ports, 20 ps less. The
+       front end's port paths signed off at 943 ps with +8.0 ps
+       (``ld_data[18]``), +9.3 ps (``lane2_data[36]``) and +15.7 ps
+       (``pix_ready``) within 180 ps, so they would stand near -12, -11 and
+       -4 ps, and the repair cannot move a port register. The top's wire
+       meanwhile had +368.2 ps on its worst path between partitions (run
+       18).
+     - serious
+     - 180 ps for each partition and 295 ps for the top's wire, with 215 ps
+       set aside as before.
+     - Each level's sign-off with its port budgets; flat timing and the
+       budget sum. Outcome so far: the constraints and the partitions'
+       sign-off limits hold 180, 295 and 180 ps (620 ps in, 660 ps out),
+       and in the trial the front end's port paths stand at +6.6 to
+       +10.3 ps after its clock tree. With release 2.0's RTL the lane
+       output ports fall to -38.4 ps after the tree and -2.7 ps after the
+       routed repair (run 22), on a gated port register and a port buffer
+       placed far from its pin. Each level's sign-off and flat timing at
+       870 ps are still to be run (open).
+   * - D4
+     - A partition's ``scan_in`` path has a minimum delay of 0, so its hold
+       cells, sized at FF, set its delay at SS whatever the period. At 30%
+       of 870 ps (261 ps instead of 283) lane 0's chain falls from +20.9 to
+       about -1.0 ps and the front end's chain 3 from +21.9 to 0.0 ps, and
+       four of the six partition chains miss the 3 ps goal.
+     - serious
+     - A partition's ``scan_in`` path keeps a fixed 283 ps (32.5% of
+       870 ps), and the top's wire to a partition's scan pin gets 27.5%
+       (its worst path, +84.1 ps at 943 ps, comes to about +40 ps).
+     - Setup of every ``scan_in`` path in ``func`` at SS on the routed
+       repair; each level's sign-off. Outcome so far: the partitions'
+       constraints keep 283 ps and their sign-off limits 67.5% of the
+       period outside. On run 22's routed repair of the partitions, every
+       ``scan_in`` path in ``func`` has +26.4 and +34.8 ps in the lane and
+       +16.4 to +24.9 ps in the front end at SS. The top's wire to the
+       scan pins and each level's sign-off are still to come (open).

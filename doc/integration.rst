@@ -4,7 +4,9 @@ Integration notes
 The engine is delivered as one hard block, ``pcc_top``, with its two kinds of
 partition already placed inside it. The SoC must place it, feed its supplies
 and clocks, and time its ports as described here. The ports, registers and
-reset rules are in the interface specification.
+reset rules are in the interface specification. These notes describe release
+2.0, which runs ``clk`` at 870 ps, and the section "Release 2.0" at the end
+lists what that changes for integration.
 
 Placement and outline
 ---------------------
@@ -64,6 +66,10 @@ drop fell from 0.44% to 0.22%, and it has 35 straps of each net instead of
 The top's figure is its own grid's drop, with each partition's power drawn
 at its M5 straps, so a partition's worst point adds its own drop to it,
 within the 3% in all.
+
+These figures are at 943 ps. Power grows with the clock, so release 2.0
+has higher goals (section "Release 2.0"), and its measured power and drops
+come with its sign-off.
 
 Memories
 --------
@@ -154,12 +160,13 @@ So lane 2's ``res_data[0]``, for example, lies at its page's position plus
 Clocks and port timing
 ----------------------
 
-``clk`` (943 ps) and ``pclk`` (10 ns) are asynchronous to each other. The
-block's port delays count from the mean clock arrival at its own registers,
-not from the ``clk`` pin. The SoC must therefore clock the aggregator and the
-ejector controller so that their registers see ``clk`` at that arrival, and
-the APB master so that it sees ``pclk`` at the APB registers' arrival. Inside
-the block the insertion delay from the ``clk`` pin stays under 595 ps.
+``clk`` (870 ps in func, 10 ns in shift) and ``pclk`` (10 ns) are
+asynchronous to each other. The block's port delays count from the mean
+clock arrival at its own registers, not from the ``clk`` pin. The SoC must
+therefore clock the aggregator and the ejector controller so that their
+registers see ``clk`` at that arrival, and the APB master so that it sees
+``pclk`` at the APB registers' arrival. Inside the block the insertion delay
+from the ``clk`` pin stays under 595 ps.
 
 The arrivals at the top's own registers of the routed and extracted top,
 with the sign-off's 5% OCV, as the constraints' helper takes the mean that
@@ -182,7 +189,7 @@ and the mean is back within 11 ps of release 1.2's (record "Release
 the sign-off's mean arrivals by under 0.3 ps (``clk`` 486.9 against 486.7
 ps, ``pclk`` 92.3 against 92.4 ps at SS, taken over every register of the
 top, so above the table's). The APB ports keep their 4 ns budgets of the
-10 ns period.
+10 ns period. Release 2.0's arrivals come with its routed top.
 
 They move with every rebuild of the top's clock tree, so the SoC takes them
 from the release it integrates. The hand-off constraints below name the
@@ -200,7 +207,7 @@ Ports                               Clock      Input (ps)  Output (ps)  Mode
 ``res_ready``, ``res_valid``,       clk        470         470          func
 ``res_data`` (10 fF load)
 APB ports                           pclk       4000        4000         func
-``scan_en``, chains 0 to 14         clk        377.2       377.2        func
+``scan_en``, chains 0 to 14         clk        348         348          func
 Chain 15                            pclk       4000        4000         func
 Every port but the clocks           clk, pclk  4000        4000         shift
 ==================================  =========  ==========  ===========  =====
@@ -208,7 +215,7 @@ Every port but the clocks           clk, pclk  4000        4000         shift
 In shift mode the APB ports, ``presetn`` and chain 15 count against
 ``pclk``, the rest against ``clk``. Every minimum delay is 0. The resets
 are asynchronous. ``rst_n`` and ``presetn`` are bounded to one ``clk``
-period (943 ps in func, 10 ns in shift) into the first stage of their
+period (870 ps in func, 10 ns in shift) into the first stage of their
 synchronizer, and have no hold check.
 
 Partition timing budgets
@@ -216,27 +223,27 @@ Partition timing budgets
 
 Every path between two partitions runs from a register beside a pin of one,
 through the top's wire, to a register beside a pin of the other. The
-partitions' port budgets share the 943 ps period between the two
+partitions' port budgets share the 870 ps period between the two
 partitions, the top's wire and the margins that the timer adds:
 
-===============================================  ==========
-Share                                            ps
-===============================================  ==========
-Setup uncertainty                                30
-Setup of the capturing flop                      40
-Skew and OCV between the two partitions' trees   143
-Launching partition (clock to output, to pin)    180
-Top's wire between the pins                      370
-Capturing partition (pin to flop)                180
-Period                                           943
-===============================================  ==========
+===============================================  ===========  ===========
+Share (ps)                                       Release 2.0  Up to 1.4
+===============================================  ===========  ===========
+Setup uncertainty                                30           30
+Setup of the capturing flop                      40           40
+Skew and OCV between the two partitions' trees   145          143
+Launching partition (clock to output, to pin)    180          180
+Top's wire between the pins                      295          370
+Capturing partition (pin to flop)                180          180
+Period                                           870          943
+===============================================  ===========  ===========
 
-An input then gets 180 + 370 + 143 = 693 ps outside the partition, which
-leaves the capturing partition 943 - 693 - 30 = 220 ps for its 180 and the
-flop's setup. An output gets 370 + 180 + 40 + 143 = 733 ps outside, which
-leaves the launching partition 943 - 733 - 30 = 180 ps. The shares are set
+An input then gets 180 + 295 + 145 = 620 ps outside the partition, which
+leaves the capturing partition 870 - 620 - 30 = 220 ps for its 180 and the
+flop's setup. An output gets 295 + 180 + 40 + 145 = 660 ps outside, which
+leaves the launching partition 870 - 660 - 30 = 180 ps. The shares are set
 in ``constraints/pcc_partition_budget.sdc``, and the design plan (section
-Timing budgets) derives them.
+"Timing budgets") derives them.
 
 Both delays count from ``clk`` at the mean clock arrival over the
 partition's own registers, so the skew between two partitions' trees is
@@ -246,27 +253,34 @@ carried in the budget rather than in the partition. Every minimum delay is
 ========================================  =========  =====  ==========  ===========
 Ports                                     Partition  Mode   Input (ps)  Output (ps)
 ========================================  =========  =====  ==========  ===========
-``rst_n``, ``pix_valid``, ``pix_data``,   both       func   693
+``rst_n``, ``pix_valid``, ``pix_data``,   both       func   620
 ``ld_valid``, ``ld_op``, ``ld_sel``,
 ``ld_addr``, ``ld_slice``, ``ld_data``
-``pix_ready``, ``laneN_valid``,           front end  func               733
+``pix_ready``, ``laneN_valid``,           front end  func               660
 ``laneN_data``, ``ld_rvalid``,
 ``ld_rdata``
-``res_valid``, ``res_data``,              lane       func               733
+``res_valid``, ``res_data``,              lane       func               660
 ``ld_rvalid``, ``ld_rdata``
-``scan_en``, ``scan_in``, ``scan_out``    both       func   707.25      707.25
+``scan_en``, ``scan_in``, ``scan_out``    both       func   587         587
 Every port but ``clk``                    both       shift  5000        5000
 ========================================  =========  =====  ==========  ===========
 
 The scan ports are idle in func mode but still timed through the top, whose
-own scan ports take 40% of the period outside. A partition keeps a quarter
-of the period between its pin and the end of a chain, which leaves 75%
-outside it. In shift mode the top takes 40% of the 10 ns outside and its
-wiring another 10%, so a partition port counts as half the period. The
-sign-off runs of the partitions hold these same budgets as their port
-limits. The 20 worst partition to partition setup paths of run 11 used at
-most 124.2 ps of the launch share, 317.0 ps of the wire share and 153.1 ps
-of the capture share at SS.
+own scan ports take 40% of the period outside. A partition keeps a fixed
+283 ps between its scan pin and the end of a chain (32.5% of 870 ps), and
+the top's wire to the pin gets the other 27.5%. The 283 ps do not shrink
+with the period, because a scan input has a minimum delay of 0 and the hold
+cells that it needs at FF set its delay at SS. In shift mode the top takes
+40% of the 10 ns outside and its wiring another 10%, so a partition port
+counts as half the period. The sign-off runs of the partitions hold these
+budgets as their port limits, the scan ports as 67.5% of the period.
+
+At 943 ps, before release 1.3's pin tables shortened the wires from the
+front end to the lanes, the 20 worst partition to partition setup paths of
+run 11 used at most 124.2 ps of the launch share, 317.0 ps of the wire share
+and 153.1 ps of the capture share at SS. The wire's 317.0 ps is more than
+the 295 ps that it now gets, so release 2.0's flat timing gives the split
+anew.
 
 Clock H-tree
 ------------
@@ -330,8 +344,8 @@ Skew across both levels     58.3 / 49.2 ps        58.2 / 49.2 ps
 Release 1.1's worst path is ECO 1's, from the output buffer's read pointer
 through the head multiplexer and the floor's select to ``res_data``.
 
-The partition budgets came to 943 ps, the whole period. With port paths
-included, hold at FF read +0.2 ps in release 1.0 and -0.7 ps in release 1.1
+In those runs the partition budgets came to 943 ps, the whole period. With
+port paths included, hold at FF read +0.2 ps in release 1.0 and -0.7 ps in release 1.1
 (``res_ready`` to ``u_output.read_pointer[4]``, counted from a partition's
 register, since the flat run's mean arrival takes in the partitions). The
 tops' own sign-off runs judge those paths against their port budgets and
@@ -341,11 +355,11 @@ Hand-off views
 --------------
 
 ``make handoff`` gathers the views of every level into
-``build/handoff/LEVEL/`` and checks them. Nothing there is committed. The
-top's views are those of release 1.4, from the database of ECO 2 with the
-top's own constraints, on the partitions of release 1.3.1; the ECO keeps
-every port and pin of release 1.3.1's top, which ``make handoff`` checks
-against that top's pin table.
+``build/handoff/LEVEL/`` and checks them. Nothing there is committed. Each
+level's views come from its own final layout and constraints, the top's
+from the top's own layout on the partitions of the same build. Release
+1.4's top views came from the database of its metal-only change and are
+rebuilt from its commit (README, "Releases").
 
 =============  ==========================  ==================================================
 View           File                        Source
@@ -428,3 +442,30 @@ Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]`` at 100 MHz with
 front end, 12 to 14 through the top's core-clock registers and 15 through
 its APB registers. Each chain lies in one clock domain. ``scan_en`` must be
 held low in functional mode.
+
+Release 2.0
+-----------
+
+Release 2.0 runs ``clk`` at 870 ps in func, at the same corner and with the
+same uncertainty and port delays as release 1.4. For integration that
+changes:
+
+==================================  ========================  ========================
+Item                                Release 1.4               Release 2.0
+==================================  ========================  ========================
+``clk`` in func                     943 ps                    870 ps
+Partition port budgets, in / out    693 / 733 ps              620 / 660 ps
+Partition scan ports, outside       660.1 ps (70%)            587 ps (283 ps inside)
+Top's core scan ports, outside      377.2 ps                  348 ps
+Power goals, lane / front end /     9.5 / 40.0 / 80.0 mW      10.3 / 43.4 / 86.7 mW
+top
+Latency, pixel to result            21 cycles                 21 cycles (limit 26)
+Top's hand-off views                database of the           the top's own layout
+                                    metal-only change
+==================================  ========================  ========================
+
+The pins, pin order and outline of every level, the partitions' places and
+the macros are release 1.4's, and the latency stays 21 cycles: the RTL
+work of release 2.0 moved logic between existing stages and added none. A
+later change of any of them is an interface change and will be listed here
+with its reason.

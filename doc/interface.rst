@@ -1,18 +1,22 @@
 Interface of the pixel color classification engine
 ===================================================
 
-This document specifies release 1.4. Its function at the ports is release
-1.1's with one more functional change, the class remap (fields ``from`` and
-``to`` of register ``FLOOR``, in the section "Confidence floor" below).
-Release 1.1 is release 1.0 with the confidence floor (fields ``floor`` and
-``code`` of the same register). In release 1.0 the offset 0x018 is unlisted,
-so a transfer to it ends with ``apb_pslverr``, and results leave as the lanes
-give them. From release 1.1 to release 1.3, bits 23:16 of ``FLOOR`` are
-ignored on write and read 0. Software written for those releases must
-therefore write 0 there, or it sets a remap. Release 1.2 changes only what the
-partitions do inside to save power (see "Macro clocks and coefficient reuse"
-at the end), and release 1.3 changes only the layout, so neither shows at the
-top's ports.
+This document specifies release 2.0. Release 2.0 is release 1.4's function
+with the core clock ``clk`` at 870 ps (1.15 GHz) instead of 943 ps
+(1.06 GHz), for sorting lines that deliver up to 4.26 G pixels per second
+(design plan, section "Release 2.0: 1.15 GHz speed grade"). The ports,
+registers, formats and rules are those of release 1.4, and the latency is
+given in "Flow and throughput".
+
+Two functional changes have been made since release 1.0, both in register
+``FLOOR`` (section "Confidence floor"): release 1.1 added the confidence
+floor, and release 1.4 the class remap. In release 1.0 the offset 0x018 is
+unlisted, so a transfer to it ends with ``apb_pslverr``. Up to release
+1.3.1, bits 23:16 of ``FLOOR`` are ignored on write and read 0, so software
+written for those releases must write 0 there, or it sets a remap. Releases
+1.2 and 1.3 changed only the inside of the partitions and the layout, which
+the top's ports do not show (see "Macro clocks and coefficient reuse" at the
+end).
 
 The engine classifies four pixels per cycle on the core clock ``clk``. Pixels
 arrive on a 128-bit valid/ready stream, each result leaves on a 32-bit
@@ -32,7 +36,7 @@ valid keeps it and its data unchanged until the transfer.
 ================  =====  ======  =====  ==================================================
 Port              Dir    Width   Clock  Function
 ================  =====  ======  =====  ==================================================
-``clk``           in     1       --     Core clock, 943 ps
+``clk``           in     1       --     Core clock, 870 ps
 ``rst_n``         in     1       --     Core reset, active low, asynchronous to both clocks
 ``pclk``          in     1       --     APB clock, 10 ns, asynchronous to ``clk``
 ``presetn``       in     1       --     APB reset, active low, asynchronous to both clocks
@@ -175,11 +179,12 @@ Flow and throughput
 -------------------
 
 The engine takes one beat per cycle while ``pix_ready`` is high. Without bank
-conflicts it sustains four pixels per cycle. A result beat appears 21 cycles
-after its pixel beat is taken, counting the cycle of the ``pix_valid``
-handshake as cycle 0 and the cycle in which ``res_valid`` first shows the beat
-as cycle 21, when the pipeline is empty, there are no bank conflicts and
-``res_ready`` is high. The limit is 26 cycles.
+conflicts it sustains four pixels per cycle.
+
+Latency is counted from the cycle of the ``pix_valid`` handshake (cycle 0) to
+the cycle in which ``res_valid`` first shows the beat, with the pipeline
+empty, no bank conflicts and ``res_ready`` high. It is 21 cycles, against a
+limit of 26.
 
 Every beat taken holds a place in the 32-beat output buffer until it leaves on
 ``res_*``, so ``res_ready`` held low stops ``pix_ready`` after at most 34
@@ -530,6 +535,6 @@ reset and by every transfer on its load port (``ld_valid`` high, any op and
 any target), in the cycle after the transfer reaches the pin. The top sends a
 transfer with op 3 (none) to every partition on each MODE command, so every
 change of load mode clears the bit as well as every commit and read. A
-pixel's result is the same with or without reuse, and the 12-cycle latency of
-a lane is unchanged.
+pixel's result is the same with or without reuse, and so is the lane's
+latency.
 

@@ -2,13 +2,14 @@ Pixel color classification engine: design plan
 ===============================================
 
 The engine sits between the camera aggregator and the ejector controller of
-the sorter's vision SoC. Every cycle of the 1.06 GHz core clock it takes four
-calibrated pixels, looks each one up in a trained color table, scores it
-against the ellipsoid classes of its belt zone and returns a class and a
-confidence for it. It is built in ASAP7 as three levels: a top, one front-end
-partition and four identical lane partitions. What is seen at the ports and
-registers is specified in the interface document; this plan covers how the
-engine is built, sized, clocked and laid out.
+the sorter's vision SoC. Every cycle of the core clock, 1.15 GHz from release
+2.0 (1.06 GHz up to release 1.4), it takes four calibrated pixels, looks each
+one up in a trained color table, scores it against the ellipsoid classes of
+its belt zone and returns a class and a confidence for it. It is built in
+ASAP7 as three levels: a top, one front-end partition and four identical lane
+partitions. What is seen at the ports and registers is specified in the
+interface document; this plan covers how the engine is built, sized, clocked
+and laid out.
 
 Levels
 ------
@@ -54,7 +55,7 @@ Pipeline and latency
 
 With no bank conflict and ``res_ready`` high, a beat takes 21 cycles from its
 ``pix_valid`` handshake (cycle 0) to the first cycle in which ``res_valid``
-shows its results. The limit is 26 cycles, so five cycles are spare for
+shows its results. The limit is 26 cycles, and the cycles to spare are for
 repeater stages that layout may ask for. A stage added on a lane path goes
 into all four lane paths alike, because the top writes the four results into
 one FIFO entry.
@@ -67,29 +68,47 @@ Cycle   Level       Stage
 3       front end   Bank grant from the queue heads, macro address and enable
 4       front end   Macro read, byte select beside each bank, registered
 5       front end   Bank merge per lane (8-bit AND-OR of the eight banks), registered
-6       front end   Label written into the reorder buffer
+6       front end   Label written into the reorder buffer, retire flags of the next head
 7       front end   Retire, output register on the lane ports
-8-19    lane        Input register, coefficient read, difference, products, sums,
-                    squares, limit compare, candidate minimum and confidence, output
-20      top         Output FIFO write
+8       lane        Input register (color, zone, table cell)
+9       lane        Coefficient macro read, or the held word reused for the same zone
+10      lane        Coefficient register (mean, factor U, limit, code, valid)
+11      lane        Difference from the class mean
+12      lane        Six products of the differences and U
+13      lane        Row sums: row 0 in carry-save form (a sum and a carry vector)
+14      lane        Carry-propagate row adds, scale by 1/16 and clamp
+15      lane        Squares
+16      lane        Sum of the squares, saturated d2
+17      lane        Limit compare, candidate flag and confidence
+18      lane        Nearest candidate, lowest slot on a tie
+19      lane        Result: merge with the table cell, output register on the lane port
+20      top         Output FIFO write, with the class remap
 21      top         ``res_data`` register (east strip)
 ======  ==========  =======================================================================
 
 The bank grant is the path that the plan's risk list names: it compares the
 four queue heads pairwise (3-bit bank and 8-bit word), picks a winner per bank
 under a rotating priority and drives the macro address within the same cycle.
-If it cannot reach the macro pins at SS, the grant is registered beside each
-bank and the latency becomes 22 cycles.
+The grant is also a loop of one cycle, from a lane's head and the priority
+through the compares, the winner and the grant to the head's load and back
+to the head. A register inside that loop would let a lane see its grant a
+cycle late, so each lane would look up at most every other cycle (review
+finding D1). The loop therefore stays in one cycle. If the macro pins cannot
+be reached at SS, only the macro's address and enable are registered beside
+the bank, outside the loop, for one cycle more. At 870 ps the loop closes
+after the front end's clock tree, with +48.8 ps in the trial and +73.7 ps
+with release 2.0's RTL (section "Release 2.0").
 
 Flow control and buffer depths
 ------------------------------
 
 Every beat that the top moves into the front end holds a credit until it
 leaves on ``res_*``, so nothing after the front end ever needs backpressure.
-A credit is taken in cycle 1 and comes back when the beat leaves in cycle 21,
-plus up to two cycles for the pop to reach the credit counter across the die.
-At one beat per cycle about 23 credits are in use, so the 32-beat FIFO keeps
-the stream at full rate with room for a few repeater stages.
+A credit is taken in cycle 1 and comes back when the beat leaves, in the last
+cycle of the table, plus up to two cycles for the pop to reach the credit
+counter across the die. At one beat per cycle the credits in use are the
+latency and about two more (23 at 21 cycles), so the 32-beat FIFO keeps the
+stream at full rate for any pipeline within the 26-cycle limit.
 
 The front end's ready is a register. When it falls, three beats can still be
 on their way: the one in its input register, the one taken on the last ready
@@ -102,8 +121,10 @@ sustained stream of such beats runs at a quarter of the rate with the buffer
 full, which the R1 test holds.
 
 On the testbench's product-image workload the engine must reach at least 3.8
-pixels per cycle, which carries eight 8,192-pixel cameras at a 60 kHz line
-rate (3.93 G pixels per second against 4.24 G at four pixels per cycle).
+pixels per cycle. At 943 ps that carries eight 8,192-pixel cameras at a
+60 kHz line rate (3.93 G pixels per second against 4.24 G at four pixels per
+cycle). Release 2.0 raises the clock for a 65 kHz line rate (section
+"Release 2.0").
 
 Clocks, modes and resets
 ------------------------
@@ -111,7 +132,7 @@ Clocks, modes and resets
 ======  ========  ==============  ============  ==========================================
 Clock   Port      Functional      Scan shift    Notes
 ======  ========  ==============  ============  ==========================================
-core    ``clk``   943 ps          10 ns         Front end, lanes, most of the top
+core    ``clk``   870 ps          10 ns         Front end, lanes, most of the top
 APB     ``pclk``  10 ns           10 ns         APB slave and registers, asynchronous
 ======  ========  ==============  ============  ==========================================
 
@@ -135,8 +156,8 @@ before the APB side clears its request and the core sees the cleared request
 (one more ``pclk`` cycle and three ``clk`` cycles), and the deepest pipeline
 clears in under ten ``clk`` cycles once the gates open. An APB reset must
 likewise reach the core's command receiver. Holding each reset for 8 ``pclk``
-cycles (80 ns) and 64 ``clk`` cycles (60 ns), whichever is longer, covers both
-with margin.
+cycles (80 ns) and 64 ``clk`` cycles (56 ns at 870 ps), whichever is longer,
+covers both with margin.
 
 Memories
 --------
@@ -250,17 +271,48 @@ middle row and must reach a via stack. The grid is sized from that path:
   since pads of three columns break the deck's rule on M7 widths.
 
 Run 10 gives the drop along the worst path before and after this design.
+
 Timing budgets
 --------------
 
 Every path across a partition boundary runs from a register beside one pin to
-a register beside the other. Of the 943 ps period we first set aside 213 ps:
-30 ps of setup uncertainty, 40 ps for the capturing flop's setup and 143 ps
-for skew and OCV between the two partitions' trees. Of the remaining 730 ps,
-the launching partition takes 180 ps, the top's wire 370 ps and the capturing
+a register beside the other. Of the 870 ps period we first set aside 215 ps:
+30 ps of setup uncertainty, 40 ps for the capturing flop's setup and 145 ps
+for skew and OCV between the two partitions' trees. Of the remaining 655 ps,
+the launching partition takes 180 ps, the top's wire 295 ps and the capturing
 partition 180 ps. These become the partitions' port budgets, counted from the
-mean clock arrival at the port registers (review finding R9). Hold between
-partitions is closed flat at FF with the same OCV and uncertainty.
+mean clock arrival at the port registers (review finding R9). An input gets
+180 + 295 + 145 = 620 ps outside the partition, and an output
+295 + 180 + 40 + 145 = 660 ps. Hold between partitions is closed flat at FF
+with the same OCV and uncertainty. The integration notes give the split as a
+table beside release 1.4's.
+
+Up to release 1.4, at 943 ps, the split was 213 ps set aside (with 143 ps of
+skew, so that the parts added up to the period), 180, 370 and 180 ps. The
+period loses 73 ps and the skew share takes back 2 ps, and the top's wire
+gives up all 75 ps:
+
+- The skew and OCV share does not shrink with the period. The trees keep
+  their insertion of about 500 ps at SS, and the 5% OCV on their unshared
+  parts stays what it was.
+- The partitions' port paths are the tight ones. At 943 ps the front end's
+  signed off with +8.0 ps (``ld_data[18]``), +9.3 ps (``lane2_data[36]``)
+  and +15.7 ps (``pix_ready``) within its 180 ps, and the repair cannot
+  move a port register. A first cut of 160 ps per partition would have
+  left them near -12, -11 and -4 ps (review finding D3).
+- The top's wire has room. Its worst flat path from the front end to a
+  lane had +368.2 ps at SS in run 18, which leaves about 295 ps at 870 ps.
+
+Scan paths are budgeted apart, because a scan input has a minimum delay of
+0 and takes hold cells at FF, and those cells set its delay at SS whatever
+the period. A partition therefore keeps a fixed 283 ps between a scan pin
+and its chain's flop, which was 30% of 943 ps and is 32.5% of 870 ps. At 30%
+of 870 ps (261 ps) lane 0's chain would fall from +20.9 to about -1.0 ps and
+the front end's chain 3 from +21.9 to 0.0 ps, and four of the six partition
+chains would miss the 3 ps goal (review finding D4). The top's scan ports
+keep 40% of the period outside the block, so the top's wire to a
+partition's scan pin gets the remaining 27.5% (239 ps). Its worst such path
+had +84.1 ps at 943 ps and should come to about +40 ps.
 
 The top's own port delays (380 ps on pixels, 470 ps on results, 4 ns on APB)
 count from the mean clock arrival at the top's port registers too. The SoC
@@ -310,6 +362,10 @@ lane         160 x 55 um         8,800
 The die is 3:2. Its height is what the front end under the monitor keep-out
 needs, and its width holds the front end, the 12 um channel and the lane
 column between the west and east strips.
+
+Release 2.0 lifts the lock on the RTL, so that it can be pipelined for
+870 ps. Each change still gives its reason in its commit message. The
+outline stays frozen.
 
 Release 1.1: confidence floor
 -----------------------------
@@ -450,7 +506,8 @@ pin any more, and each chain starts and ends at the flops nearest its two
 pins. A scan input has a minimum delay of 0 and takes hold cells at FF, so
 a partition now keeps 30% of the period between a scan pin and its flop
 (a quarter up to release 1.2, when the front end's ``scan_in[2]`` signed
-off with 0.6 ps of setup).
+off with 0.6 ps of setup, and a fixed 283 ps from release 2.0, section
+"Timing budgets").
 
 The tables are frozen from release 1.3 on. Each level's sign-off
 configuration keeps pins, pin order and outline against its table's DEF,
@@ -542,7 +599,8 @@ channels were closed to spares.
 The top's spares now follow a trial. Release 1.4's class remap (section
 "Release 1.4" of the design plan) is mapped onto the spare cell types on
 the top after its clock tree, each new cell beside the cells of its cone,
-and timed (``make trial-remap``, ``flow/eco2_trial.tcl``). At the buffer's
+and timed (``make trial-remap``, ``flow/eco2_trial.tcl``, which live in the
+commits of releases 1.3.1 and 1.4). At the buffer's
 head the remap's compare and select come after the floor's select and add
 about 240 ps, so the head path misses setup by about 180 ps; where each
 lane's result enters the buffer it holds with about 60 ps, with a copy of
@@ -584,10 +642,12 @@ floor"). The change is made in metal alone on release 1.3.1's routed,
 filled top: its cells are the top's spares, and no cell is added, moved,
 resized or removed. The partitions are release 1.3.1's.
 
-The RTL, model and bench changes are patches in ``eco/`` that ``make
-eco2-source`` applies to a copy, since ``rtl/`` and ``tb/`` stay release
-1.2's in the lock. The trial of release 1.3.1 put the remap at the
-buffer's write side, so the RTL is:
+The RTL, model and bench changes were patches in ``eco/`` that ``make
+eco2-source`` applied to a copy, since ``rtl/`` and ``tb/`` stayed release
+1.2's in the lock. The patches, the metal-only stage and its configuration
+described below live in release 1.4's commit, c14dfb3, and release 2.0
+folds the same RTL into ``rtl/`` (section "Release 2.0"). The trial of
+release 1.3.1 put the remap at the buffer's write side, so the RTL is:
 
 ================  ==========================================================
 Unit              Change
@@ -636,3 +696,146 @@ one or two new nets and cut one or two tie nets, the lanes' class pins and
 the response bits move to nets of their own and the new flops' clocks
 leave their leaf nets, about 260 nets, with a fifth in hand. The top's
 hand-off views come from the ECO's layout.
+
+Release 2.0: 1.15 GHz speed grade
+---------------------------------
+
+A sorter whose belt runs at a 65 kHz line rate with eight 8,192-pixel
+cameras delivers 8 x 8,192 x 65,000 = 4.26 G pixels per second. At the
+workload's 3.8 pixels per cycle that needs 1.12 GHz, and at twice the object
+density, where release 1.0's run gave 3.726 pixels per cycle, 1.14 GHz.
+Release 1.4 at 943 ps (1.06 GHz) carries 3.95 G pixels per second at 3.726
+pixels per cycle, and 4.04 G even at the workload's 3.809, so it falls
+short. Release 2.0 is the same engine with ``clk`` at 870 ps (1.149 GHz),
+which carries 4.28 G pixels per second at 3.726 pixels per cycle, 0.5% over
+the line's rate.
+
+Everything else stays: the corner (SS, 0.63 V, 100 C, 5% OCV, hold also at
+FF), the uncertainty (setup 30 ps, hold 8 ps), the port delays (380 ps on
+pixels, 470 ps on results, 4 ns on APB), the latency limit of 26 cycles, the
+3.8 pixels per cycle on the workload, the clock insertion, skew and tap
+spread, the SLVT and hold-buffer shares, the static drop, the layers, the
+keep-out, the channels and the frozen outline. The function is release
+1.4's. The class remap is folded into the RTL of ``u_command`` and
+``u_output``, as release 1.2 folded ECO 1: ``from`` and ``to`` are held
+beside ``u_command`` and cleared by ``rst_n``, and the remap is applied
+where each lane's result enters the output buffer, with release 1.4's
+window. Release 1.4's bench is the locked bench and passes unchanged with
+its twelve runs, and the remap's 27 mutants run on the RTL itself. The
+metal-only stage, its patches and its configuration have left the head of
+the repository, and release 1.4 is rebuilt from its own commit.
+
+Before any RTL change, the folded RTL was synthesized and placed at 870 ps
+with release 1.4's floorplans, scan flops, clock gates, OCV and uncertainty
+(record "Speed grade trial"). Synthesis, with ideal clocks, misses at every
+level, and the placement repair closes every level:
+
+=========  ==========  ===================================================  =========
+Level      Synthesis   Worst paths at synthesis                             Placed
+=========  ==========  ===================================================  =========
+lane       -47.1 ps    stage 5 products, 9 x 12-bit multiplies (-47.1),     +25.9 ps
+                       stage 10 limit compare (-46.6), stage 8 squares
+                       (-32.3)
+front end  -27.3 ps    ready rule (-27.3), reorder buffer live bits         +40.6 ps
+                       (-23.5), retire pointer (-14.7)
+top        -5.0 ps     class counters                                       +74.6 ps
+=========  ==========  ===================================================  =========
+
+Three later figures set the rest of the plan:
+
+- The front end's grant loop, timed on its own after the clock tree, has
+  +48.8 ps. It stays one cycle without the look-ahead that review finding
+  D1 proposed, and no register is put inside it.
+- The lane, routed and repaired at 870 ps before any RTL change, ends at
+  +8.9 ps of setup and +6.3 ps of hold, but only because the repair swapped
+  14.5% of its cells to SLVT, against 9.85% at 943 ps. The RTL work
+  therefore goes to the paths that failed before the placement's repair:
+  the lane's row sums (-17.7 ps) and the front end's ready rule (-3.6 ps).
+- The front end's port paths, with their 180 ps kept, stand at +6.6 to
+  +10.3 ps after its clock tree, as review finding D3 foresaw.
+
+Long paths are cut in the RTL at their cause, for example a product kept
+in carry-save form across two stages or a compare moved a stage ahead of
+its select. A stage on a lane path goes into all four lanes alike. Control
+that is timed against a stage moves with it: the ``fetched`` flag that
+loads the coefficient register in the cycle after a read, each bank gate's
+enable in the cycle of the grant, the stage clock gates' enables, and the
+front end's ready rule, which must count four beats on their way if a
+register is added on the boundary with the top. The 32-beat output FIFO
+covers any pipeline within the 26-cycle limit and the credit return, so
+its depth and the remap's window do not change. The gating bench and its
+mutants run on the new RTL.
+
+The trial named two classes, and each is cut at its cause without a new
+stage, so the latency stays 21 cycles:
+
+- The front end's retire decoded each lane's merged label index against the
+  read slot in its own cycle, ANDed the four lanes and then drove about 50
+  loads, and the ready rule, the live bits and the retire pointer all
+  waited for it. Whether the head entry and the one after it are live and
+  labeled in every lane is now registered a cycle ahead, and the registered
+  retire picks one of the two. The occupancy is summed both ways ahead of
+  the retire. The ready rule itself is unchanged.
+- The lane's stage 6 added each row of products with a carry chain. Row 0
+  is now kept in carry-save form there (one full adder per bit), and every
+  row's carry-propagate add moves to stage 7, which had about 300 ps to
+  spare.
+
+The lane's products stay one stage. Splitting each product in two halves
+took the placed lane to 60.6% and gained nothing, and carry-save trees
+written in the RTL took it to 61.8%, both past the floorplan check's bound
+of 59%. The products close with the placement's repair, as in the trial.
+The record "Release 2.0: the RTL at 870 ps, placed" gives each variant's
+figures and every level's worst paths before and after.
+
+The new registers grow the lanes most. A lane starts at 54.3% utilization
+in 160 x 55 um, and a carry-save cut of all 24 products alone would add
+about 500 flops (about 180 um2), which takes it to (2,945 + 180) / 5,424
+um2 = 57.7%. The lane's new registers are therefore kept to the paths that
+need them. The lane can only grow wider, since four lanes and three
+channels already take 256 um of the die's 260 um height, and only the
+front end could give up width. No front end narrower than 192 um has closed
+timing (run 10: 3.0 ps short at 172.8 um in another arrangement, overflow
+with the committed one), and bank 7 ends 3 um from its east edge. No width
+trial of the front end at 870 ps has been run, so the lane keeps its
+outline. Its new registers (176 flops for the row sums) take its
+utilization to 56.7% at the floorplan and 58.2% after placement, within the
+floorplan check's 5 points of 54%. The top's outline, keep-out, channels and pin sides stay, and so
+do the spare cells (350 per lane, 200 in the front end, the top's 11
+clusters).
+
+The timing budgets are derived anew for 870 ps in section "Timing
+budgets": 215 ps set aside, 180 ps for each partition and 295 ps for the
+top's wire, and a fixed 283 ps inside a partition on its scan paths with
+27.5% of the period for the top's wire to the scan pin.
+
+Every level must sign off with at least 3 ps of setup and hold. Power on
+the workload at TT grows with the clock, so the goals are release 1.2's
+times 943/870:
+
+=========  ==============  ==============  ==========================
+Level      Goal at 943 ps  Goal at 870 ps  Release 1.4 times 943/870
+=========  ==============  ==============  ==========================
+lane       9.5 mW          10.3 mW         9.3 mW
+front end  40.0 mW         43.4 mW         31.1 mW
+top        80.0 mW         86.7 mW         70.1 mW
+=========  ==============  ==============  ==========================
+
+Scaling the whole goal also scales the leakage and the 3 mW per macro that
+the specification assumes, neither of which depends on the clock, so the
+goals are slightly looser than a scaling of the clock power alone. The
+last column is release 1.4's measured power scaled the same way, before
+any new register.
+
+The risks are those of a shorter period. Shorter stages give more short
+paths, so hold repair grows against its 8% and 10% limits, and the repair
+swaps more cells to SLVT against the 25% limit. The trees keep their
+insertion, so their OCV takes a larger share of the period, which flat
+timing between partitions shows first. The macros have typical-only views
+with a 10% derate, so a bank's access and byte select may not fit one
+stage, and the fallback is a register at the macro's output, one cycle
+more. A clock gate's enable must arrive before the gate's own, earlier
+clock.
+
+Release 2.0 is done when a clean ``make signoff`` at 870 ps gives SIGNOFF
+PASS at every level and the project's own checks pass.

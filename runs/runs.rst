@@ -514,6 +514,36 @@ typical-only views are estimates.
      - n/a
      - n/a
      - 1,542 synthesized
+   * - 22
+     - fcfba15 (release 2.0's RTL)
+     - lane
+     - placement, then clock tree, routing and routed repair
+     - +21.7 placed, +12.7 routed
+     - 0
+     - +12.6 routed
+     - n/a
+     - 0 router markers
+     - 2,805 synthesized
+   * - 22
+     - fcfba15 (release 2.0's RTL)
+     - front end
+     - placement, then clock tree, routing and routed repair
+     - +47.0 placed, -2.7 routed
+     - -2.7 routed
+     - +6.0 routed
+     - n/a
+     - 0 router markers
+     - 1,899 synthesized
+   * - 22
+     - fcfba15 (release 2.0's RTL)
+     - top
+     - placement on run 22's partitions
+     - +70.9
+     - 0
+     - -0.4 (no hold repair yet)
+     - n/a
+     - n/a
+     - 1,542 synthesized
 
 Records of the runs that decided something:
 
@@ -562,3 +592,7 @@ Records of the runs that decided something:
 - Speed grade trial: release 1.4's function synthesized and placed at
   870 ps, every unit's worst path before and after the placement's repair
   and after the clock tree, and what it decided for the RTL (run 21).
+- Release 2.0, the RTL at 870 ps, placed: the front end's retire from
+  registered flags, the lane's row sums in carry-save form, the lane cuts
+  measured and not taken, every level's worst paths before and after, and
+  the placed pictures (run 22).

@@ -29,6 +29,10 @@ target of the project's own floorplan check is missed in every release:
 the front end's starting utilization is 22.0% against 50%, pending after
 three attempts.
 
+Release 2.0, the same function at 1.15 GHz (`clk` at 870 ps), is under
+way at the head of the repository and is not signed off (section "Release
+2.0" below).
+
 ## Status
 
 Figures come from run 20, the build that `make -j2 signoff` made in a clean
@@ -80,9 +84,10 @@ timing at SS and FF, the agreement of every level's hand-off views, their
 units included, the directed tests of the macro gates and coefficient
 reuse with strict macro models, with their mutants, and the committed pin
 tables, macro tables and start DEFs against their generator (on a copy with
-one macro moved), and for release 1.4 the scan shift through every chain
-of the ECO's top, the timing of the ECO's new paths at SS and FF in both
-modes and the 27 mutants of the remap. The sign-off's frozen check compares every level's final
+one macro moved), and the 27 mutants of the remap. Release 1.4's run also
+checked the scan shift through every chain of the ECO's top and the timing
+of the ECO's new paths at SS and FF in both modes, with scripts that live
+in its commit. The sign-off's frozen check compares every level's final
 pins, pin order, outline and macros with its start. The static drop and the
 SRAMs' power are measured by the sign-off command at each level, so no own
 script repeats them. No constraint limits the slew of a clock path, so there
@@ -117,16 +122,19 @@ Known weaknesses:
   one seed, and four are caught through unknown values at power-up rather
   than by the reset test.
 - The throughput margin is thin: 3.809 pixels per cycle against 3.8, and
-  3.726 at twice the object density. A bank conflict costs a lane a cycle
+  3.726 at twice the object density, where release 2.0's clock carries a
+  65 kHz line with 0.5% to spare. A bank conflict costs a lane a cycle
   that it never makes up.
 - Release 1.3's pin tables moved 771 of the 800 signal pins along their
   edges (edges and layers unchanged, the front end's `clk` by 0.288 um off
   a power strap), so the SoC's routing to the block changes once more; the
   tables are frozen from this release on.
 - A scan input's path must hold at FF with a minimum delay of 0, so its
-  hold cells eat the setup margin. Each partition now keeps 30% of the
-  period between a scan pin and its flop, and the top's wire to a
+  hold cells eat the setup margin. In release 1.4 each partition keeps 30%
+  of the period between a scan pin and its flop, and the top's wire to a
   partition's scan pin 30%; release 1.2 gave the partition a quarter.
+  Release 2.0 keeps a fixed 283 ps in the partition and gives the top's
+  wire 27.5% of 870 ps.
 - The top's own scan chains end 15 to 80 um from their pins, since its
   registers stand in the strips and none near the south edge.
 - The top's spares are sized for release 1.4's remap where each lane's
@@ -187,6 +195,37 @@ Known weaknesses:
   delays count from the mean clock arrival at the top's own registers, and
   in a flat run that mean takes in the partitions' registers too, so port
   paths there are shown but left to the top's own sign-off run.
+
+## Release 2.0
+
+Release 2.0 runs `clk` at 870 ps in func, so that a belt with eight
+8,192-pixel cameras at a 65 kHz line rate (4.26 G pixels per second) is
+carried even at 3.726 pixels per cycle (design plan, "Release 2.0: 1.15
+GHz speed grade"). The function and every other target are release 1.4's.
+Its first part is the fold of release 1.4's class remap into the RTL, the
+new clock with its budgets and power goals in every constraint and
+configuration, a trial of every level at 870 ps (run 21, record "Speed
+grade trial"), the RTL cut where the trial asked and its placed timing (run
+22, record "Release 2.0: the RTL at 870 ps, placed"). In run 22, on commit
+fcfba15, every level is placed within 5% of the period (worst slack
++21.7 ps in the lane, +47.0 ps in the front end, +70.9 ps at the top), the
+latency stays 21 cycles, and the lane stands at 58.2% of its core after
+placement. Timing closure, sign-off and hand-off at 870 ps are open: the
+front end's routed repair ends at -2.7 ps on a lane output port, and no
+level has been signed off at 870 ps. The status table above stays release
+1.4's until then. Known so far:
+
+- The front end's lane output ports lose about 44 ps to their gated
+  clock branch, and after the clock tree one stands at -38.4 ps (run 22).
+  Its pixel clock gate's enable, straight from `pix_valid`, keeps +5.6 ps.
+- The lane's products stay one stage and close only with the placement's
+  repair. The two cuts that were measured took the lane past the floorplan
+  check's 59%, and the lane now stands at 58.2% of its core after
+  placement.
+- Synthesis draws the front end's grant loop anew with every change of
+  text: -65.2 ps with ideal clocks for release 2.0's RTL, though it closes
+  with +73.7 ps after the clock tree.
+- Power at 870 ps has not been measured.
 
 ## Releases
 
@@ -272,11 +311,12 @@ Release 1.4 is release 1.3.1 with ECO 2, the class remap of `FLOOR`
 patches `eco/rtl.patch` and `eco/tb.patch`, applied to a copy; the stage
 `flow/eco2.tcl` maps the patch onto the top's spares in release 1.3.1's
 routed database and `flow/eco2_repair.tcl` repairs hold with spare
-buffers. Its clean `make signoff` is run 20, from commit c14dfb3: SIGNOFF
-PASS for the lane, the front end, release 1.3.1's top and the ECO's top
-(29, 29, 30 and 30 checks), and `--release` passes on all four
-(30, 30, 31 and 31 checks). The top's hand-off views come from the ECO's database. To
-rebuild it:
+buffers. The patches, the stage and the configuration `pcc_top_eco2` live
+in its commit and have left the head. Its clean `make signoff` is run 20,
+from commit c14dfb3: SIGNOFF PASS for the lane, the front end, release
+1.3.1's top and the ECO's top (29, 29, 30 and 30 checks), and `--release`
+passes on all four (30, 30, 31 and 31 checks). Its top's hand-off views
+come from the ECO's database. To rebuild it:
 
     git clone REPOSITORY pcc-1.4 && cd pcc-1.4 && git checkout c14dfb3
     make -j3 signoff
@@ -284,13 +324,17 @@ rebuild it:
 ## RTL changes
 
 The RTL was frozen at commit e634000 for release 1.0. Release 1.2 changes
-it for the reasons in run 14's power report (record "Release 1.2") and folds
-in ECO 1; each change gives its reason in its commit message. Releases 1.3
-and 1.3.1 keep release 1.2's RTL, and release 1.4's change is the patch
-`eco/rtl.patch` to a copy, since the lock holds `rtl/` at release 1.2. The outline
-is frozen as before: the die is 390 x 260 um (101,400 um2, 3:2), the front
-end 192 x 111 um and each lane 160 x 55 um, as the design plan derives
-them.
+it for the reasons in run 14's power report (record "Release 1.2") and
+folds in ECO 1; each change gives its reason in its commit message.
+Releases 1.3 and 1.3.1 keep release 1.2's RTL, and release 1.4's change is
+the patch `eco/rtl.patch` to a copy in its commit, since the lock then
+held `rtl/` at release 1.2. Release 2.0 lifts the RTL lock. Commit dd647bf
+folds release 1.4's remap into `rtl/` and moves `clk` to 870 ps, commit
+fbc6ca1 decides the front end's retire from registered flags, and commit
+fcfba15 keeps the lane's row sums in carry-save form; each names the trial's
+path that it cuts. The outline is frozen as before: the die is 390 x 260 um (101,400 um2, 3:2),
+the front end 192 x 111 um and each lane 160 x 55 um, as the design plan
+derives them.
 
 ## Building
 
@@ -302,7 +346,7 @@ specific to them lives in `tools/`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: the bench and the directed bench with mutants and coverage through sign-off, the four-state check after reset, the counter unit test, synthesis of every level, floorplan and placement of the front end with its checks, the pin tables and start DEFs against their generator and its bad case, equivalence of the placed front end with its RTL, early sign-off of every level, the floorplan checks, the directed bench with strict macro models and its bad case, and release 1.4's patched copy: its synthesis, bench lines, mutants and coverage. It prints `N passed, N failed`. |
+| `make ci` | The test command: the bench and the directed bench with mutants and coverage through sign-off, the four-state check after reset, the counter unit test, synthesis of every level, floorplan and placement of the front end with its checks, the pin tables and start DEFs against their generator and its bad case, equivalence of the placed front end and of the synthesized lane and top with their RTL, early sign-off of every level, the floorplan checks, the directed bench with strict macro models and its bad case, the mutants of the macro gates and coefficient reuse, and the mutants of the class remap. It prints `N passed, N failed`. |
 | `make sim` | Every bench run in the simulator |
 | `make synth` | Synthesis of every level |
 | `make signoff` | Every level rebuilt to GDS, the sign-off command on each, and every own check below; `make -k signoff SIGNOFF_KEEP_GOING=1` runs all of them before it fails |
@@ -312,14 +356,12 @@ specific to them lives in `tools/`.
 | `make handoff`, `handoff-bad` | Hand-off views of every level under `build/handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner and SDC per mode, and the check that they agree |
 | `make pin-tables` | The pin order of every level, written under `doc/pins` from its pin table |
 | `make pin-assign-check`, `pin-assign-check-bad` | The committed pin tables, start DEFs (die, rows, macros and pins from the pin and macro tables) and pin pages against their generators; the same on a copy with one macro moved by a site |
-| `make eco2-source`, `eco2-synth`, `eco2-sim`, `eco2-mutants` | Release 1.4's patched copy under `build/eco2/src`, its synthesis, its bench lines in the simulator, and the mutants of the remap |
-| `make eco2-layout`, `eco2-timing`, `scan-sim-eco2` | ECO 2 in the spares of release 1.3.1's routed top, with its hold repair and finish; the timing of its new paths at SS and FF in both modes; scan shift through its chains |
-| `make record-eco2-tables`, `record-pictures-eco2` | The record's tables of the spares taken and every changed net, and the pictures of the ECO's top |
-| `make trial-remap` | The trial of release 1.4's remap in spare cell types on the top after its clock tree, at the buffer's head and at its write side, at SS and FF |
 | `make htree-pcc_top`, `check-tap-spread` | The top's H-tree, and its tap spread on the routed and extracted top |
 | `make flat-timing`, `flat-timing-bad` | Flat timing of all levels at SS and FF: slack, insertion, skew across both levels and the partition budgets |
 | `make scan-sim`, `xcheck`, `unit`, `check-shares-LEVEL` | Scan shift through every chain, control outputs known after reset, counter carry, SLVT and hold-buffer shares |
 | `make check-floorplan` | The floorplan and scan check on every placed level, and on its bad case |
+| `make trial-LEVEL` | The worst setup path of each unit and kind of a placed level, before and after the placement's repair and after the clock tree |
+| `make remap-mutants` | The mutants of the class remap, each planted in a copy of the RTL and run against the bench lines that set the remap or read `FLOOR` back |
 | `make gating-strict`, `gating-strict-bad`, `gating-mutants` | The directed bench of the macro gates and coefficient reuse with strict macro models, its planted stale-word fault, and the mutants of that logic against both benches |
 | `make macro-neighbours-LEVEL`, `clock-arrivals-LEVEL` | Each macro's clock arrival and its worst hold and setup against the registers around it; the mean clock arrival at a level's own registers |
 
