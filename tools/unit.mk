@@ -2,10 +2,11 @@
 
 UNIT_DIR := $(BUILD)/unit
 UNIT_COUNTERS := tb/models/ICGx1_ASAP7_75t_R.sv rtl/common/pcc_clock_gate.sv
+UNIT_DISTANCE := $(UNIT_COUNTERS) tb/pcc_model_pkg.sv
 
-.PHONY: unit unit-counters unit-counters-bad
+.PHONY: unit unit-counters unit-counters-bad unit-distance unit-distance-bad
 
-unit: unit-counters unit-counters-bad
+unit: unit-counters unit-counters-bad unit-distance unit-distance-bad
 
 unit-counters:
 	@mkdir -p $(UNIT_DIR)
@@ -21,3 +22,39 @@ unit-counters-bad:
 		--top pcc_top_counters_tb > $(UNIT_DIR)/counters_bad.log 2>&1; then \
 		echo "the counter test passed on a counter without carry"; exit 1; fi
 	@grep -q 'expected' $(UNIT_DIR)/counters_bad.log && echo "counter test fails on the planted fault, as it must"
+
+unit-distance:
+	@mkdir -p $(UNIT_DIR)
+	TMPDIR=/tmp poppy sim $(UNIT_DISTANCE) rtl/lane/pcc_lane_distance.sv tests/unit/pcc_lane_distance_tb.sv \
+		--top pcc_lane_distance_tb > $(UNIT_DIR)/distance.log 2>&1 || { tail -5 $(UNIT_DIR)/distance.log; exit 1; }
+	@grep 'items checked' $(UNIT_DIR)/distance.log
+	@grep -x '1 passed, 0 failed' $(UNIT_DIR)/distance.log
+
+# Planted faults in copies of the distance unit, each of which the test must
+# fail with a mismatch. The first is the mutant that the top-level bench let
+# through: bit 1 of row 0's first product stuck at 1 in the sum vector only.
+DISTANCE_FAULTS := save_bit1 carry_bit5 clamp_high clamp_low candidate_limit reached_limit
+DISTANCE_FAULT_save_bit1 := s/row0_save = row0_a ^ row0_b ^ row0_c;/row0_save = (row0_a | 22'sd2) ^ row0_b ^ row0_c;/
+DISTANCE_FAULT_carry_bit5 := s/row0_b \& row0_c) << 1;/row0_b \& row0_c) << 1 \& ~22'h20;/
+DISTANCE_FAULT_clamp_high := s/value > 18'sd4095/value > 18'sd4096/
+DISTANCE_FAULT_clamp_low := s/value < -18'sd4095/value < -18'sd4096/
+DISTANCE_FAULT_candidate_limit := s/distance_9 <= limit_9/distance_9 < limit_9/
+DISTANCE_FAULT_reached_limit := s/<= scaled_distance/< scaled_distance/
+DISTANCE_BAD := $(addprefix unit-distance-bad-,$(DISTANCE_FAULTS))
+
+.PHONY: $(DISTANCE_BAD)
+
+unit-distance-bad: $(DISTANCE_BAD)
+
+$(DISTANCE_BAD): unit-distance-bad-%:
+	@mkdir -p $(UNIT_DIR)
+	sed "$(DISTANCE_FAULT_$*)" rtl/lane/pcc_lane_distance.sv > $(UNIT_DIR)/distance_$*.sv
+	@test "$$(diff rtl/lane/pcc_lane_distance.sv $(UNIT_DIR)/distance_$*.sv | grep -c '^>')" = 1 \
+		|| { echo "$*: the fault did not change exactly one line"; exit 1; }
+	@if TMPDIR=/tmp poppy sim $(UNIT_DISTANCE) $(UNIT_DIR)/distance_$*.sv tests/unit/pcc_lane_distance_tb.sv \
+		--top pcc_lane_distance_tb > $(UNIT_DIR)/distance_$*.log 2>&1; then \
+		echo "$*: the distance test passed on a planted fault"; exit 1; fi
+	@grep -qx '0 passed, 1 failed' $(UNIT_DIR)/distance_$*.log \
+		|| { echo "$*: the test stopped before its verdict"; tail -5 $(UNIT_DIR)/distance_$*.log; exit 1; }
+	@echo "$*: $$(grep -m1 'mismatch at item' $(UNIT_DIR)/distance_$*.log || echo 'no mismatch line')"
+	@grep -q 'mismatch at item' $(UNIT_DIR)/distance_$*.log
