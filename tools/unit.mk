@@ -31,15 +31,17 @@ unit-distance:
 	@grep -x '1 passed, 0 failed' $(UNIT_DIR)/distance.log
 
 # Planted faults in copies of the distance unit, each of which the test must
-# fail with a mismatch. The first is the mutant that the top-level bench let
-# through: bit 1 of row 0's first product stuck at 1 in the sum vector only.
-DISTANCE_FAULTS := save_bit1 carry_bit5 clamp_high clamp_low candidate_limit reached_limit
+# fail with a mismatch. The first and the last are mutants that the top-level
+# bench let through: bit 1 of row 0's first product stuck at 1 in the sum
+# vector only, and bit 2 of a limit multiple stuck at 0.
+DISTANCE_FAULTS := save_bit1 carry_bit5 clamp_high clamp_low candidate_limit reached_limit multiple_bit2
 DISTANCE_FAULT_save_bit1 := s/row0_save = row0_a ^ row0_b ^ row0_c;/row0_save = (row0_a | 22'sd2) ^ row0_b ^ row0_c;/
 DISTANCE_FAULT_carry_bit5 := s/row0_b \& row0_c) << 1;/row0_b \& row0_c) << 1 \& ~22'h20;/
 DISTANCE_FAULT_clamp_high := s/value > 18'sd4095/value > 18'sd4096/
 DISTANCE_FAULT_clamp_low := s/value < -18'sd4095/value < -18'sd4096/
 DISTANCE_FAULT_candidate_limit := s/distance_9 <= limit_9/distance_9 < limit_9/
 DISTANCE_FAULT_reached_limit := s/<= scaled_distance/< scaled_distance/
+DISTANCE_FAULT_multiple_bit2 := s/= 28'(limit_9) \* 28'(j) <=/= ((28'(limit_9) * 28'(j)) \& ~28'd4) <=/
 DISTANCE_BAD := $(addprefix unit-distance-bad-,$(DISTANCE_FAULTS))
 
 .PHONY: $(DISTANCE_BAD)
