@@ -75,7 +75,10 @@ Routed hold (ps)           +6.3 / +12.6    +4.5 / +6.0     not run
 =========================  ==============  ==============  ==============
 
 Each cell gives the trial's figure, then this run's. The top's RTL is
-unchanged; its figures move with the partitions' abstracts. Every level is
+unchanged; its figures move with the partitions' abstracts. At its first
+synthesis the new lane has 18,919 cells with ``CLASSES`` = 4, the largest
+value that the specification accepts and still the nearest to the planned
+24,000 cells (run 1 counted fewer for 2 and 3), so ``CLASSES`` stays 4. Every level is
 placed within 5% of the period, as release 2.0's second part requires to
 start: the worst placed slack is +21.7 ps in the lane, +47.0 ps in the
 front end and +70.9 ps at the top.
@@ -136,6 +139,33 @@ Checks on this run's layouts: ``make scan-sim`` (22 chains of the three
 levels shift with the traced length and polarity) and ``scan-sim-bad``,
 and ``make check-floorplan`` (every level passes; the lane at 58.2% of its
 core after placement, the front end's 24.0% listed as pending) passed.
+
+Tests of the RTL
+----------------
+
+``.ci/run`` in a clean clone of commit cbafe8c, with an empty home folder,
+ended with 18 passed, 0 failed in about 18 minutes: the locked bench's
+twelve runs (21 cycles, 3.809 pixels per cycle, also with the remap set),
+coverage (99.7% of lines and 98.7% of branches by the design's own bench),
+the top's mutant draw, the gating tests with strict macro models and their
+15 mutants, the remap's 27 mutants, equivalence of the placed front end and
+of the synthesized lane and top, the four-state check and early sign-off
+of every level. The partitions' own draws, run with ``--only
+lock,design,bench,mutants,coverage``, passed too: the front end's with
+every mutant caught, the lane's with the six survivors of release 1.4's
+draw (reuse and reset terms that change no result, a stage gate held open,
+and bit 2 of a limit multiple).
+
+The top's draw left one survivor in the new logic: bit 1 of row 0's first
+product stuck at 1 in the carry-save sum vector, which shifts d2 only when
+the row sum crosses a multiple of 16 and no bench pixel showed. The locked
+bench cannot change, so a unit test of the distance unit against the
+model's ``slot_d2`` and ``ellipsoid_confidence`` now runs in ``make unit``
+(431,444 items, directed ones built from the row sums, the clamp and the
+limit multiples they need). It fails on that mutant (5,602 items differ),
+on the limit-multiple survivor of the lane's draw, and on five other
+planted faults. The sign-off's draw counts only its own benches, so both
+stay survivors there.
 
 .. image:: pictures/pcc_lane_place.png
 
