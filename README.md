@@ -78,7 +78,7 @@ The project's own checks run in `make signoff`, and each is also run on a
 planted bad input that it must fail: floorplan and scan (utilization,
 keep-out, pin sides, macro orientation, chains, routing layers, channels),
 scan shift through all 22 chains, the four-state check that no control
-output is unknown after reset, the counter carry, the SLVT and hold-buffer
+output is unknown after reset, the counter carry, the lane's distance unit against the reference model, the SLVT and hold-buffer
 shares of every level, the H-tree tap spread, the layout stop-checks, flat
 timing at SS and FF, the agreement of every level's hand-off views, their
 units included, the directed tests of the macro gates and coefficient
@@ -346,7 +346,7 @@ specific to them lives in `tools/`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: the bench and the directed bench with mutants and coverage through sign-off, the four-state check after reset, the counter unit test, synthesis of every level, floorplan and placement of the front end with its checks, the pin tables and start DEFs against their generator and its bad case, equivalence of the placed front end and of the synthesized lane and top with their RTL, early sign-off of every level, the floorplan checks, the directed bench with strict macro models and its bad case, the mutants of the macro gates and coefficient reuse, and the mutants of the class remap. It prints `N passed, N failed`. |
+| `make ci` | The test command: the bench and the directed bench with mutants and coverage through sign-off, the four-state check after reset, the unit tests of the counter carry and of the lane's distance unit, synthesis of every level, floorplan and placement of the front end with its checks, the pin tables and start DEFs against their generator and its bad case, equivalence of the placed front end and of the synthesized lane and top with their RTL, early sign-off of every level, the floorplan checks, the directed bench with strict macro models and its bad case, the mutants of the macro gates and coefficient reuse, and the mutants of the class remap. It prints `N passed, N failed`. |
 | `make sim` | Every bench run in the simulator |
 | `make synth` | Synthesis of every level |
 | `make signoff` | Every level rebuilt to GDS, the sign-off command on each, and every own check below; `make -k signoff SIGNOFF_KEEP_GOING=1` runs all of them before it fails |
@@ -358,7 +358,7 @@ specific to them lives in `tools/`.
 | `make pin-assign-check`, `pin-assign-check-bad` | The committed pin tables, start DEFs (die, rows, macros and pins from the pin and macro tables) and pin pages against their generators; the same on a copy with one macro moved by a site |
 | `make htree-pcc_top`, `check-tap-spread` | The top's H-tree, and its tap spread on the routed and extracted top |
 | `make flat-timing`, `flat-timing-bad` | Flat timing of all levels at SS and FF: slack, insertion, skew across both levels and the partition budgets |
-| `make scan-sim`, `xcheck`, `unit`, `check-shares-LEVEL` | Scan shift through every chain, control outputs known after reset, counter carry, SLVT and hold-buffer shares |
+| `make scan-sim`, `xcheck`, `unit`, `check-shares-LEVEL` | Scan shift through every chain, control outputs known after reset, counter carry and the distance unit against the model, SLVT and hold-buffer shares |
 | `make check-floorplan` | The floorplan and scan check on every placed level, and on its bad case |
 | `make trial-LEVEL` | The worst setup path of each unit and kind of a placed level, before and after the placement's repair and after the clock tree |
 | `make remap-mutants` | The mutants of the class remap, each planted in a copy of the RTL and run against the bench lines that set the remap or read `FLOOR` back |
