@@ -78,20 +78,21 @@ The project's own checks run in `make signoff`, and each is also run on a
 planted bad input that it must fail: floorplan and scan (utilization,
 keep-out, pin sides, macro orientation, chains, routing layers, channels),
 scan shift through all 22 chains, the four-state check that no control
-output is unknown after reset, the counter carry, the lane's distance unit against the reference model, the SLVT and hold-buffer
-shares of every level, the H-tree tap spread, the layout stop-checks, flat
-timing at SS and FF, the agreement of every level's hand-off views, their
-units included, the directed tests of the macro gates and coefficient
-reuse with strict macro models, with their mutants, and the committed pin
-tables, macro tables and start DEFs against their generator (on a copy with
-one macro moved), and the 27 mutants of the remap. Release 1.4's run also
-checked the scan shift through every chain of the ECO's top and the timing
-of the ECO's new paths at SS and FF in both modes, with scripts that live
-in its commit. The sign-off's frozen check compares every level's final
-pins, pin order, outline and macros with its start. The static drop and the
-SRAMs' power are measured by the sign-off command at each level, so no own
-script repeats them. No constraint limits the slew of a clock path, so there
-is no clock-slew check of our own.
+output is unknown after reset, the counter carry, the lane's distance unit
+against the reference model, the SLVT and hold-buffer shares of every
+level, the H-tree tap spread, the layout stop-checks, flat timing at SS and
+FF, the agreement of every level's hand-off views, their units included,
+the directed tests of the macro gates and coefficient reuse with strict
+macro models, with their mutants, and the committed pin tables, macro
+tables and start DEFs against their generator (on a copy with one macro
+moved), and the 27 mutants of the remap. Release 1.4's run also checked the
+scan shift through every chain of the ECO's top and the timing of the ECO's
+new paths at SS and FF in both modes, with scripts that live in its commit.
+The sign-off's frozen check compares every level's final pins, pin order,
+outline and macros with its start. The static drop and the SRAMs' power are
+measured by the sign-off command at each level, so no own script repeats
+them. No constraint limits the slew of a clock path, so there is no
+clock-slew check of our own.
 
 Power on the workload is 64.64 mW for the whole top, 8.59 mW per lane and
 28.68 mW for the front end, against 107.68, 14.04 and 50.07 mW in release
