@@ -160,6 +160,7 @@ module pcc_top_apb #(
   end
 
   // transfer control
+  logic ready_reg;
   logic access;
   logic blocked;
   logic idle;
@@ -172,7 +173,12 @@ module pcc_top_apb #(
   logic answer_error;
   logic [31:0] answer_data;
 
-  assign access = apb_psel & apb_penable & ~apb_pready & ~waiting;
+  // The ready register clears one edge after the synchronized reset falls,
+  // so the port is also gated by that reset, itself a register. No transfer
+  // then ends from the first edge at which the reset acts.
+  assign apb_pready = ready_reg & reset_n;
+
+  assign access = apb_psel & apb_penable & ~ready_reg & ~waiting;
   assign blocked = core_in_reset | core_reset_seen;
   assign idle = acknowledge_sync == request;
 
@@ -203,11 +209,11 @@ module pcc_top_apb #(
   always_ff @(posedge pclk) begin
     if (!reset_n) begin
       waiting <= 1'b0;
-      apb_pready <= 1'b0;
+      ready_reg <= 1'b0;
       apb_pslverr <= 1'b0;
     end else begin
       waiting <= send | (waiting & ~answer_remote & ~abort);
-      apb_pready <= answer;
+      ready_reg <= answer;
       apb_pslverr <= answer & answer_error;
     end
   end

@@ -21,6 +21,7 @@ module pcc_top_input #(
 
   localparam int CREDIT_BITS = $clog2(CREDITS + 1);
 
+  logic                   ready_reg;
   logic                   head_valid;
   logic                   tail_valid;
   logic [127:0]           head_data;
@@ -39,6 +40,10 @@ module pcc_top_input #(
   logic [CREDIT_BITS-1:0] credits_used_next;
 
   // handshakes
+  // The ready register clears one edge after the synchronized reset falls,
+  // so the port is also gated by that reset, itself a register. No beat is
+  // then taken from the first edge at which the reset acts.
+  assign pix_ready = ready_reg & rst_n;
   assign accept = pix_valid & pix_ready;
   assign move = head_valid & frontend_ready & credit_free & ~load_mode;
 
@@ -61,12 +66,12 @@ module pcc_top_input #(
       head_valid <= 1'b0;
       tail_valid <= 1'b0;
       input_closed <= 1'b1;
-      pix_ready <= 1'b0;
+      ready_reg <= 1'b0;
     end else begin
       head_valid <= head_valid_next;
       tail_valid <= tail_valid_next;
       input_closed <= input_closed_next;
-      pix_ready <= ~(head_valid_next & tail_valid_next) & ~input_closed_next;
+      ready_reg <= ~(head_valid_next & tail_valid_next) & ~input_closed_next;
     end
   end
 

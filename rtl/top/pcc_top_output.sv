@@ -1,12 +1,12 @@
-// Output FIFO of result beats with the registered res_valid and res_data. The
-// four lanes' results of one beat are written as one entry, and the head entry
-// moves into the output register whenever it is empty or being taken. Every
-// beat that leaves returns one credit to the input side, a cycle later. The
-// class remap of FLOOR is applied as a beat is written: each class equal to
-// from is stored as to. The floor and code of FLOOR are applied as the head
-// entry moves into the output register: each result whose confidence lies
-// below the floor leaves as the replacement class with confidence 0, so that a
-// replaced result is never remapped.
+// Output FIFO of result beats with the output register of res_valid and
+// res_data. The four lanes' results of one beat are written as one entry, and
+// the head entry moves into the output register whenever it is empty or being
+// taken. Every beat that leaves returns one credit to the input side, a cycle
+// later. The class remap of FLOOR is applied as a beat is written: each class
+// equal to from is stored as to. The floor and code of FLOOR are applied as
+// the head entry moves into the output register: each result whose confidence
+// lies below the floor leaves as the replacement class with confidence 0, so
+// that a replaced result is never remapped.
 module pcc_top_output #(
   parameter int DEPTH = 32
 ) (
@@ -32,6 +32,7 @@ module pcc_top_output #(
   localparam int POINTER_BITS = $clog2(DEPTH);
 
   logic [31:0]           entries [DEPTH];
+  logic                  valid_reg;
   logic [POINTER_BITS:0] write_pointer;
   logic [POINTER_BITS:0] read_pointer;
   logic                  empty;
@@ -39,9 +40,14 @@ module pcc_top_output #(
   logic                  load;
   logic                  leave;
 
+  // The valid register clears one edge after the synchronized reset falls,
+  // so the port is also gated by that reset, itself a register. No result is
+  // then handed over from the first edge at which the reset acts.
+  assign res_valid = valid_reg & rst_n;
+
   assign empty = write_pointer == read_pointer;
   assign full = write_pointer == {~read_pointer[POINTER_BITS], read_pointer[POINTER_BITS-1:0]};
-  assign load = ~empty & (~res_valid | res_ready);
+  assign load = ~empty & (~valid_reg | res_ready);
   assign leave = res_valid & res_ready;
 
   // pointers and flags
@@ -49,12 +55,12 @@ module pcc_top_output #(
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      res_valid <= 1'b0;
+      valid_reg <= 1'b0;
       credit_return <= 1'b0;
     end else begin
       write_pointer <= write_pointer + (POINTER_BITS + 1)'(write);
       read_pointer <= read_pointer + (POINTER_BITS + 1)'(load);
-      res_valid <= load | (res_valid & ~res_ready);
+      valid_reg <= load | (valid_reg & ~res_ready);
       credit_return <= leave;
     end
   end
