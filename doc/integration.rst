@@ -161,7 +161,8 @@ Clocks and port timing
 ----------------------
 
 ``clk`` (870 ps in func, 10 ns in shift) and ``pclk`` (10 ns) are
-asynchronous to each other. The block's port delays count from the mean
+asynchronous to each other. Either may run slower within the rule of the
+interface specification, section "Top-level ports". The block's port delays count from the mean
 clock arrival at its own registers, not from the ``clk`` pin. The SoC must
 therefore clock the aggregator and the ejector controller so that their
 registers see ``clk`` at that arrival, and the APB master so that it sees
@@ -414,12 +415,11 @@ Resets
 ------
 
 ``rst_n`` and ``presetn`` are asynchronous and synchronized inside the block.
-Each must be held low for at least 64 ``clk`` cycles and 8 ``pclk`` cycles,
-whichever is longer, with both clocks running. At the functional clocks
-that is 80 ns. Either may be asserted alone or with the other, at any time. After a
-core reset the engine is in load mode with undefined tables, and software
-must load the table and coefficients before it leaves load mode. The
-interface specification, section Resets, gives what each reset does alone.
+Their minimum length, what each does alone, the edge from which the ports
+close and the state in which the core leaves reset are given in the
+interface specification, section "Resets". At the functional clocks the
+minimum length is 80 ns. After a core reset software must load the table
+and coefficients before it leaves load mode.
 
 FLOOR from release 1.4
 ----------------------

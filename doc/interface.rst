@@ -42,8 +42,8 @@ Port              Dir    Width   Clock  Function
 ``presetn``       in     1       --     APB reset, active low, asynchronous to both clocks
 ``pix_valid``     in     1       clk    A beat of four pixels is offered
 ``pix_data``      in     128     clk    Four pixels, slot ``n`` in bits ``32n+31:32n``
-``pix_ready``     out    1       clk    The engine takes the beat (registered)
-``res_valid``     out    1       clk    A beat of four results is offered (registered)
+``pix_ready``     out    1       clk    The engine takes the beat (from registers)
+``res_valid``     out    1       clk    A beat of four results is offered (from registers)
 ``res_data``      out    32      clk    Four results, slot ``n`` in bits ``8n+7:8n`` (registered)
 ``res_ready``     in     1       clk    The ejector controller takes the beat
 ``apb_psel``      in     1       pclk   APB select
@@ -52,12 +52,19 @@ Port              Dir    Width   Clock  Function
 ``apb_paddr``     in     12      pclk   Byte address; bits 1:0 are ignored
 ``apb_pwdata``    in     32      pclk   Write data
 ``apb_prdata``    out    32      pclk   Read data, valid with ``apb_pready`` (registered)
-``apb_pready``    out    1       pclk   Transfer ends (registered)
+``apb_pready``    out    1       pclk   Transfer ends (from registers)
 ``apb_pslverr``   out    1       pclk   Transfer ends in error, valid with ``apb_pready`` (registered)
 ``scan_en``       in     1       --     Scan shift enable; held low in functional mode
 ``scan_in``       in     16      --     Scan chain inputs
 ``scan_out``      out    16      --     Scan chain outputs
 ================  =====  ======  =====  ==================================================
+
+Either clock may run slower than rated, provided that the period of ``clk``
+is at most that of ``pclk``.
+
+An output marked "from registers" is its register gated by the synchronized
+reset of its domain, which is a register too, so no input reaches it in the
+same cycle.
 
 Result slot ``n`` always belongs to pixel slot ``n`` of the same beat, and
 beats leave in the order in which they arrived.
@@ -102,7 +109,8 @@ Coefficient word
 Each lane holds a 512-bit coefficient word for each of the 64 zones, across
 two macros of 256 bits. Class slot ``k`` (0 to 3) sits in coefficient macro
 ``k/2``, bits ``128*(k%2)+127`` down to ``128*(k%2)``. Slots at and above the
-lane's ``CLASSES`` parameter are never read. A slot holds:
+lane's ``CLASSES`` parameter take no part in classification. Both macros are
+written and read back at every ``CLASSES``. A slot holds:
 
 =========  ========  ===========================================================
 Bits       Name      Meaning
@@ -218,7 +226,8 @@ The slave follows APB3: a transfer is a setup cycle (``apb_psel`` high,
 ``apb_penable`` low) and one or more access cycles (``apb_psel`` and
 ``apb_penable`` high) that end when ``apb_pready`` is high. ``apb_pready`` is
 low in the first access cycle of every transfer. Bits 1:0 of the address are
-ignored. A transfer to an address not listed below ends with
+ignored. Bits that a register's row does not name are ignored on write and
+read 0. A transfer to an address not listed below ends with
 ``apb_pslverr`` and has no effect. Writes to read-only registers end with
 ``apb_pslverr``. Reads of write-only registers return 0 without error and have
 no effect.
@@ -227,16 +236,17 @@ no effect.
 Offset   Name           Type  Function
 =======  =============  ====  ========================================================
 0x000    ID             R     Bits 31:4 read ``0x5043431``, bits 3:0 give ``CLASSES``
-0x004    STATUS         R/W   Bit 0 ``load_mode``, bit 1 ``drained``, bit 2
-                              ``core_reset_seen`` (write 1 to clear), bit 3
-                              ``core_in_reset``; other bits read 0
+0x004    STATUS         R/W   Bit 0 ``load_mode``, bit 1 ``drained`` (no beat in the
+                              front end or the lanes, in load mode or not), bit 2
+                              ``core_reset_seen`` (write 1 to clear; a write while
+                              ``core_in_reset`` is 1 leaves it set), bit 3
+                              ``core_in_reset``
 0x008    MODE           W     Command: bit 0 set enters load mode, clear leaves it
 0x00C    SNAPSHOT       W     Command: copy all class counters; bit 0 set also clears them
 0x010    COMMIT         W     Command: write the staged word. Bits 3:0 target, bits 15:8 word
 0x014    READ_SEL       R/W   Readback target: bits 3:0 target, bits 15:8 word, bits 17:16 lane
 0x018    FLOOR          R/W   Command, both ways: bits 3:0 ``floor``, bits 11:8 ``code``, bits
-                              19:16 ``from`` and bits 23:20 ``to`` (see Confidence floor). Other
-                              bits are ignored on write and read 0
+                              19:16 ``from`` and bits 23:20 ``to`` (see Confidence floor)
 0x020    SLICE0..7      W     Command: stage slice ``i`` (at 0x020 + 4i), bits ``32i+31:32i`` of the word
 0x040    READ0..7       R     Command: read slice ``i`` (at 0x040 + 4i) of the word chosen by READ_SEL
 0x100    COUNT_LO0..15  R     Command: bits 31:0 of counter snapshot ``k``, at 0x100 + 8k
@@ -246,10 +256,12 @@ Offset   Name           Type  Function
 Targets are 0 to 7 for table banks 0 to 7 and 8 or 9 for coefficient macro 0
 or 1. A coefficient commit writes the same word into all four lanes; a
 coefficient readback reads the lane that READ_SEL names. Table words use word
-addresses 0 to 255 and slices 0 to 3. Coefficient words use addresses 0 to 63
-(bits 15:14 of the field are ignored) and slices 0 to 7. A COMMIT or READ with
-a target of 10 or more ends with ``apb_pslverr`` and does nothing. READ_SEL
-resets to 0. The staged word is held in the core and resets to 0 with the core.
+addresses 0 to 255 and slices 0 to 3. READ4 to READ7 of a table target end
+without error and return undefined data. Coefficient words use addresses 0 to
+63 (bits 15:14 of the field are ignored) and slices 0 to 7. A COMMIT or READ
+with a target of 10 or more ends with ``apb_pslverr`` and does nothing.
+READ_SEL resets to 0. The staged word is held in the core and resets to 0 with
+the core.
 
 Commands
 ~~~~~~~~
@@ -258,46 +270,52 @@ The registers marked "command" act in the core clock domain. The APB slave
 passes the command and its payload to the core through a request and
 acknowledge handshake that carries a sequence bit, and ``apb_pready`` stays
 low until the core acknowledges. A command therefore takes a few ``pclk``
-cycles. The core takes the payload when it sees the request, and only one
-command is ever outstanding.
+cycles. The local registers, unlisted offsets and refused commands end in the
+second access cycle. At the rated clocks, a command that is not held for the
+drain ends within six access cycles. The core takes the payload when it sees
+the request, and only one command is ever outstanding.
 
 - MODE, SNAPSHOT and SLICE are acknowledged as soon as the core has acted.
-- COMMIT and READ act on a macro. They end with ``apb_pslverr`` and do
-  nothing outside load mode. In load mode the core holds them until the front
-  end and the lanes have drained (at most about 100 core cycles after load
-  mode was entered), so a command never meets a lookup in a macro. The
-  transfer's wait is therefore bounded.
-- COUNT reads return the last snapshot. After a core reset the snapshot reads
-  0.
-- FLOOR writes and reads are acknowledged as soon as the core has acted; a
-  read returns the core's register.
-- A command ends at once with ``apb_pslverr``, and does nothing, while the
-  core is in reset or while ``core_reset_seen`` is set. A command that is
-  waiting for the core when the core is reset ends the same way.
+- COMMIT and READ act on a macro. They end with ``apb_pslverr`` and do nothing
+  outside load mode. In load mode the core holds them until the front end and
+  the lanes have drained (at most 100 ``clk`` cycles after the MODE write that
+  entered load mode ends), so a command never meets a lookup in a macro. The
+  transfer's wait is therefore bounded. - COUNT reads return the last
+  snapshot. After a core reset the snapshot reads 0. - FLOOR writes and reads
+  are acknowledged as soon as the core has acted; a read returns the core's
+  register. - A command is refused (it ends with ``apb_pslverr`` and does
+  nothing) while the core is in reset or while ``core_reset_seen`` is set. A
+  command that is waiting for the core when the core is reset ends the same
+  way.
 
 Load mode
 ~~~~~~~~~
 
-Tables and coefficients are written only in load mode. Entering load mode is
-acknowledged at once: from then on no beat moves from the input buffer into
-the front end, so ``pix_ready`` falls once the two-beat input buffer is full.
-Beats already in the front end and lanes run to the output buffer, and
-``drained`` (STATUS bit 1) rises when none is left. The output buffer is not
-drained, so ``res_ready`` held low never holds up a load. Leaving load mode is
-acknowledged at once and the stream resumes. Slices may be staged at any time;
-a commit writes the whole staged word, which stays staged for the next commit.
+Tables and coefficients are written only in load mode. Like a FLOOR write, a
+MODE write acts at one instant between its setup edge ``S`` and its end ``E``
+(see "Window of a write" under "Confidence floor"). From the instant that it
+enters load mode, no beat moves from the input buffer into the front end, so
+``pix_ready`` falls once the two-beat input buffer is full. Beats already in
+the front end and lanes run to the output buffer, and ``drained`` (STATUS bit
+1) rises when none is left. The output buffer is not drained, so ``res_ready``
+held low never holds up a load. From the instant that a MODE write leaves load
+mode, the stream resumes. Slices may be staged at any time; a commit writes
+the whole staged word, which stays staged for the next commit.
 
 Class counters
 ~~~~~~~~~~~~~~
 
 Sixteen 48-bit counters count results by class code as they leave on
-``res_*``: each transfer adds, for each slot, one to the counter of that slot's
-class. A counter wraps to 0 after ``2^48 - 1`` (about 20 hours of full-rate
-results of one class). SNAPSHOT copies all sixteen counters together. Results
-handed over while the snapshot command crosses fall either into that snapshot
-or into the next, never both and never neither; with bit 0 set, the counters
-restart from zero at the same instant, so every result is in exactly one
-snapshot. Counters and snapshots are cleared by a core reset.
+``res_*``: each transfer adds, for each slot, one to the counter of that
+slot's class. A counter wraps to 0 after ``2^48 - 1`` (about 20 hours of
+full-rate results of one class). SNAPSHOT copies all sixteen counters
+together. Like a FLOOR write, a SNAPSHOT write acts at one instant between its
+setup edge ``S`` and its end ``E`` (see "Window of a write" under "Confidence
+floor"). Results handed over before ``S`` fall into that snapshot, those after
+``E`` into the next, and those between into one of the two, never both and
+never neither. With bit 0 set, the counters restart from zero at the same
+instant, so every result is in exactly one snapshot. Counters and snapshots
+are cleared by a core reset.
 
 Confidence floor
 ~~~~~~~~~~~~~~~~
@@ -415,7 +433,8 @@ Core reset alone (``rst_n``):
 - Every core register returns to its reset value: input buffer, credits,
   front end and lanes, output buffer (``res_valid`` low), staged word,
   counters and snapshots, and all four fields of ``FLOOR``. The core leaves
-  reset in load mode with ``pix_ready`` low. Beats in flight are lost.
+  reset in load mode with ``pix_ready`` low, and ``pix_ready`` stays low until
+  software leaves load mode. Beats in flight are lost.
 - The contents of the table and coefficient macros are undefined after a
   core reset. Software reloads them before leaving load mode.
 - The APB side sees the reset through a synchronizer: ``core_in_reset`` reads
@@ -434,9 +453,11 @@ APB reset alone (``presetn``):
   ``presetn`` rises, ``apb_pready`` stays low; an access waits and is then
   served.
 
-No port accepts a transfer while the logic behind it is in reset:
-``pix_ready`` and ``res_valid`` are low during a core reset, and APB commands
-end with ``apb_pslverr`` while the core is in reset.
+No port accepts a transfer while the logic behind it is in reset.
+``pix_ready`` and ``res_valid`` are low from the third ``clk`` edge after
+``rst_n`` falls, and ``apb_pready`` from the third ``pclk`` edge after
+``presetn`` falls. A beat taken at the first two edges is lost with the beats
+in flight. APB commands end with ``apb_pslverr`` while the core is in reset.
 
 Scan
 ----
@@ -452,7 +473,9 @@ Partition ports
 ---------------
 
 Each partition registers every port beside its pin. ``rst_n`` of a partition
-is a synchronous active-low reset driven from a register in the top.
+is a synchronous active-low reset driven from a register in the top. A
+partition acts on ``rst_n`` one cycle after its pin, so it takes pixels and
+load operations from the second cycle after ``rst_n`` rises.
 
 ``pcc_frontend``
 
@@ -495,7 +518,7 @@ Port             Dir    Width  Function
 ``ld_valid``     in     1      One load operation in this cycle
 ``ld_op``        in     2      0 stage a slice, 1 commit, 2 read, 3 none
 ``ld_sel``       in     4      Target: 0 to 7 table bank, 8 or 9 coefficient macro
-``ld_addr``      in     8      Word address
+``ld_addr``      in     8      Word address (a lane ignores bits 7:6)
 ``ld_slice``     in     3      Slice index
 ``ld_data``      in     32     Slice data
 ``ld_rvalid``    out    1      Read data is valid (a single-cycle pulse)
@@ -504,7 +527,8 @@ Port             Dir    Width  Function
 
 A partition ignores commits and reads whose target is not its own, and stages
 slices at any time (the front end keeps slices 0 to 3). A read answers with
-``ld_rvalid`` exactly once, four cycles after the operation at the pin. The
+``ld_rvalid`` exactly once, four cycles after the operation at the pin. A
+pixel may follow any load operation in the next cycle. The
 top issues a commit or read only in load mode after the partitions have
 drained, so a load operation never meets a lookup.
 

@@ -121,7 +121,10 @@ sustained stream of such beats runs at a quarter of the rate with the buffer
 full, which the R1 test holds.
 
 On the testbench's product-image workload the engine must reach at least 3.8
-pixels per cycle. At 943 ps that carries eight 8,192-pixel cameras at a
+pixels per cycle. The workload is a sequence of 36 lines of 2,048 pixels in 64
+zones, with one elliptical object of five classes (6 to 40 by 3 to 14 pixels)
+for every 1,800 pixels on a shaded belt, sensor noise, and four neighbouring
+pixels a beat. At 943 ps that carries eight 8,192-pixel cameras at a
 60 kHz line rate (3.93 G pixels per second against 4.24 G at four pixels per
 cycle). Release 2.0 raises the clock for a 65 kHz line rate (section
 "Release 2.0").
