@@ -581,14 +581,17 @@ module pcc_frontend (
   assign scan_out = '0;
 
   // checks
-  // The buffer check is armed only while the occupancy is in range, as it
-  // always is once the core reset has arrived. Before that, from an all-ones
-  // start, the bookkeeping holds garbage.
+  // The checks are armed by the first reset, because until then every
+  // register holds its power-up value. The buffer check also waits for the
+  // occupancy to be in range, as it always is once the reset has arrived.
+  logic check_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n && pixel_valid_q && occupancy <= 5'(DEPTH)) begin
+    if (!reset_n) check_armed <= 1'b1;
+    if (check_armed && reset_n && pixel_valid_q && occupancy <= 5'(DEPTH)) begin
       write_to_free_entry: assert (!live[write_pointer[3:0]]);
     end
-    if (reset_n && |load_bank) begin
+    if (check_armed && reset_n && |load_bank) begin
       load_without_lookup: assert (!(|bank_enable));
     end
   end

@@ -268,9 +268,14 @@ module pcc_lane #(
   assign scan_out = '0;
 
   // checks
-  // The top issues commits and reads only after the lanes have drained.
+  // The top issues commits and reads only after the lanes have drained. The
+  // check is armed by the first reset, because until then every register
+  // holds its power-up value.
+  logic check_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n && load_access) begin
+    if (!reset_n) check_armed <= 1'b1;
+    if (check_armed && reset_n && load_access) begin
       load_without_pixel: assert (!valid[1]);
     end
   end
