@@ -460,12 +460,17 @@ Top's core scan ports, outside      377.2 ps                  348 ps
 Power goals, lane / front end /     9.5 / 40.0 / 80.0 mW      10.3 / 43.4 / 86.7 mW
 top
 Latency, pixel to result            21 cycles                 21 cycles (limit 26)
+Stream and APB ports low in a       from the fourth edge      from the third edge
+reset                               after the reset falls     after the reset falls
 Top's hand-off views                database of the           the top's own layout
                                     metal-only change
 ==================================  ========================  ========================
 
-The pins, pin order and outline of every level, the partitions' places and
-the macros are release 1.4's, and the latency stays 21 cycles: the RTL
+The ports close one edge sooner in a reset because each of ``pix_ready``,
+``res_valid`` and ``apb_pready`` is now gated by its domain's synchronized
+reset (interface specification, section "Resets"). The pins, pin order and
+outline of every level, the partitions' places and the macros are release
+1.4's, and the latency stays 21 cycles: the RTL
 work of release 2.0 moved logic between existing stages and added none. A
 later change of any of them is an interface change and will be listed here
 with its reason.
