@@ -544,6 +544,70 @@ typical-only views are estimates.
      - n/a
      - n/a
      - 1,542 synthesized
+   * - 23
+     - 53566bf, in the build folder of run 22 (before the ports' reset gates)
+     - lane
+     - GDS, whole sign-off: every check passed but record (runs/signoff.csv then held 943 ps figures); no record, reports not kept
+     - +14.8
+     - 0
+     - +11.3
+     - 0
+     - 0 beyond stock
+     - n/a
+   * - 23
+     - 53566bf, in the build folder of run 22 (before the ports' reset gates)
+     - front end
+     - GDS, whole sign-off: every check passed but record; no record, reports not kept
+     - +5.6
+     - 0
+     - +5.4
+     - 0
+     - 0 beyond stock
+     - n/a
+   * - 23
+     - 53566bf, in the build folder of run 22 (before the ports' reset gates)
+     - top
+     - GDS, whole sign-off: every check passed but levels and record; no record, reports not kept
+     - +46.9
+     - 0
+     - +11.7
+     - 0
+     - 0 beyond stock
+     - n/a
+   * - 24
+     - 3570220, clean checkout
+     - lane and front end
+     - GDS, whole sign-off of each: SIGNOFF PASS (29 and 29 checks, record written), layouts as run 23
+     - +14.8 and +5.6
+     - 0
+     - +11.3 and +5.4
+     - 0
+     - 0 beyond stock
+     - 3,346 and 2,531
+   * - 24
+     - 3570220, clean checkout
+     - top, 390 x 260 um
+     - GDS, whole sign-off: SIGNOFF FAIL (29 passed, gatesim failed from a random start before the reset; record written)
+     - +25.0
+     - 0
+     - +10.0
+     - 0
+     - 0 beyond stock
+     - 2,250
+   * - 25
+     - 6690c0c, clean checkout
+     - lane, front end and top
+     - GDS, whole sign-off of each: SIGNOFF PASS (29, 29 and 30 checks, record written), layouts as run 24
+     - as run 24
+     - 0
+     - as run 24
+     - 0
+     - 0 beyond stock
+     - as run 24
+
+Each picture in ``runs/pictures`` is that of the latest run that drew it:
+the placed levels from run 22 and the others from run 25. The records of
+earlier runs show them as they stood at those records' commits.
 
 Records of the runs that decided something:
 
@@ -596,3 +660,7 @@ Records of the runs that decided something:
   registered flags, the lane's row sums in carry-save form, the lane cuts
   measured and not taken, every level's worst paths before and after, and
   the placed pictures (run 22).
+- Ports in a reset, and the head signed off at 870 ps: the stream and APB
+  ports that stayed open in the first cycle of a reset, their fix and
+  test, the partitions' checks that judged power-up values, and the head's
+  first whole sign-off at 870 ps (runs 24 and 25).
