@@ -1,104 +1,105 @@
 # Samarskite-PCC: pixel color classification engine
 
 The engine classifies the pixels of an optical food and recycling sorter.
-Every cycle of its 1.06 GHz clock it takes four calibrated pixels (8-bit R,
-G and B and a 6-bit belt zone) from the camera aggregator, looks each one up
-in a trained 32x32x32 color table, scores it against four class ellipsoids of
-its zone by Mahalanobis distance, and returns a class and a confidence to the
+Every cycle of its clock (1.15 GHz from release 2.0, 1.06 GHz up to
+release 1.4) it takes four calibrated pixels (8-bit R, G and B and a 6-bit
+belt zone) from the camera aggregator, looks each one up in a trained
+32x32x32 color table, scores it against four class ellipsoids of its zone
+by Mahalanobis distance, and returns a class and a confidence to the
 ejector controller. It is built in ASAP7 as a top level with one front-end
 partition (eight table banks, bank arbiter, reorder buffer) and four
-identical lane partitions (two coefficient macros and the distance pipelines
-each), with an APB slave for loading tables and coefficients and for reading
-per-class pixel counters.
+identical lane partitions (two coefficient macros and the distance
+pipelines each), with an APB slave for loading tables and coefficients and
+for reading per-class pixel counters.
 
-![The routed top of release 1.3.1: front end bottom left under the monitor keep-out, four lanes on the right (run 19)](runs/pictures/pcc_top_final.png)
+![The routed top at the head, at 870 ps: front end bottom left under the monitor keep-out, four lanes on the right (run 25)](runs/pictures/pcc_top_final.png)
 
 Releases 1.0, 1.1, 1.2, 1.3.1 and 1.4 are signed off by the sign-off
 command at every level; 1.1 added a confidence floor, 1.2 put every SRAM
 macro behind a clock gate, 1.3 gave every level a written pin table and
-spare cells, and 1.3.1 put the hard macros into every level's start and the
-top's spares beside the logic of the next change. Release 1.4 adds a class
-remap to `FLOOR`: software names one trained class to be reported as
-another (interface specification, "Confidence floor"). It is made in metal
-alone on release 1.3.1's routed top: its 196 new cells are the top's
-spares, and no cell is added, moved, resized or removed. In run 20, `make
-signoff` from a clean checkout of commit c14dfb3, the lane, the front end,
-release 1.3.1's top and the ECO's top give SIGNOFF PASS (29, 29, 30 and 30
-checks), and `signoff run --release` passes on all four (30, 30, 31 and 31 checks). One
-target of the project's own floorplan check is missed in every release:
-the front end's starting utilization is 22.0% against 50%, pending after
-three attempts.
+spare cells, 1.3.1 put the hard macros into every level's start and the
+top's spares beside the logic of the next change, and 1.4 added a class
+remap to `FLOOR` (interface specification, "Confidence floor"), made in
+metal alone on release 1.3.1's routed top (section "Releases").
 
-Release 2.0, the same function at 1.15 GHz (`clk` at 870 ps), is under
-way at the head of the repository and is not signed off (section "Release
-2.0" below).
+The head of the repository is release 2.0 in progress: release 1.4's
+function with `clk` at 870 ps (1.15 GHz), the stream and APB ports closed
+from the third edge after their reset falls (interface specification,
+"Resets"), and the interface specification's points made explicit. In run
+25, `make signoff` from a clean checkout of commit 6690c0c, the lane, the
+front end and the top give SIGNOFF PASS (29, 29 and 30 checks) and every
+own check passes. Release 2.0 is not released: its release run, hand-off
+record and run record "Release 2.0" are open (section "Release 2.0"). One
+target of the project's own floorplan check is missed in every release:
+the front end's starting utilization is 22.3% against 50%, pending after
+three attempts.
 
 ## Status
 
-Figures come from run 20, the build that `make -j2 signoff` made in a clean
-checkout of commit c14dfb3, with the figures recorded (see
-[Runs](runs/runs.rst) and the records "Release 1.4" and "Release 1.3.1").
-The top's figures are those of release 1.4's top, ECO 2's, where they
-differ from release 1.3.1's (given as "release 1.3.1"). The partitions'
-layouts and release 1.3.1's top are run 19's byte for byte, and the
-partitions' are run 18's. Flat timing, tap spread, the shares and the
-hand-off views are the project's own checks on those layouts. Bench
-figures come from the sign-off command's bench runs.
+Figures come from run 25, the build that `make -j2 -k signoff
+SIGNOFF_KEEP_GOING=1 SIGNOFF_FLAGS=--record` made in a
+clean checkout of commit 6690c0c at `clk` 870 ps, with the figures recorded
+(see [Runs](runs/runs.rst) and the record "Ports in a reset, and the head
+signed off at 870 ps"). Release 1.4's figures, at 943 ps, are given in
+parentheses where they differ (run 20). Flat timing, tap spread, the shares
+and the hand-off views are the project's own checks on the same layouts.
+Bench figures come from the sign-off command's bench runs.
 
 | Target | Limit | Measured | Where |
 | --- | --- | --- | --- |
 | Throughput on the product-image workload | at least 3.8 pixels per cycle | 3.809 at floor 0, at floor 9 and at floor 9 with class 2 remapped to 5 (3.726 at twice the object density, release 1.0) | bench, workload runs |
 | Latency, pixel to result, no conflicts | at most 26 cycles | 21 at floor 0, at floor 9 and with a remap set | bench, latency runs |
-| Power on the workload at TT (release 1.2's goals) | lane 9.5 mW, front end 40.0 mW, top 80.0 mW with the partitions | lane 8.59 mW, front end 28.68 mW, top 64.64 mW (release 1.3.1: 64.65) | sign-off power, goals |
-| Setup and hold at SS and FF, routed, extracted, 5% OCV | no negative slack; goals of this release at least 3 ps | lane +9.5 / +10.7 ps, front end +8.2 / +7.5 ps, top +82.5 / +4.5 ps (release 1.3.1: +84.1 / +5.2 ps) | sign-off, each level |
-| Setup of every `scan_in` path in `func` | no negative slack | lane +20.9 ps, front end +21.9 ps, top +102.9 ps at the worst, from the routed repair (release 1.3: top +119.0 ps) | routed repair, record "Release 1.3" |
-| Hold between each gated macro and its neighbours at FF | no negative slack | lane +22.6 ps into a macro, +157.6 ps out; front end +18.8 and +202.7 ps (release 1.2: +24.5 / +165.2 and +11.1 / +203.4 ps) | macro timing report |
-| Flat timing of all levels, register to register | no negative slack | setup +11.6 ps (SS), hold +7.6 ps (FF) (release 1.2: +16.2 / +8.5 ps) | flat timing |
-| Partition budgets (review finding R9) | add up to the 943 ps period | 180 + 370 + 180 + 30 + 40 + 143 = 943 ps | flat timing |
-| Clock insertion | 595 ps | 503.6 ps at SS, 313.3 ps at FF, from the `clk` pin (release 1.3: 503.0 / 313.0 ps) | flat timing |
-| Skew across both levels | 100 ps | 55.7 ps at SS, 38.5 ps at FF (release 1.3: 56.3 / 41.6 ps) | flat timing |
-| H-tree tap spread at SS | 15 ps | 6.7 ps (6.3 ps at FF), routed and extracted (release 1.3: 6.4 / 6.1 ps) | tap-spread check |
-| Lane size (sets `CLASSES`) | nearest 24,000 cells | 17,911 cells with `CLASSES` = 4 | synthesis |
-| SLVT share of cells, without the spares | at most 25% | lane 9.85%, front end 9.61%, top 6.59% (with the spares 9.68%, 9.48%, 6.42%) | share check |
-| Hold buffers, share of cell area, without the spares | 8% lanes and top, 10% front end | lane 2.37%, front end 4.21%, top 3.83% (with the spares 2.33%, 4.16%, 3.76%) | share check |
-| Starting utilization, before the spares | lanes 54%, front end 50% | lane 54.3%, front end 22.0% (pending: the banks' pin fields set its area; best attempt 28.1%) | floorplan check |
+| Power on the workload at TT (release 2.0's goals) | lane 10.3 mW, front end 43.4 mW, top 86.7 mW with the partitions | lane 8.69 mW, front end 28.74 mW, top 65.11 mW (release 1.4: 8.59, 28.68 and 64.64 mW) | sign-off power, goals |
+| Setup and hold at SS and FF, routed, extracted, 5% OCV | no negative slack; goals of this release at least 3 ps | lane +14.8 / +11.3 ps, front end +5.6 / +5.4 ps, top +25.0 / +10.0 ps (release 1.4: +9.5 / +10.7, +8.2 / +7.5 and +82.5 / +4.5 ps) | sign-off, each level |
+| Setup of every `scan_in` path in `func` | no negative slack | lane +26.4 ps, front end +16.4 ps, top +36.4 ps at the worst, from the routed repair | routed repair |
+| Hold between each gated macro and its neighbours at FF | no negative slack | lane +23.9 ps into a macro, +170.3 ps out; front end +17.6 and +188.2 ps (release 1.4: +22.6 / +157.6 and +18.8 / +202.7 ps) | macro timing report |
+| Flat timing of all levels, register to register | no negative slack | setup +13.5 ps (SS), hold +8.9 ps (FF) (release 1.4: +11.6 / +7.6 ps) | flat timing |
+| Partition budgets (review finding R9) | add up to the 870 ps period | 180 + 295 + 180 + 30 + 40 + 145 = 870 ps; the longest wire share is 274.7 of 295 ps | flat timing |
+| Clock insertion | 595 ps | 495.4 ps at SS, 310.8 ps at FF, from the `clk` pin (release 1.4: 503.6 / 313.3 ps) | flat timing |
+| Skew across both levels | 100 ps | 42.8 ps at SS, 44.7 ps at FF (release 1.4: 55.7 / 38.5 ps) | flat timing |
+| H-tree tap spread at SS | 15 ps | 6.6 ps (6.3 ps at FF), routed and extracted (release 1.4: 6.7 / 6.3 ps) | tap-spread check |
+| Lane size (sets `CLASSES`) | nearest 24,000 cells | 18,919 cells with `CLASSES` = 4 | synthesis |
+| SLVT share of cells, without the spares | at most 25% | lane 12.65%, front end 12.61%, top 10.38% (release 1.4: 9.85%, 9.61%, 6.59%) | share check |
+| Hold buffers, share of cell area, without the spares | 8% lanes and top, 10% front end | lane 2.84%, front end 3.25%, top 3.93% (release 1.4: 2.37%, 4.21%, 3.83%) | share check |
+| Starting utilization, before the spares | lanes 54%, front end 50% | lane 56.7%, front end 22.3% (pending: the banks' pin fields set its area; best attempt 28.1%); after placement 58.2% and 24.0% | floorplan check |
 | Pins, pin order, outline and macros against the start | every signal pin and hard macro at its table's place; die and core as the start's | 0 changes in each of the four items at every level (138, 380 and 282 pins; 2, 8 and 5 macros) | sign-off, frozen check |
-| Spare cells | about 350 per lane, 200 in the front end, about 250 at the top or what the trial of the next change needs | 350, 200 and 383 (the top's in 11 clusters sized by the trial), on every scan chain of their clock | placement logs, scan shift, record "Release 1.3.1" |
+| Spare cells | about 350 per lane, 200 in the front end, about 250 at the top or what the trial of the next change needs | 350, 200 and 383 (the top's in 11 clusters), on every scan chain of their clock | placement logs, scan shift |
 | Top outline | 3:2, frozen at RTL freeze, at most 101,400 um2 | 390 x 260 um, 101,400 um2 | floorplan check, sign-off goal |
 | Monitor keep-out | 6% of the outline at 30% and 60%, no cells or signal routing on M1 to M7 | 78 x 78 um at (78, 117), free of cells, blocked on M1 to M7 | floorplan check, routing |
 | Channels between partitions | at most 12 um | 12 um and 11.96 um | floorplan check |
-| Static IR drop | 0.5% in each partition, 2.5% at the top, 3 mW per SRAM | lane 0.16% on VDD, 0.17% on VSS, front end 0.22% and 0.21% (release 1.2: 0.34% and 0.44%); top 1.07% and 1.02% (release 1.2: 1.04% and 0.99%) | sign-off, each level |
+| Static IR drop | 0.5% in each partition, 2.5% at the top, 3 mW per SRAM | lane 0.11% on VDD, 0.12% on VSS, front end 0.18% and 0.17%, top 1.07% and 1.03% (release 1.4: 0.16% / 0.17%, 0.22% / 0.21%, 1.07% / 1.02%) | sign-off, each level |
 | DRC, LVS | no marker beyond a stock block's | every level passes, the top with the partitions' GDS merged | sign-off, each level |
-| RTL coverage by the bench | 90% of lines and branches | 99.7% of lines, 99.0% of branches (the top's patched copy, as release 1.3.1's top); 100% and 100% (lane, front end) | sign-off coverage, CI |
-| Mutants of the macro gates and reuse, and of the remap | every mutant caught | 15 of 15 by both benches, 11 of 15 by the released bench alone; 27 of 27 of the remap by the patched bench | gating mutants, `eco2-mutants` |
-| ECO 2 in metal alone | no cell added, moved, resized or removed; base layers, pins and outline as release 1.3.1's | 0 cells added, moved, resized or removed; 193 spares and 3 spare hold buffers rewired; 253 nets rerouted (goal 320); frozen: 0 changes in base layers, pins, pin order and outline; equivalent to the patched copy's synthesis | sign-off of `pcc_top_eco2` |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | SIGNOFF PASS at every level and on the ECO's top: 29, 29, 30 and 30 checks (run 20); with `--release` 30, 30, 31 and 31 checks | sign-off, each level |
+| RTL coverage by the bench | 90% of lines and branches | 99.7% of lines, 98.7% of branches at the top; 100% and 100% in the lane and the front end | sign-off coverage, CI |
+| Mutants of the macro gates and reuse and of the remap, planted faults of the ports' reset gates | every mutant and fault caught | 15 of 15 by both benches, 11 of 15 by the released bench alone; 27 of 27 of the remap; 3 of 3 planted faults of the ports' reset gates by the reset test | gating mutants, `remap-mutants`, `reset-ports-bad` |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | SIGNOFF PASS at every level: 29, 29 and 30 checks (run 25) | sign-off, each level |
 
 The project's own checks run in `make signoff`, and each is also run on a
 planted bad input that it must fail: floorplan and scan (utilization,
 keep-out, pin sides, macro orientation, chains, routing layers, channels),
 scan shift through all 22 chains, the four-state check that no control
 output is unknown after reset, the counter carry, the lane's distance unit
-against the reference model, the SLVT and hold-buffer shares of every
-level, the H-tree tap spread, the layout stop-checks, flat timing at SS and
-FF, the agreement of every level's hand-off views, their units included,
-the directed tests of the macro gates and coefficient reuse with strict
-macro models, with their mutants, and the committed pin tables, macro
-tables and start DEFs against their generator (on a copy with one macro
-moved), and the 27 mutants of the remap. Release 1.4's run also checked the
-scan shift through every chain of the ECO's top and the timing of the ECO's
-new paths at SS and FF in both modes, with scripts that live in its commit.
-The sign-off's frozen check compares every level's final pins, pin order,
-outline and macros with its start. The static drop and the SRAMs' power are
-measured by the sign-off command at each level, so no own script repeats
-them. No constraint limits the slew of a clock path, so there is no
-clock-slew check of our own.
+against the reference model, the stream and APB ports through resets, the
+SLVT and hold-buffer shares of every level, the H-tree tap spread, the
+layout stop-checks, flat timing at SS and FF, the agreement of every
+level's hand-off views, their units included, the directed tests of the
+macro gates and coefficient reuse with strict macro models, with their
+mutants, and the committed pin tables, macro tables and start DEFs against
+their generator (on a copy with one macro moved), and the 27 mutants of
+the remap. Release 1.4's run also checked the scan shift through every
+chain of the ECO's top and the timing of the ECO's new paths at SS and FF
+in both modes, with scripts that live in its commit. The sign-off's frozen
+check compares every level's final pins, pin order, outline and macros
+with its start. The static drop and the SRAMs' power are measured by the
+sign-off command at each level, so no own script repeats them. No
+constraint limits the slew of a clock path, so there is no clock-slew
+check of our own.
 
-Power on the workload is 64.64 mW for the whole top, 8.59 mW per lane and
-28.68 mW for the front end, against 107.68, 14.04 and 50.07 mW in release
-1.1 before the SRAMs' clock gates. Of what is left, 3 mW per macro is the
-specification's allowance, which the estimate keeps. These figures rest on
-the SRAMs' typical-only views and are estimates.
+Power on the workload at 870 ps is 65.11 mW for the whole top, 8.69 mW per
+lane and 28.74 mW for the front end (run 25), against 64.64, 8.59 and
+28.68 mW in release 1.4 at 943 ps and 107.68, 14.04 and 50.07 mW in
+release 1.1 before the SRAMs' clock gates. Of what is left, 3 mW per macro
+is the specification's allowance, which the estimate keeps. These figures
+rest on the SRAMs' typical-only views and are estimates.
 
 Open items are listed in the pending list `tb/pending`, each with its
 figure and cause; the bench's own items never stand there. It holds one
@@ -110,14 +111,10 @@ which stood in for it, is retired.
 
 Known weaknesses:
 
-- Release 1.4 applies the remap where each lane's result enters the
-  output buffer, since the trial put it 160 ps short at the buffer's head
-  (about 0 ps taken from the sign-off's reading, under the 3 ps goal), so
-  up to 32 beats presented after a FLOOR write may carry the old remap
+- The remap is applied where each lane's result enters the output buffer,
+  as release 1.4's trial chose (the buffer's head was 160 ps short there),
+  so up to 32 beats presented after a FLOOR write may carry the old remap
   while the floor keeps its narrower window (interface specification).
-  The ECO's top holds with +4.5 ps at FF, on the scan hop into one of the
-  new flops, whose clock the new gate delays; the hold repair can only add
-  spare buffers.
 - The power-up value of `from` and `to` before any reset is not
   simulated, six of the remap's 27 mutants are caught by a single run with
   one seed, and four are caught through unknown values at power-up rather
@@ -138,17 +135,11 @@ Known weaknesses:
   wire 27.5% of 870 ps.
 - The top's own scan chains end 15 to 80 um from their pins, since its
   registers stand in the strips and none near the south edge.
-- The top's spares are sized for release 1.4's remap where each lane's
-  result enters the buffer. The trial that chose that place timed the
-  remap at the buffer's head on the layout before the routing stage's
-  repair (-160.6 ps); from the sign-off's reading of the head path
-  (+207.5 ps) it would have landed near 0 ps, still under the 3 ps goal,
-  but it was never routed and timed. The output cluster has the 16 XOR2,
-  16 AOI22 and 16 inverters that a change at the head needs, but only 4
-  NAND2, 4 NOR2 and 2 AND2 of the 16, 12 and 8 that its mapping takes.
-  The partitions' spares have not been used, and the spare flops and
-  gates are left free for the tree builder and repair, which may resize
-  them or change their flavour.
+- The top's 383 spares were sized for release 1.4's remap, which is now
+  part of the RTL, and stand where that change needed them. No spare has
+  been used at the head, and the spare flops and gates are left free for
+  the tree builder and repair, which may resize them or change their
+  flavour.
 - The spares moved each level's placement, and their tie nets and flops
   took room: the lane needed 1 um more room beside its macros' pin fields
   before its router closed, and its scan enable tree needed one more slew
@@ -156,12 +147,17 @@ Known weaknesses:
 - The front end's M5 straps now start 3.468 um into the core, so each net
   has 35 straps instead of 36; its drop fell from 0.44% to 0.22%, and the
   top's via stacks onto the front end are one pair fewer.
-- The mean arrival of `pclk` at the top's registers is 90.2 ps at SS,
-  10.5 ps over release 1.2's (release 1.3: 200.2 ps, from spare flops on
-  `pclk` in the north-west, now gone); the rest was not traced. The
-  front end's hold-buffer share rose from 2.52% to 4.21% in release 1.3
-  (limit 10%), and the top's worst hold at sign-off is +5.2 ps, on a scan
-  input at FF.
+- The mean arrival of `pclk` at the top's registers was last measured
+  in release 1.3.1 (90.2 ps at SS, 10.5 ps over release 1.2's); it has not
+  been measured on the head's top.
+- The front end closes setup with +5.6 ps at sign-off, and the routing
+  stage's own repair ends at -2.7 ps on the lane output port
+  `lane0_data[7]`, whose gated clock branch arrives about 44 ps after the
+  mean. The two readings differ in their parasitics and reference arrival.
+- The partitions' own checks (assertions) are armed by a flag that only
+  simulation sets to 0 at its start, so before the first reset they judge
+  nothing. Until commit 8e7637a they judged power-up values from a random
+  start, which only the sign-off's gate-level runs showed (run 24).
 - The released bench and the sign-off run the SRAMs' models, which keep
   their read data while their clock is stopped. Only the directed bench's
   strict models show a word taken from a stopped macro, and the directed
@@ -187,9 +183,19 @@ Known weaknesses:
 - The sign-off's DRC draws about a fifth of each level's windows. In run
   10 the front end's own run missed 1,401 markers on its power vias that
   the top's run then found; the release run's windows may still miss some.
-- APB reset during a FLOOR write is tested with the stream idle only, and
-  one mutant of the counters (a stuck bit of a high counter word, seen only
-  after 2^32 results of one class) survives.
+- The sign-off's mutant draws leave survivors in the lane and the top.
+  The lane's six are four that save power only (the reuse compare, the
+  reuse bit never set, its reset, a distance register gate stuck on), the
+  valid bits' reset, which the specified reset length flushes anyway, and
+  bit 2 of a limit multiple, which the distance unit's own test catches.
+  The top's three are the reuse compare, bit 1 of a carry-save row sum
+  (caught by the same unit test) and a stuck bit of a high counter word,
+  seen only after 2^32 results of one class.
+- The reset test compares the class counters with the results handed over
+  only across APB resets, since a core reset clears them, so a count taken
+  at the edge at which the core reset acts is not observed. With the gate
+  of `pix_ready` taken out, half of its core resets (those with
+  `res_ready` drawn at random) still pass; the others fail.
 - The clock-tree stage's skew bound is an option that only the router's
   tree builder takes, so it comes from a hook in `tools/`.
 - Flat timing judges the paths between registers only. The top's port
@@ -202,33 +208,37 @@ Known weaknesses:
 Release 2.0 runs `clk` at 870 ps in func, so that a belt with eight
 8,192-pixel cameras at a 65 kHz line rate (4.26 G pixels per second) is
 carried even at 3.726 pixels per cycle (design plan, "Release 2.0: 1.15
-GHz speed grade"). The function and every other target are release 1.4's.
-Its first part is the fold of release 1.4's class remap into the RTL, the
-new clock with its budgets and power goals in every constraint and
-configuration, a trial of every level at 870 ps (run 21, record "Speed
-grade trial"), the RTL cut where the trial asked and its placed timing (run
-22, record "Release 2.0: the RTL at 870 ps, placed"). In run 22, on commit
-fcfba15, every level is placed within 5% of the period (worst slack
-+21.7 ps in the lane, +47.0 ps in the front end, +70.9 ps at the top), the
-latency stays 21 cycles, and the lane stands at 58.2% of its core after
-placement. Timing closure, sign-off and hand-off at 870 ps are open: the
-front end's routed repair ends at -2.7 ps on a lane output port, and no
-level has been signed off at 870 ps. The status table above stays release
-1.4's until then. Known so far:
+GHz speed grade"). The function and every other target are release 1.4's,
+and its stream and APB ports close one edge sooner in a reset. Its work so
+far is the fold of release 1.4's class remap into the RTL, the new clock
+with its budgets and power goals in every constraint and configuration, a
+trial of every level at 870 ps (run 21, record "Speed grade trial"), the
+RTL cut where the trial asked and its placed timing (run 22, record
+"Release 2.0: the RTL at 870 ps, placed"), the ports' reset gates and the
+head's first whole sign-off (runs 24 and 25, record "Ports in a reset, and
+the head signed off at 870 ps"). In run 25 every level gives SIGNOFF PASS
+at 870 ps, with the figures of the status table above.
 
-- The front end's lane output ports lose about 44 ps to their gated
-  clock branch, and after the clock tree one stands at -38.4 ps (run 22).
-  Its pixel clock gate's enable, straight from `pix_valid`, keeps +5.6 ps.
+Open before the release: `signoff run --release` on a clean build, the
+hand-off notes of the new top (its clock arrivals and views), and the run
+record "Release 2.0" with the figures against release 1.4. Known so far:
+
 - The lane's products stay one stage and close only with the placement's
   repair. The two cuts that were measured took the lane past the floorplan
-  check's 59%, and the lane now stands at 58.2% of its core after
-  placement.
+  check's 59%, and the lane stands at 58.2% of its core after placement.
 - Synthesis draws the front end's grant loop anew with every change of
   text: -65.2 ps with ideal clocks for release 2.0's RTL, though it closes
-  with +73.7 ps after the clock tree.
-- Power at 870 ps has not been measured.
+  with +73.7 ps after the clock tree. The top's counters read -35.4 ps
+  with ideal clocks after the ports' change (-5.0 ps in run 21) and close
+  after the placement's repair.
+- The SLVT share rose with the clock: 12.65%, 12.61% and 10.38% of the
+  cells against 9.85%, 9.61% and 6.59% at 943 ps (limit 25%).
 
 ## Releases
+
+Releases 1.0 to 1.4 close `pix_ready`, `res_valid` and `apb_pready` one
+edge later than the interface specification now gives, at the fourth edge
+after their reset falls.
 
 Release 1.0 is commit d8e22c3, whose clean `make signoff` is run 11 and
 whose figures are recorded in commit 5cd122a. `signoff run --release` on
@@ -248,10 +258,11 @@ it, check out its commit into an empty folder and run its own flow:
     git clone REPOSITORY pcc-1.1 && cd pcc-1.1 && git checkout 47246f3
     make -j3 signoff
 
-Its flow, patches and scripts live in that commit. The sign-off's lock
-check compares a checkout with the present lock, whose bench is release
-1.2's, so on release 1.1's checkout the lock check fails while the rest of
-its sign-off stands as recorded.
+Its flow, patches and scripts run in that commit, and a copy of them is
+kept under `eco/eco1` and `tools/eco`, outside the build. The sign-off's
+lock check compares a checkout with the present lock, whose bench is
+release 1.2's, so on release 1.1's checkout the lock check fails while the
+rest of its sign-off stands as recorded.
 
 Release 1.2 is release 1.1's function with less power (design plan,
 "Release 1.2: power"). ECO 1 is folded into the RTL of `u_apb`,
@@ -312,8 +323,9 @@ Release 1.4 is release 1.3.1 with ECO 2, the class remap of `FLOOR`
 patches `eco/rtl.patch` and `eco/tb.patch`, applied to a copy; the stage
 `flow/eco2.tcl` maps the patch onto the top's spares in release 1.3.1's
 routed database and `flow/eco2_repair.tcl` repairs hold with spare
-buffers. The patches, the stage and the configuration `pcc_top_eco2` live
-in its commit and have left the head. Its clean `make signoff` is run 20,
+buffers. The patches, the stage and the configuration `pcc_top_eco2` run
+in its commit, and a copy of them is kept under `eco/eco2` and `tools/eco`,
+outside the build. Its clean `make signoff` is run 20,
 from commit c14dfb3: SIGNOFF PASS for the lane, the front end, release
 1.3.1's top and the ECO's top (29, 29, 30 and 30 checks), and `--release`
 passes on all four (30, 30, 31 and 31 checks). Its top's hand-off views
@@ -328,14 +340,17 @@ The RTL was frozen at commit e634000 for release 1.0. Release 1.2 changes
 it for the reasons in run 14's power report (record "Release 1.2") and
 folds in ECO 1; each change gives its reason in its commit message.
 Releases 1.3 and 1.3.1 keep release 1.2's RTL, and release 1.4's change is
-the patch `eco/rtl.patch` to a copy in its commit, since the lock then
-held `rtl/` at release 1.2. Release 2.0 lifts the RTL lock. Commit dd647bf
-folds release 1.4's remap into `rtl/` and moves `clk` to 870 ps, commit
-fbc6ca1 decides the front end's retire from registered flags, and commit
-fcfba15 keeps the lane's row sums in carry-save form; each names the trial's
-path that it cuts. The outline is frozen as before: the die is 390 x 260 um (101,400 um2, 3:2),
-the front end 192 x 111 um and each lane 160 x 55 um, as the design plan
-derives them.
+the patch `eco/rtl.patch` to a copy in its commit (kept under `eco/eco2`),
+since the lock then held `rtl/` at release 1.2. Release 2.0 lifts the RTL
+lock. Commit dd647bf folds release 1.4's remap into `rtl/` and moves `clk`
+to 870 ps, commit fbc6ca1 decides the front end's retire from registered
+flags, and commit fcfba15 keeps the lane's row sums in carry-save form;
+each names the trial's path that it cuts. Commit 017be51 gates the stream
+and APB ports with their domain's synchronized reset, and commit 8e7637a
+arms the partitions' own checks at the first reset; each gives its failing
+test in its message. The outline is frozen as before: the die is 390 x 260
+um (101,400 um2, 3:2), the front end 192 x 111 um and each lane 160 x 55
+um, as the design plan derives them.
 
 ## Building
 
@@ -347,7 +362,7 @@ specific to them lives in `tools/`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: the bench and the directed bench with mutants and coverage through sign-off, the four-state check after reset, the unit tests of the counter carry and of the lane's distance unit, synthesis of every level, floorplan and placement of the front end with its checks, the pin tables and start DEFs against their generator and its bad case, equivalence of the placed front end and of the synthesized lane and top with their RTL, early sign-off of every level, the floorplan checks, the directed bench with strict macro models and its bad case, the mutants of the macro gates and coefficient reuse, and the mutants of the class remap. It prints `N passed, N failed`. |
+| `make ci` | The test command: the bench and the directed bench with mutants and coverage through sign-off, the four-state check after reset, the unit tests of the counter carry and of the lane's distance unit, the test of the ports through resets and its bad cases, synthesis of every level, floorplan and placement of the front end with its checks, the pin tables and start DEFs against their generator and its bad case, equivalence of the placed front end and of the synthesized lane and top with their RTL, early sign-off of every level, the floorplan checks, the directed bench with strict macro models and its bad case, the mutants of the macro gates and coefficient reuse, and the mutants of the class remap. It prints `N passed, N failed`. |
 | `make sim` | Every bench run in the simulator |
 | `make synth` | Synthesis of every level |
 | `make signoff` | Every level rebuilt to GDS, the sign-off command on each, and every own check below; `make -k signoff SIGNOFF_KEEP_GOING=1` runs all of them before it fails |
@@ -359,7 +374,7 @@ specific to them lives in `tools/`.
 | `make pin-assign-check`, `pin-assign-check-bad` | The committed pin tables, start DEFs (die, rows, macros and pins from the pin and macro tables) and pin pages against their generators; the same on a copy with one macro moved by a site |
 | `make htree-pcc_top`, `check-tap-spread` | The top's H-tree, and its tap spread on the routed and extracted top |
 | `make flat-timing`, `flat-timing-bad` | Flat timing of all levels at SS and FF: slack, insertion, skew across both levels and the partition budgets |
-| `make scan-sim`, `xcheck`, `unit`, `check-shares-LEVEL` | Scan shift through every chain, control outputs known after reset, counter carry and the distance unit against the model, SLVT and hold-buffer shares |
+| `make scan-sim`, `xcheck`, `unit`, `check-shares-LEVEL` | Scan shift through every chain, control outputs known after reset, counter carry, the distance unit against the model and the ports through resets, SLVT and hold-buffer shares |
 | `make check-floorplan` | The floorplan and scan check on every placed level, and on its bad case |
 | `make trial-LEVEL` | The worst setup path of each unit and kind of a placed level, before and after the placement's repair and after the clock tree |
 | `make remap-mutants` | The mutants of the class remap, each planted in a copy of the RTL and run against the bench lines that set the remap or read `FLOOR` back |
