@@ -280,13 +280,14 @@ the request, and only one command is ever outstanding.
   outside load mode. In load mode the core holds them until the front end and
   the lanes have drained (at most 100 ``clk`` cycles after the MODE write that
   entered load mode ends), so a command never meets a lookup in a macro. The
-  transfer's wait is therefore bounded. - COUNT reads return the last
-  snapshot. After a core reset the snapshot reads 0. - FLOOR writes and reads
-  are acknowledged as soon as the core has acted; a read returns the core's
-  register. - A command is refused (it ends with ``apb_pslverr`` and does
-  nothing) while the core is in reset or while ``core_reset_seen`` is set. A
-  command that is waiting for the core when the core is reset ends the same
-  way.
+  transfer's wait is therefore bounded.
+- COUNT reads return the last snapshot. After a core reset the snapshot
+  reads 0.
+- FLOOR writes and reads are acknowledged as soon as the core has acted; a
+  read returns the core's register.
+- A command is refused (it ends with ``apb_pslverr`` and does nothing) while
+  the core is in reset or while ``core_reset_seen`` is set. A command that is
+  waiting for the core when the core is reset ends the same way.
 
 Load mode
 ~~~~~~~~~
