@@ -122,9 +122,48 @@ full, which the R1 test holds.
 
 On the testbench's product-image workload the engine must reach at least 3.8
 pixels per cycle. The workload is a sequence of 36 lines of 2,048 pixels in 64
-zones, with one elliptical object of five classes (6 to 40 by 3 to 14 pixels)
-for every 1,800 pixels on a shaded belt, sensor noise, and four neighbouring
-pixels a beat. At 943 ps that carries eight 8,192-pixel cameras at a
+zones, with one elliptical object of five classes (semi-axes of 6 to 40 pixels
+along the line and 3 to 14 lines across it) for every 1,800 pixels on a shaded
+belt, sensor noise, and four neighbouring pixels a beat. The rate depends on
+the colours, since they decide how often the four pixels of a beat need
+different words of one table bank. The table gives the colours that set it;
+the figure of 3.8 holds for these, and other colours can give less. The
+testbench draws the sequence from seed 1, sends it without gaps with
+``res_ready`` held high, and measures the rate over the beats that the engine
+accepts, leaving out the first and the last 512.
+
+============  ===================  ======================  ======================
+Surface       Colour (R, G, B)     Deviation between       Deviation between
+                                   objects (R, G, B)       pixels (R, G, B)
+============  ===================  ======================  ======================
+Belt          44, 50, 48           none                    none
+Tomato        186, 56, 42          4.4, 3.1, 2.8           3.7, 2.6, 2.4
+Leaf          74, 140, 56          4.0, 4.6, 3.2           3.3, 3.8, 2.7
+PET           70, 116, 196         3.6, 3.9, 4.8           3.0, 3.3, 4.0
+Straw         204, 182, 96         4.0, 3.6, 4.3           3.3, 3.0, 3.6
+Stone         132, 124, 114        0.9, 0.9, 0.9           0.75, 0.75, 0.75
+Sensor noise                                               1.5, 1.5, 1.5
+============  ===================  ======================  ======================
+
+Colours are in levels of 0 to 255 and deviations are standard deviations in
+levels. Every colour, belt and objects alike, is the table's colour times the
+gain of its zone. The 64 zones form eight bands of eight, and band ``n`` (0 at
+one edge of the belt, 7 at the other) has the gain ``1 - 0.006 (n - 3.5)^2``:
+0.9985 in the two middle bands, then 0.9865, 0.9625 and 0.9265 in the two edge
+bands, so the edges are lit 7.2% less than the middle. An object takes one of
+the five classes with equal chance, its centre uniformly over the pixels of a
+line and over lines -8 to 43, and each semi-axis uniformly in whole pixels in
+its range. A pixel inside an object has its class's colour, lit half by the
+zone of the object's centre and half by its own, plus an offset drawn once for
+the object and an offset drawn for the pixel, the two deviations of the table.
+For tomato, leaf, PET and straw the offsets lie along the class's ellipsoid in
+the lanes' coefficients, so their channels are correlated; the table gives each
+channel's deviation. An object blends into the belt over about one pixel at
+its edge, and where objects overlap, the one drawn last shows. Every pixel then
+takes the sensor noise, roughly normal and independent in each channel, and is
+rounded to a whole level within 0 to 255.
+
+At 943 ps that carries eight 8,192-pixel cameras at a
 60 kHz line rate (3.93 G pixels per second against 4.24 G at four pixels per
 cycle). Release 2.0 raises the clock for a 65 kHz line rate (section
 "Release 2.0").
