@@ -126,11 +126,15 @@ zones, with one elliptical object of five classes (semi-axes of 6 to 40 pixels
 along the line and 3 to 14 lines across it) for every 1,800 pixels on a shaded
 belt, sensor noise, and four neighbouring pixels a beat. The rate depends on
 the colours, since they decide how often the four pixels of a beat need
-different words of one table bank. The table gives the colours that set it;
-the figure of 3.8 holds for these, and other colours can give less. The
-testbench draws the sequence from seed 1, sends it without gaps with
-``res_ready`` held high, and measures the rate over the beats that the engine
-accepts, leaving out the first and the last 512.
+different words of one table bank, and on the objects that are drawn. The
+table gives the colours that set it. The testbench draws the sequence from
+seed 1, sends it without gaps with ``res_ready`` held high, and measures the
+rate over the beats that the engine accepts, leaving out the first and the
+last 512. The engine reaches 3.809 pixels per cycle on that sequence.
+Sequences drawn the same way from seeds 1 to 60 give 3.748 to 3.879, and 26
+of the 60 fall below 3.8 (record "Workload over seeds 1 to 60"), so 3.8 is
+met on seed 1's sequence and not on every sequence of these colours. Other
+colours can give less.
 
 ============  ===================  ======================  ======================
 Surface       Colour (R, G, B)     Deviation between       Deviation between
@@ -165,8 +169,8 @@ rounded to a whole level within 0 to 255.
 
 At 943 ps that carries eight 8,192-pixel cameras at a
 60 kHz line rate (3.93 G pixels per second against 4.24 G at four pixels per
-cycle). Release 2.0 raises the clock for a 65 kHz line rate (section
-"Release 2.0").
+cycle), and the slowest of the 60 sequences still gives 3.97 G. Release 2.0
+raises the clock for a 65 kHz line rate (section "Release 2.0").
 
 Clocks, modes and resets
 ------------------------

@@ -664,3 +664,5 @@ Records of the runs that decided something:
   ports that stayed open in the first cycle of a reset, their fix and
   test, the partitions' checks that judged power-up values, and the head's
   first whole sign-off at 870 ps (runs 24 and 25).
+- Workload over seeds 1 to 60: the product-image workload's rate for each
+  of sixty seeds, against seed 1's 3.809.

@@ -119,10 +119,12 @@ Known weaknesses:
   simulated, six of the remap's 27 mutants are caught by a single run with
   one seed, and four are caught through unknown values at power-up rather
   than by the reset test.
-- The throughput margin is thin: 3.809 pixels per cycle against 3.8, and
-  3.726 at twice the object density, where release 2.0's clock carries a
-  65 kHz line with 0.5% to spare. A bank conflict costs a lane a cycle
-  that it never makes up.
+- The throughput margin is thin: 3.809 pixels per cycle against 3.8 on the
+  testbench's sequence (seed 1), while the same workload drawn from seeds 1
+  to 60 gives 3.748 to 3.879, 26 of the 60 below 3.8 (record "Workload over
+  seeds 1 to 60"). At twice the object density it gives 3.726, where
+  release 2.0's clock carries a 65 kHz line with 0.5% to spare. A bank
+  conflict costs a lane a cycle that it never makes up.
 - Release 1.3's pin tables moved 771 of the 800 signal pins along their
   edges (edges and layers unchanged, the front end's `clk` by 0.288 um off
   a power strap), so the SoC's routing to the block changes once more; the
